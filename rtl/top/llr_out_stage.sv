@@ -3,7 +3,6 @@ module llr_out_stage (
   input  logic         clk,
   input  logic         reset,
   input  logic         port_enable,     // low while the core is in reset
-  input  logic         scan_en,
   input  logic         advance,         // a read is issued this cycle
   input  logic         arriving,        // read data of the last cycle is on read_data
   input  logic [511:0] read_data,
@@ -23,7 +22,6 @@ module llr_out_stage (
   (* keep *) logic [2:0] load_kept;     // kept as nets, so that synthesis leaves the late select last
   (* keep *) logic [2:0] load_popped;
   logic [2:0]        load;
-  logic [2:0]        gated_clk;
 
   // ROOM
   // The count is registered and ignores this cycle's pop, so host_rx_ready stays out of the head loop.
@@ -41,7 +39,8 @@ module llr_out_stage (
   // ENTRIES
   // Entry 0 drives the port. A new frame lands in the lowest entry free after this cycle's pop.
   // The loads with and without a pop are formed from registers alone, and host_rx_ready only
-  // selects between them, because the clock gates take their enable well before the edge.
+  // selects between them. The entries take the load as a register enable, not through a clock
+  // gate: a gate samples its enable well before the edge, and host_rx_ready arrives late.
   assign pop = occupied[0] & host_rx_ready;
   assign filled = {1'b0, occupied[0]} + {1'b0, occupied[1]} + {1'b0, occupied[2]};
 
@@ -66,27 +65,24 @@ module llr_out_stage (
     end
   end
 
-  for (genvar e = 0; e < 3; e++) begin : g_gate
-    llr_icg u_gate (
-      .clk    (clk),
-      .enable (load[e]),
-      .scan_en(scan_en),
-      .gclk   (gated_clk[e])
-    );
-  end
-
   // An entry that loads while the one behind it is occupied always takes that frame, so the data
-  // selects are registers and host_rx_ready reaches only the clock gates.
-  always_ff @(posedge gated_clk[0]) begin
-    host_rx_data <= occupied[1] ? second : read_data;
+  // selects are registers and host_rx_ready reaches only the load enables.
+  always_ff @(posedge clk) begin
+    if (load[0]) begin
+      host_rx_data <= occupied[1] ? second : read_data;
+    end
   end
 
-  always_ff @(posedge gated_clk[1]) begin
-    second <= occupied[2] ? third : read_data;
+  always_ff @(posedge clk) begin
+    if (load[1]) begin
+      second <= occupied[2] ? third : read_data;
+    end
   end
 
-  always_ff @(posedge gated_clk[2]) begin
-    third <= read_data;
+  always_ff @(posedge clk) begin
+    if (load[2]) begin
+      third <= read_data;
+    end
   end
 
   assign host_rx_valid = port_enable & occupied[0];

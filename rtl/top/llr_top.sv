@@ -561,7 +561,6 @@ module llr_top (
     .clk          (core_clk),
     .reset        (core_reset),
     .port_enable  (core_rst_sync_n),
-    .scan_en      (scan_en),
     .advance      (advance),
     .arriving     (advanced),
     .read_data    (read_data),
