@@ -47,7 +47,9 @@ set place_args [expr {[info exists ::flow(max_displacement)] ? [list -max_displa
 # REPAIR
 # Routed wires run longer than the placement estimate, above all on clock branches and on
 # select nets that cross the SRAMs, so timing is repaired again on the routed parasitics.
-repair_design
+# Slew keeps a 15% margin: repaired to the limit here, 19 plane pins on six nets ended up to
+# 13% over it once detailed routing and extraction had run (runs/06).
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 allow_delay_cells
 repair_timing -hold -hold_margin 6

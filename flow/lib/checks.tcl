@@ -97,3 +97,84 @@ proc report_cell_mix {} {
   close $handle
   puts [exec cat $report]
 }
+
+# Every connected signal pin of every macro and block crosses a routing track of its layer in
+# the layer's preferred direction. A pin between two tracks has no access point for the
+# detailed router (DRT-0418 and then DRT-0255), as a flipped macro whose height is no whole
+# number of track pitches shows.
+proc off_track_macro_pins {} {
+  set block [ord::get_db_block]
+  set off {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] origin_x origin_y
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "FLOW macro [$inst getName] in orientation $orient, which this check does not handle"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set crossed 0
+      set shapes 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set layer [$geometry getTechLayer]
+          if {[$layer getType] ne "ROUTING"} {
+            continue
+          }
+          incr shapes
+          set x0 [$geometry xMin]
+          set x1 [$geometry xMax]
+          set y0 [$geometry yMin]
+          set y1 [$geometry yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          set grid [$block findTrackGrid $layer]
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set low [expr {$origin_y + $y0}]
+            set high [expr {$origin_y + $y1}]
+            set tracks [$grid getGridY]
+          } else {
+            set low [expr {$origin_x + $x0}]
+            set high [expr {$origin_x + $x1}]
+            set tracks [$grid getGridX]
+          }
+          foreach track $tracks {
+            if {$track >= $low && $track <= $high} {
+              set crossed 1
+              break
+            }
+          }
+          if {$crossed} {
+            break
+          }
+        }
+        if {$crossed} {
+          break
+        }
+      }
+      if {$shapes == 0 || !$crossed} {
+        lappend off "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $off
+}
+
+proc check_macro_pins_on_tracks {} {
+  set off [off_track_macro_pins]
+  if {[llength $off]} {
+    error "FLOW [llength $off] macro pins cross no routing track: [lrange $off 0 4]"
+  }
+}

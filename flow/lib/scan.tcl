@@ -180,6 +180,18 @@ proc connect_chain {index flops} {
     }
     set net [[[lindex $loads 0] findITerm Y] getNet]
   }
+  # A scan-in port that the logic does not read got no buffer from buffer_ports: it gets one
+  # here, kept from timing repair, so that the chain meets the port through a buffer.
+  if {$net eq [$bterm getNet]} {
+    set master [[ord::get_db] findMaster [kit_cell BUFx2 [lindex $::flow(synth_vts) 0]]]
+    set buffer [odb::dbInst_create $block $master "scan_in_${index}_buffer"]
+    set buffered [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setDoNotTouch 1
+    place_beside_pin $buffer $bterm
+    set net $buffered
+  }
 
   foreach inst $flops {
     set si [$inst findITerm SI]
@@ -211,19 +223,27 @@ proc connect_chain {index flops} {
     $input connect $net
 
     # The buffer was placed beside the tie-off, so it moves next to its pin.
-    set core [$block getCoreArea]
-    set row [expr {round($::kit(row_height) * [$block getDbUnitsPerMicron])}]
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set width [[$buffer getMaster] getWidth]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row)}]
-    $buffer setLocation $x [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+    place_beside_pin $buffer $bterm
   } else {
     set old $port_net
     $bterm disconnect
     $bterm connect $net
   }
   remove_unloaded $old
+}
+
+# An instance moves to the row position nearest its port's pin, inside the core; the next
+# legalization finds it a free site.
+proc place_beside_pin {inst bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [expr {round($::kit(row_height) * [$block getDbUnitsPerMicron])}]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row)}]
+  $inst setLocation $x [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+  $inst setPlacementStatus PLACED
 }
 
 # A net that drives nothing goes, and with it the buffers and tie cells that only fed it

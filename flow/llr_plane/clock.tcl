@@ -15,11 +15,12 @@ if {$::env(CTS_STEP) eq "tree"} {
   set macro_clocks [detach_macro_clocks]
 
   # Clock wires are estimated on M5 and every buffer is an SLVT BUFx12, which takes about 15%
-  # off the LVT tree's insertion for a few hundred cells. Leaf clusters of up to 30 sinks
-  # within 50 um save a level under the clock gates.
+  # off the LVT tree's insertion for a few hundred cells. Leaf clusters of up to 24 sinks
+  # within 40 um: at 30 sinks within 50 um one routed leaf net of the replay read registers
+  # had 64.2 ps of clock-pin slew at TT, over the 60 ps limit (runs/06).
   set buffer [kit_cell BUFx12 SLVT]
   clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -repair_clock_nets
 
   # The replay SRAMs need 50 ps of hold on every input at every corner, and their write
   # data come straight from registers. They are clocked from three levels above the register

@@ -45,6 +45,7 @@ foreach sram $srams {
     [expr {min([$box yMax] / double($dbu) + $halo, [lindex $core_box 3])}]]
 }
 check_macro_placement
+check_macro_pins_on_tracks
 
 # TAPS
 set tap [kit_cell TAPCELL [lindex $::flow(synth_vts) 0]]

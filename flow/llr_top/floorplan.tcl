@@ -106,6 +106,30 @@ set sram_y [snap_up [expr {$plane_top + $::flow(sram_band)}] [expr {8 * $row}]]
 if {$sram_y + $sram_height > $core_north - 10.0} {
   error "FLOW the SRAM row at $sram_y um leaves no room under the north edge"
 }
+# Flipped, the SRAM's M4 pins fall between the M4 tracks, since its height is an odd number
+# of half pitches: the row is raised by the part of a pitch that puts the first pin's centre
+# on a track. Both orientations flip the same way in y, so one shift serves all.
+proc track_shift {master orientation layer} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {round([lindex [layer_tracks $layer] 1] * $dbu) - round([lindex [layer_tracks $layer] 0] * $dbu)}]
+  set first [expr {round([lindex [layer_tracks $layer] 0] * $dbu)}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set geometry [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      break
+    }
+  }
+  if {[[$geometry getTechLayer] getName] ne $layer} {
+    error "FLOW [$master getName] has its first pin on [[$geometry getTechLayer] getName], not $layer"
+  }
+  set centre [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+  if {$orientation in {MX R180}} {
+    set centre [expr {[$master getHeight] - $centre}]
+  }
+  return [expr {(($first - $centre) % $pitch + $pitch) % $pitch / double($dbu)}]
+}
+set sram_y [expr {$sram_y + [track_shift $sram_master R180 $::flow(pin_layer_horizontal)]}]
+
 set x $row_west
 foreach entry $srams {
   set x [snap_up $x $macro_grid]
@@ -120,6 +144,7 @@ foreach inst [[flow_block] getInsts] {
   }
 }
 check_macro_placement
+check_macro_pins_on_tracks
 
 # STARTING UTILIZATION
 # The top's cells and SRAMs over its own region: the die above the planes, west of the notch
