@@ -219,8 +219,11 @@ proc connect_chain {index flops} {
     set buffer [$driver getInst]
     set input [$buffer findITerm A]
     set old [$input getNet]
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
     $input disconnect
     $input connect $net
+    $buffer setDoNotTouch $kept
 
     # The buffer was placed beside the tie-off, so it moves next to its pin.
     place_beside_pin $buffer $bterm
