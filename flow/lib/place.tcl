@@ -103,29 +103,3 @@ proc place_under_pins {pairs y0 rows} {
   }
   return $moved
 }
-
-# Buffers that buffer_ports put at the ports, marked do-not-touch so that timing repair keeps
-# them: the sign-off wants a buffer at every port that switches, and a repair that removed
-# two (scan_in[1] and scan_in[2] of the plane) broke that rule. Repair may still buffer the
-# nets beyond them. Returns the count.
-proc keep_port_buffers {} {
-  set kept 0
-  set unbuffered {}
-  foreach bterm [[flow_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set iterms [$net getITerms]
-    set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "NULL"}]
-    if {$inst eq "NULL" || ![string match -nocase "*BUF*" [[$inst getMaster] getName]]} {
-      lappend unbuffered [$bterm getName]
-      continue
-    }
-    $inst setDoNotTouch 1
-    incr kept
-  }
-  # buffer_ports leaves out the clock ports, which get theirs once the tree is built.
-  puts "FLOW $kept port buffers kept, [llength $unbuffered] ports without one: [lrange $unbuffered 0 9]"
-  return $kept
-}

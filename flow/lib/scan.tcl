@@ -181,14 +181,14 @@ proc connect_chain {index flops} {
     set net [[[lindex $loads 0] findITerm Y] getNet]
   }
   # A scan-in port that the logic does not read got no buffer from buffer_ports: it gets one
-  # here, kept from timing repair, so that the chain meets the port through a buffer.
+  # here, so that the chain meets the port through a buffer, as the sign-off asks of every
+  # port that switches. Timing repair keeps buffers at ports.
   if {$net eq [$bterm getNet]} {
     set master [[ord::get_db] findMaster [kit_cell BUFx2 [lindex $::flow(synth_vts) 0]]]
     set buffer [odb::dbInst_create $block $master "scan_in_${index}_buffer"]
     set buffered [odb::dbNet_create $block "scan_in_${index}_buffered"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
-    $buffer setDoNotTouch 1
     place_beside_pin $buffer $bterm
     set net $buffered
   }
@@ -219,11 +219,8 @@ proc connect_chain {index flops} {
     set buffer [$driver getInst]
     set input [$buffer findITerm A]
     set old [$input getNet]
-    set kept [$buffer isDoNotTouch]
-    $buffer setDoNotTouch 0
     $input disconnect
     $input connect $net
-    $buffer setDoNotTouch $kept
 
     # The buffer was placed beside the tie-off, so it moves next to its pin.
     place_beside_pin $buffer $bterm

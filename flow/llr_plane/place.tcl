@@ -12,7 +12,6 @@ if {$::env(PLACE_STEP) eq "global"} {
 
   # PORT BUFFERS
   buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 [lindex $::flow(synth_vts) 0]]
-  keep_port_buffers
 
   global_placement -skip_io -timing_driven -density $::flow(density)
 

@@ -22,7 +22,6 @@ check_constraints
 if {$step eq "global"} {
   # PORT BUFFERS
   buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 [lindex $::flow(synth_vts) 0]]
-  keep_port_buffers
 
   # GLOBAL PLACEMENT
   global_placement -skip_io -timing_driven -density $::flow(density)
