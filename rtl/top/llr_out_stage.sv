@@ -14,14 +14,12 @@ module llr_out_stage (
 );
 
   logic [1:0]        count;           // occupied entries plus the read in flight
-  logic [2:0]        occupied;
-  logic [511:0]      second;
-  logic [511:0]      third;
+  logic [1:0]        held;            // occupied entries
+  logic [2:0]        write_select;    // one-hot: the entry that the next frame lands in
+  logic [2:0]        read_select;     // one-hot: the entry on the host port
+  logic [511:0]      entry [3];
   logic              pop;
-  logic [1:0]        filled;
-  (* keep *) logic [2:0] load_kept;     // kept as nets, so that synthesis leaves the late select last
-  (* keep *) logic [2:0] load_popped;
-  logic [2:0]        load;
+  logic [511:0]      selected [3];
 
   // ROOM
   // The count is registered and ignores this cycle's pop, so host_rx_ready stays out of the head loop.
@@ -37,54 +35,48 @@ module llr_out_stage (
   end
 
   // ENTRIES
-  // Entry 0 drives the port. A new frame lands in the lowest entry free after this cycle's pop.
-  // The loads with and without a pop are formed from registers alone, and host_rx_ready only
-  // selects between them. The entries take the load as a register enable, not through a clock
-  // gate: a gate samples its enable well before the edge, and host_rx_ready arrives late.
-  assign pop = occupied[0] & host_rx_ready;
-  assign filled = {1'b0, occupied[0]} + {1'b0, occupied[1]} + {1'b0, occupied[2]};
-
-  assign load_kept[0] = arriving & (filled == 2'd0);
-  assign load_kept[1] = arriving & (filled == 2'd1);
-  assign load_kept[2] = arriving & (filled == 2'd2);
-  assign load_popped[0] = occupied[1] | (arriving & (filled == 2'd1));
-  assign load_popped[1] = occupied[2] | (arriving & (filled == 2'd2));
-  assign load_popped[2] = arriving & (filled == 2'd3);
-  assign load = pop ? load_popped : load_kept;
+  // The entries form a ring. A frame lands in the entry under the write select and stays there
+  // until the host takes it; the read select picks the entry on the port. host_rx_ready reaches
+  // only the read select and the counts, never the 1,536 data registers: as a load enable of
+  // every entry it missed setup by 172 ps at SS, and through clock gates by 62 ps.
+  assign pop = (held != 2'd0) & host_rx_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      occupied <= '0;
+      held <= 2'd0;
     end else begin
-      case (filled - {1'b0, pop} + {1'b0, arriving})
-        2'd0: occupied <= 3'b000;
-        2'd1: occupied <= 3'b001;
-        2'd2: occupied <= 3'b011;
-        default: occupied <= 3'b111;
-      endcase
-    end
-  end
-
-  // An entry that loads while the one behind it is occupied always takes that frame, so the data
-  // selects are registers and host_rx_ready reaches only the load enables.
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      host_rx_data <= occupied[1] ? second : read_data;
+      held <= held + {1'b0, arriving} - {1'b0, pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load[1]) begin
-      second <= occupied[2] ? third : read_data;
+    if (reset) begin
+      write_select <= 3'b001;
+    end else if (arriving) begin
+      write_select <= {write_select[1:0], write_select[2]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load[2]) begin
-      third <= read_data;
+    if (reset) begin
+      read_select <= 3'b001;
+    end else if (pop) begin
+      read_select <= {read_select[1:0], read_select[2]};
     end
   end
 
-  assign host_rx_valid = port_enable & occupied[0];
+  for (genvar e = 0; e < 3; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (arriving & write_select[e]) begin
+        entry[e] <= read_data;
+      end
+    end
+
+    assign selected[e] = read_select[e] ? entry[e] : '0;
+  end
+
+  // PORT
+  assign host_rx_data = selected[0] | selected[1] | selected[2];
+  assign host_rx_valid = port_enable & (held != 2'd0);
 
 endmodule
