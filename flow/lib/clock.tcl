@@ -318,3 +318,73 @@ proc pin_clock_latency {pin clock corner} {
   }
   return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
 }
+
+# LEAF SPLITS
+# The tree builder's sink clusters can straddle an SRAM: a plane leaf buffer below the replay
+# SRAMs drove 25 registers from 92 to 175 um up, the port strip above the SRAM included, and
+# that routed net had 85 ps of clock-pin slew at TT (runs/08). Each leaf net whose registers
+# span more than max_span um is cut at the widest gap along its longer side; the part away
+# from the leaf buffer gets a buffer of its own at its centre, fed from the leaf buffer's
+# input, so that both halves keep the same depth. The leaves are the tree builder's buffers
+# that drive registers, below clock gates too. Returns the count of new buffers.
+proc split_wide_leaves {master max_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [drives_registers [[$inst findITerm Y] getNet]]} {
+      lappend leaves $inst
+    }
+  }
+  while {[llength $leaves]} {
+    set leaf [lindex $leaves 0]
+    set leaves [lrange $leaves 1 end]
+    set output [[$leaf findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= $max_span} {
+      continue
+    }
+    set axis [expr {$dy > $dx ? 2 : 1}]
+    set sorted [lsort -real -index $axis $sinks]
+    set cut 1
+    set widest -1.0
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+      set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $k
+      }
+    }
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set leaf_position [expr {($axis == 1 ? $leaf_x : $leaf_y) / double($dbu)}]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
+    set moved [expr {abs($leaf_position - $low_mean) > abs($leaf_position - $high_mean) ? $low : $high}]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / [llength $moved]}]
+    set name "[$leaf getName]_split$added"
+    insert_clock_buffer [[$leaf findITerm A] getNet] [lmap sink $moved {lindex $sink 0}] $master $name $x $y
+    puts [format "FLOW leaf %s spans %.1f by %.1f um: %d of %d registers to %s at %.1f %.1f" \
+      [$leaf getName] $dx $dy [llength $moved] [llength $sinks] $name $x $y]
+    incr added
+    # Both halves are looked at again, since either may still be too wide.
+    lappend leaves $leaf [$block findInst $name]
+  }
+  return $added
+}

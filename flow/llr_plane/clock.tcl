@@ -27,6 +27,7 @@ if {$::env(CTS_STEP) eq "tree"} {
   # leaves, in place of hold buffers at their pins. From two levels they came 8 ps after the
   # registers once routed, since their own buffer's wire to the pin took 78 ps, and hold repair
   # then left 49 write data pins short by up to 23 ps.
+  split_wide_leaves $buffer 45.0
   attach_macro_clocks $macro_clocks $buffer 3
   buffer_clock_ports $buffer
   set_propagated_clock [all_clocks]
