@@ -47,13 +47,16 @@ set place_args [expr {[info exists ::flow(max_displacement)] ? [list -max_displa
 # REPAIR
 # Routed wires run longer than the placement estimate, above all on clock branches and on
 # select nets that cross the SRAMs, so timing is repaired again on the routed parasitics.
+# Hold keeps 12 ps here: with 6 ps the plane's port inputs, whose registers hang on a long
+# clock branch, lost up to 8.8 ps to detailed routing and missed by 2.8 ps at FF (runs/08).
+set hold_margin 12
 # Slew keeps a 15% margin: repaired to the limit here, 19 plane pins on six nets ended up to
 # 13% over it once detailed routing and extraction had run (runs/06). Capacitance keeps 20%:
 # at 10% a net to an SRAM write-data pin still ended 1% over (runs/08).
 repair_design -slew_margin 15 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 allow_delay_cells
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement {*}$place_args
@@ -68,7 +71,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_
 # The resize pass speeds up cells on short paths too: after it the plane's port inputs missed
 # hold by 3.6 ps at FF, which the Vt swaps after routing could not mend (runs/08). Hold is
 # repaired once more, with small buffers that the legalizer places near their loads.
-repair_timing -hold -setup_margin 0 -hold_margin 6
+repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement {*}$place_args
