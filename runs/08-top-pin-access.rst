@@ -68,3 +68,52 @@ scan-in ports buffered). 25 checks passed. The slew and port-buffer misses of ru
 Fixes (``6518e41``): leaves whose registers span more than 45 um are cut at their widest gap, the far part
 getting a buffer of its own fed from the leaf's input (three such leaves in the plane); hold is repaired
 once more after the resize pass; capacitance keeps a 20% margin.
+
+Plane: second and third reruns
+------------------------------
+
+Second (flow of ``6518e41``): clock-pin slew and capacitance passed, and so did electrical apart from the
+pending rows that no longer matched a miss. Hold at FF missed by 2.8 ps on nine ``txq_data`` inputs: their
+registers in the port strip now hang on a split leaf whose feed crosses the SRAM, 48 ps after the port's
+mean clock, and the 6 ps hold margin at global route was eaten by detailed routing. The run was stopped
+after timing and clocks.
+
+Third (flow of ``790c6ce``, hold margin 12 ps at global route): global route +1.3 ps setup and +12.0 ps
+hold; detailed route clean in 28 minutes at 6 threads; the ECO had nothing to swap. The whole sign-off run
+passed 27 checks and failed only ``record``, since the cell area had moved 3.5% from runs/signoff.csv; run
+again with ``--record``, which renews that file, the run ends in ``SIGNOFF PASS llr_plane: 27 passed``
+(``record`` not applicable while recording)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       28 of 28 items passed
+   PASS  electrical   13 of 13 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - plane, sign-off
+     - run 06 (``e93ddf3``)
+     - run 08, third (``790c6ce``)
+   * - setup SS / hold FF (ps)
+     - +0.4 / +3.7
+     - +1.3 / +3.3
+   * - ``core_clk`` insertion / skew at SS (ps, project clock report)
+     - 315.9 / 54.7
+     - 318.6 / 69.0
+   * - worst clock-pin slew at TT (ps, limit 60)
+     - 64.2
+     - 48.5
+   * - data slew and capacitance misses
+     - 19 pins
+     - none
+   * - placed cells / utilization / SLVT
+     - 31,495 / 60.3% / 3.86%
+     - 33,276 / 62.0% / 3.80%
+   * - IR drop / power
+     - 0.63% / 27.0 mW
+     - 0.70% / 27.4 mW
+   * - Gray buses, worst skew / delay at SS (ps)
+     - 7.6 / 88
+     - 9.4 / 87.8
+
+The top has not yet run on these plane views.

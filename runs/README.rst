@@ -107,6 +107,55 @@ One row for each run that decided something; the record beside it gives the caus
      - not run
      - 
      - ``e93ddf3``
-
+   * - 08-top-pin-access (top, load enables)
+     - ``llr_top``
+     - detailed route, 1 violation
+     - -48.2 (global route)
+     - -36,360
+     - -0.7 (FF, 1 endpoint)
+     - 0
+     - 1 (router)
+     - 
+     - ``da1444a``
+   * - 08-top-pin-access (top, ring)
+     - ``llr_top``
+     - clock tree
+     - -34.6
+     - -137.9
+     - +3.6 (FF)
+     - not run
+     - not run
+     - 
+     - ``6518e41``
+   * - 08-top-pin-access (plane, first)
+     - ``llr_plane``
+     - sign-off
+     - +6.9
+     - 0
+     - -0.45 (FF)
+     - 0
+     - 0
+     - 31,522
+     - ``da1444a``
+   * - 08-top-pin-access (plane, second)
+     - ``llr_plane``
+     - sign-off (stopped after timing and clocks)
+     - +23.1 (flow)
+     - 0
+     - -2.8 (FF)
+     - 0
+     - not run
+     - 
+     - ``6518e41``
+   * - 08-top-pin-access (plane, third)
+     - ``llr_plane``
+     - sign-off, SIGNOFF PASS
+     - +1.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 33,276
+     - ``790c6ce``
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

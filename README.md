@@ -7,38 +7,41 @@ global tag, stripes frames over the live planes, restores tag order through a 51
 eight SRAMs, and moves a failed plane's unacknowledged frames onto the survivors. The target is the ASAP7
 kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% OCV and hold at the fast one.
 
-![llr_top after placement](runs/llr_top_placed.png)
+![llr_top after detailed route](runs/llr_top_routed.png)
 
-The picture is the top after detailed placement (grey: the four planes along the south edge and the eight
-reorder SRAMs; colours: the top's own units; hatched: the northeast notch kept for the management
-controller).
+The picture is the instance map of the top's last detailed route (runs/08, made by
+`scripts/layout_picture.py`), on the output stage with load enables and the earlier plane views, with one
+violation left: grey, the four planes along the south edge and the eight reorder SRAMs; colours, the top's own
+units; hatched, the northeast notch kept for the management controller.
 
-**Status: not signed off.** The plane is routed, streamed to GDS and passes 25 of the sign-off command's
-checks (DRC, LVS, routing, timing at every corner and mode, crossings, equivalence, gate-level simulation,
-IR); its clock-pin and data slew are open. The top has its clock tree and a global route with no overflow,
-but its detailed route stops on the reorder SRAM nets, so the top has no GDS and no whole sign-off run yet.
+**Status: not signed off.** The plane is routed, streamed to GDS and is signed off: the whole `signoff run`
+on the files of commit `790c6ce` ends in SIGNOFF PASS (27 checks passed, run with `--record`) (DRC, LVS, routing, clocks, electrical, crossings, equivalence,
+gate-level simulation, power and IR among them, and the figures recorded in runs/signoff.csv). The top is not routed with the current RTL and
+plane: a detailed route with the SRAM pins on track (runs/08) ended with one spacing violation at the notch
+corner, on the earlier output stage, so the top has no GDS and no whole sign-off run yet.
 
 ## Targets and results
 
-Plane figures are from the whole `signoff run` on the files of commit `e93ddf3` ([runs/06](runs/06-plane-route.rst)),
-top figures from global route on the same files ([runs/07](runs/07-top-route.rst)), function figures from
-CI on commit `e93ddf3`.
+Plane figures are from the whole `signoff run` on the files of commit `790c6ce` and the project's plane
+reports on the same run ([runs/08](runs/08-top-pin-access.rst)); top figures from the top's clock tree on
+the RTL of commit `45915dc` with the plane views of commit `e93ddf3` (runs/08); function figures from CI on
+commit `790c6ce`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
-| Setup / hold, plane, func and scan | met at SS / FF | +0.4 ps / +3.7 ps (sign-off, extracted) | runs/06 |
-| Setup / hold, top | met at SS / FF | -62.1 ps on 27 clock-gate enables / -2.7 ps on 1 endpoint, at global route | runs/07 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 54.7 ps; top registers 73.6 ps at global route; flat not run | runs/06, runs/07 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 315.9 ps; plane pins 210 ps + plane = about 530 ps, top registers 529 ps at global route; flat not run | runs/06, runs/07 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 155.8 / 16.9 ps (lane), 82.8 / 1.4 ps (tx) | runs/06 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); plane alone: at most 7.6 ps / 88 ps; flat not run | runs/06 |
-| SLVT share | at most 32% of cells | plane 3.86%; top not measured on a final database | runs/06 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.63%; top not run | runs/06 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 64.2 ps on 12 pins | runs/06 |
+| Setup / hold, plane, func and scan | met at SS / FF | +1.3 ps / +3.3 ps (sign-off, extracted) | runs/08 |
+| Setup / hold, top | met at SS / FF | -34.6 ps on 6 paths from the output stage's read select to `host_rx_data` / +3.6 ps, after the clock tree, on the earlier plane views | runs/08 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 76.8 ps after the clock tree; flat not run | runs/08, runs/08 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; plane pins 210 ps + plane = about 530 ps, top registers 548 ps after the clock tree; flat not run | runs/08, runs/07, runs/08 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx) | runs/08 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); plane alone: at most 9.4 ps / 87.8 ps; flat not run | runs/08 |
+| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top not measured on a final database | runs/08 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70%; top not run | runs/08 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps | runs/08 |
 | Coverage, lines / branches | 90% | 100% / 100% at both levels | CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | CI |
-| Cells | about 112,000 planned | plane 31,495 placed; top not final | runs/06 |
+| Cells | about 112,000 planned | plane 33,276 placed; top not final | runs/08 |
 
 ## What is closed and what is open
 
@@ -48,29 +51,32 @@ Closed at this commit:
   two-block bench and the protocol models, with 100% line and branch coverage at both levels in CI.
 - Scan chains at both levels with the shift simulation; the four-state reset simulation (RTL and both
   netlists pass).
-- The plane to GDS: SLVT clock trees with a buffer at each clock pin, detailed route with no violation, a
-  Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views written one corner a
-  session from an SDC without drivers. Its whole sign-off run passes 25 checks.
-- The top's clock tree (hand trunk to the planes, register tree held back to the planes' mean insertion,
-  clock-gate clones) and its global route with no overflow.
+- The plane to GDS: SLVT clock trees with a buffer at each clock pin and wide leaves split, detailed route
+  with no violation, a Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views written
+  one corner a session from an SDC without drivers. Its whole sign-off run ends in SIGNOFF PASS (runs/08).
+- The top's floorplan with every macro pin on a routing track (checked at both levels), its clock tree (hand
+  trunk to the planes, register tree held back to the planes' mean insertion, clock-gate clones) and its
+  global route with no overflow.
 - Project scripts for flat timing, Gray buses, clock reports, SLVT share and utilization, and the IR sum, each
   seen to fail on its bad case; `make views` and `make signoff`.
 
 Open (each stands in `signoff/pending`):
 
-- The top's detailed route stops on reorder SRAM nets (DRT-0255), so the top has no GDS, no views and no
-  whole sign-off run; flat timing, the flat Gray and clock reports and the IR sum have not run.
-- The top misses setup by 62 ps on the output stage's clock-gate enables from `host_rx_ready`; the remedy is
-  load enables in place of those clock gates.
-- The plane's clock-pin slew (64 ps on 12 pins) and data slew (19 pins), and two scan inputs without port
-  buffers.
+- The top with the current RTL and plane has not been routed. Its last detailed route (runs/08, earlier
+  output stage and plane views) ended with one M4 spacing violation against the die outline at the inner
+  corner of the notch, so the top has no GDS, no views and no whole sign-off run; flat timing, the flat Gray
+  and clock reports and the IR sum have not run.
+- The top's output stage: with the ring of entries it missed setup by 34.6 ps on 6 paths from the read select
+  to the `host_rx_data` ports after the clock tree (runs/08).
 - `make signoff` and `make views` have not yet run end to end.
 - The message model has not been run again with the RTL's rules for two of its fixes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `54c56ed`. A later RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The first one expected is the output stage's load enables (runs/07).
+The RTL was frozen at commit `54c56ed`. A later RTL change needs a reason from a report, a review or a failing
+test, written in its commit. Changes since: the output stage's load enables (`f0d24ff`, for the 62 ps setup
+miss of runs/07) and then its ring of entries with a registered read select (`45915dc`, for the 172 ps miss
+of the load enables, runs/08).
 
 ## Using the repository
 
