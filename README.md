@@ -15,8 +15,8 @@ violation left: grey, the four planes along the south edge and the eight reorder
 units; hatched, the northeast notch kept for the management controller.
 
 **Status: not signed off.** The plane is routed, streamed to GDS and is signed off: the whole `signoff run`
-on the files of commit `790c6ce` ends in SIGNOFF PASS (27 checks passed, run with `--record`) (DRC, LVS, routing, clocks, electrical, crossings, equivalence,
-gate-level simulation, power and IR among them, and the figures recorded in runs/signoff.csv). The top is not routed with the current RTL and
+on the files of commit `790c6ce` ends in SIGNOFF PASS: 27 checks passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence,
+gate-level simulation, power and IR among them, in a run with `--record` that wrote runs/signoff.csv. The top is not routed with the current RTL and
 plane: a detailed route with the SRAM pins on track (runs/08) ended with one spacing violation at the notch
 corner, on the earlier output stage, so the top has no GDS and no whole sign-off run yet.
 
