@@ -1,5 +1,7 @@
 // Three-entry output stage in front of the host receive port.
-module llr_out_stage (
+module llr_out_stage #(
+  parameter int SLICES = 16             // port slices, each with its own copy of the read select
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         port_enable,     // low while the core is in reset
@@ -16,7 +18,8 @@ module llr_out_stage (
   logic [1:0]        count;           // occupied entries plus the read in flight
   logic [1:0]        held;            // occupied entries
   logic [2:0]        write_select;    // one-hot: the entry that the next frame lands in
-  logic [2:0]        read_select;     // one-hot: the entry on the host port
+  (* keep *)
+  logic [2:0]        slice_select [SLICES]; // copies of the read select, one for each port slice
   logic [511:0]      entry [3];
   logic              pop;
   logic [511:0]      selected [3];
@@ -36,7 +39,7 @@ module llr_out_stage (
 
   // ENTRIES
   // The entries form a ring. A frame lands in the entry under the write select and stays there
-  // until the host takes it; the read select picks the entry on the port. host_rx_ready reaches
+  // until the host takes it; the read select (one-hot, one copy for each port slice) picks the entry on the port. host_rx_ready reaches
   // only the read select and the counts, never the 1,536 data registers: as a load enable of
   // every entry it missed setup by 172 ps at SS, and through clock gates by 62 ps.
   assign pop = (held != 2'd0) & host_rx_ready;
@@ -57,11 +60,17 @@ module llr_out_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_select <= 3'b001;
-    end else if (pop) begin
-      read_select <= {read_select[1:0], read_select[2]};
+  // SLICE SELECTS
+  // Each slice of the port has its own copy of the read select, placed with its 32 bits. With one
+  // register for all 512 bits, the select's buffer tree across the north edge missed setup at
+  // the host_rx_data ports by 34.6 ps at SS after the clock tree.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slice_select[s] <= 3'b001;
+      end else if (pop) begin
+        slice_select[s] <= {slice_select[s][1:0], slice_select[s][2]};
+      end
     end
   end
 
@@ -72,7 +81,10 @@ module llr_out_stage (
       end
     end
 
-    assign selected[e] = read_select[e] ? entry[e] : '0;
+    for (genvar s = 0; s < SLICES; s++) begin : g_part
+      assign selected[e][s * (512 / SLICES) +: 512 / SLICES] =
+        slice_select[s][e] ? entry[e][s * (512 / SLICES) +: 512 / SLICES] : '0;
+    end
   end
 
   // PORT
