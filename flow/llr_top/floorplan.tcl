@@ -326,6 +326,36 @@ foreach entry $planes {
 }
 check_pins_placed
 
+# NOTCH EDGES
+# The detailed router took the last M4 track inside the notch's west edge for one net and left
+# a spacing violation against the die outline above the notch's inner corner. A band along both
+# of the notch's edges is closed on every routing layer. No row, pin or grid strap reaches it.
+set band $::flow(notch_band)
+if {$notch_x - $band <= $core_notch_x || $notch_y - $band <= $core_notch_y} {
+  error "FLOW a notch band of $band um reaches the core"
+}
+set notch_boxes [list \
+  [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $notch_x $height] \
+  [list $notch_x [expr {$notch_y - $band}] $width $notch_y]]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  foreach box $notch_boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbObstruction_create [flow_block] $layer $x0 $y0 $x1 $y1
+  }
+}
+foreach bterm [[flow_block] getBTerms] {
+  set box [$bterm getBBox]
+  foreach notch_box $notch_boxes {
+    lassign [lmap value $notch_box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      error "FLOW pin [$bterm getName] lies in the notch band"
+    }
+  }
+}
+
 report_design_area
 save_stage 2_floorplan
 flow_end

@@ -23,8 +23,44 @@ if {$step eq "global"} {
   # PORT BUFFERS
   buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 [lindex $::flow(synth_vts) 0]]
 
+  # The host ports' buffers start fixed in the rows under their own pins, so that global
+  # placement pulls each bit's logic towards its pin. Left to the placer, the output stage's
+  # cells for host_rx_data[47] (pin at x = 22 um) landed at x = 177 um, and the port wire
+  # took 120 ps with a 362 ps slew at SS. The buffers are free again for repair and
+  # legalization.
+  set dbu [[flow_block] getDbUnitsPerMicron]
+  set core [[flow_block] getCoreArea]
+  set row [expr {round($::kit(row_height) * $dbu)}]
+  set pairs {}
+  set connected 0
+  foreach bterm [[flow_block] getBTerms] {
+    if {![string match host_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$bterm getNet] getITerms]] > 0} {
+      incr connected
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pairs $bterm [$iterm getInst]
+      }
+    }
+  }
+  set host_rows 3
+  set host_buffers [place_under_pins $pairs [expr {[$core yMax] - $host_rows * $row}] $host_rows]
+  if {[llength $host_buffers] != $connected} {
+    error "FLOW [llength $host_buffers] buffers found for $connected connected host ports"
+  }
+  foreach inst $host_buffers {
+    $inst setPlacementStatus FIRM
+  }
+  puts "FLOW host port buffers: [llength $host_buffers] in $host_rows rows under their pins"
+
   # GLOBAL PLACEMENT
   global_placement -skip_io -timing_driven -density $::flow(density)
+  foreach inst $host_buffers {
+    $inst setPlacementStatus PLACED
+  }
 
   # SCAN CHAINS
   # The top stitches its own flops only. The planes' chains reach their ports through the RTL.

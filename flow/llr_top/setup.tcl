@@ -15,6 +15,7 @@ set ::flow(die_width) 300.0
 set ::flow(die_height) 348.0
 set ::flow(notch) {0.3 0.4}             ;# of width and height, for the management controller
 set ::flow(core_margin) 1.08
+set ::flow(notch_band) 0.4               ;# routing obstruction along the notch's edges, um
 set ::flow(plane_strip) 6.0             ;# port buffers under the planes
 set ::flow(plane_gap) 10.0
 set ::flow(plane_gap_max) 12.0
