@@ -118,6 +118,12 @@ foreach inst [$block getInsts] {
   result halo-clear [expr {$rows == 0 && $intruders == 0}] "$name: $rows rows and $intruders fixed cells inside the halo"
 }
 
+# MACRO PINS ON TRACKS
+# Every signal pin of a kit macro or hardened block must cross a routing track of its layer,
+# in the macro's own orientation. Pins between tracks stopped the top's detailed router.
+set off_track [off_track_macro_pins]
+result macro-pins-on-track [expr {[llength $off_track] == 0}] "[llength $off_track] macro pins cross no track [lrange $off_track 0 2]"
+
 # PINS
 # Each edge takes the port bits of a pin-order file, or those that match a list of patterns,
 # and the edge given * takes the rest.

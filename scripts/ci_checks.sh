@@ -46,6 +46,7 @@ plane_flow() {
     step plane_gplace make gplace-llr_plane THREADS="$THREADS"
     step plane_floorplan_check make check-floorplan-llr_plane
     step plane_floorplan_bad_case expect_failure 'FAIL  *pins ' make check-floorplan-llr_plane CHECK_SETTINGS=tests/cases/floorplan_pin_side/setup.tcl
+    step plane_macro_track_bad_case expect_failure 'FAIL  *macro-pins-on-track *139 ' make check-floorplan-llr_plane CHECK_EDIT=tests/cases/macro_pin_off_track/edit.tcl
     step plane_early signoff run signoff/llr_plane.toml -j 2 --early build/llr_plane/3_1_gplace.odb --out build/ci/plane_early
     step plane_abstract make abstract-llr_plane ABSTRACT_SOURCE=3_place THREADS="$THREADS"
     step own_checks_bad_cases make checks-bad-cases
