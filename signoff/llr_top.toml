@@ -37,6 +37,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement"
 
+# PORTS THAT CARRY NOTHING
+# From the interface document, section Registers, and the specification's frame format.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "these read-data bits are 0 in every register: only ID (0x4C4C5201) has bits above 15, and it has none of these set"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are decoded on whole words, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 15"
+
+[[allow]]
+what = "unread_input"
+names = ["host_tx_data[32]", "host_tx_data[33]", "host_tx_data[34]", "host_tx_data[35]", "host_tx_data[36]", "host_tx_data[37]", "host_tx_data[38]", "host_tx_data[39]", "host_tx_data[40]", "host_tx_data[41]", "host_tx_data[42]", "host_tx_data[43]", "host_tx_data[44]", "host_tx_data[45]", "host_tx_data[46]", "host_tx_data[47]"]
+reason = "frame bits [47:32] are the global tag, which the top inserts in place of the host's bits"
+
 # TOP PORT BUDGETS
 # In functional mode the scan ports carry no data; they keep a bound against their shift clock
 # so that the paths through them stay timed (300 ps outside, 40% of the cycle left in a plane).
