@@ -10,7 +10,8 @@ flow_design = $(or $(DESIGN_JSON),designs/$(1).json)
 flow_rtl = $(shell python3 -c 'import json; d = json.load(open("$(call flow_design,$(1))")); print(" ".join(d["files"]))')
 # flow.tcl and what it sources; clock.tcl and route.tcl count only for the stages that read them
 flow_lib = $(addprefix flow/lib/,flow.tcl kit.tcl timing.tcl pins.tcl scan.tcl checks.tcl place.tcl)
-flow_sdc = $(sort $(wildcard constraints/$(1).*.sdc))
+# The flow reads the functional SDC and what it sources; the scan-mode SDC serves sign-off only.
+flow_sdc = $(filter-out constraints/$(1).scan.sdc,$(sort $(wildcard constraints/$(1).*.sdc)))
 flow_blocks = $(if $(filter llr_top,$(1)),build/llr_plane/llr_plane.lef build/llr_plane/llr_plane_SS.lib build/llr_plane/llr_plane_FF.lib build/llr_plane/reports/6_final_clocks.txt)
 flow_common = $(flow_lib) flow/$(1)/setup.tcl $(call flow_sdc,$(1)) $(sort $(wildcard flow/pins/*.txt)) $(call flow_blocks,$(1))
 
