@@ -9,39 +9,42 @@ kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% 
 
 ![llr_top after detailed route](runs/llr_top_routed.png)
 
-The picture is the instance map of the top's last detailed route (runs/08, made by
-`scripts/layout_picture.py`), on the output stage with load enables and the earlier plane views, with one
-violation left: grey, the four planes along the south edge and the eight reorder SRAMs; colours, the top's own
-units; hatched, the northeast notch kept for the management controller.
+The picture is the instance map of the top's final database of runs/09 (routed with no violation, before
+the buffer ECO; made by `scripts/layout_picture.py`): grey, the four planes along the south edge and the
+eight reorder SRAMs; colours, the top's own units; hatched, the northeast notch kept for the management
+controller.
 
-**Status: not signed off.** The plane is routed, streamed to GDS and is signed off: the whole `signoff run`
-on the files of commit `790c6ce` ends in SIGNOFF PASS: 27 checks passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence,
-gate-level simulation, power and IR among them, in a run with `--record` that wrote runs/signoff.csv. The top is not routed with the current RTL and
-plane: a detailed route with the SRAM pins on track (runs/08) ended with one spacing violation at the notch
-corner, on the earlier output stage, so the top has no GDS and no whole sign-off run yet.
+**Status: not signed off.** The plane is signed off: its whole `signoff run` on the current files ends in
+SIGNOFF PASS (27 checks; figures of the files of `790c6ce`, unchanged and recorded again after commit
+`3311b01`). The top is routed with the current RTL and plane and streamed to GDS (runs/09): detailed route with
+no violation, and its first whole sign-off run passed 23 checks, DRC and LVS among them, and failed slack
+(hold), electrical (slew), clocks (clock-pin slew), IR drop and record. A buffer ECO stage for the slew, hold
+and clock misses is written (`flow/eco.tcl`); its first top run had not finished when these figures were
+taken. The IR drop at the top is open.
 
 ## Targets and results
 
-Plane figures are from the whole `signoff run` on the files of commit `790c6ce` and the project's plane
-reports on the same run ([runs/08](runs/08-top-pin-access.rst)); top figures from the top's clock tree on
-the RTL of commit `45915dc` with the plane views of commit `e93ddf3` (runs/08); function figures from CI on
-commit `790c6ce`.
+Plane figures are from the whole `signoff run` on the files of commit `790c6ce`, repeated with the same figures
+after commit `3311b01` ([runs/08](runs/08-top-pin-access.rst)); top figures from the first whole `signoff run`
+on the top routed from the RTL of `3311b01` and the flow of `9a3f88a`, before the buffer ECO
+([runs/09](runs/09-top-first-route.rst)); function figures from CI on commit `5d4eac1`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
 | Setup / hold, plane, func and scan | met at SS / FF | +1.3 ps / +3.3 ps (sign-off, extracted) | runs/08 |
-| Setup / hold, top | met at SS / FF | -34.6 ps on 6 paths from the output stage's read select to `host_rx_data` / +3.6 ps, after the clock tree, on the earlier plane views | runs/08 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 76.8 ps after the clock tree; flat not run | runs/08, runs/08 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; plane pins 210 ps + plane = about 530 ps, top registers 548 ps after the clock tree; flat not run | runs/08, runs/07, runs/08 |
+| Setup / hold, top | met at SS / FF | +1.9 ps / -8.0 ps on 6 endpoints (func); scan -43.6 ps on 474 lane inputs under the old scan SDC | runs/09 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 85.4 ps at global route (flow estimate); flat not yet reported | runs/08, runs/09 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 519.2 ps mean at global route (flow estimate); flat not yet reported | runs/08, runs/09 |
 | Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx) | runs/08 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); plane alone: at most 9.4 ps / 87.8 ps; flat not run | runs/08 |
-| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top not measured on a final database | runs/08 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70%; top not run | runs/08 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps | runs/08 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); plane alone: at most 9.4 ps / 87.8 ps; flat not yet reported | runs/08 |
+| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top 3.3% after the clock tree, utilization 54.1% at placement (flow reports) | runs/08, runs/09 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70% / 0.63%; top 2.76% / 2.83%; sum 3.46% / 3.46% (VDD / VSS) | runs/08, runs/09 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps; top 82.6 ps on 8 pins | runs/08, runs/09 |
+| Slew limit (sign-off) | 320 ps | plane met; top 414 pins over at SS, worst 706 ps | runs/09 |
 | Coverage, lines / branches | 90% | 100% / 100% at both levels | CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | CI |
-| Cells | about 112,000 planned | plane 33,276 placed; top not final | runs/08 |
+| Cells | about 112,000 planned | plane 33,276; top 55,245 standard cells after the clock tree, 188,349 with four planes | runs/08, runs/09 |
 
 ## What is closed and what is open
 
@@ -54,29 +57,32 @@ Closed at this commit:
 - The plane to GDS: SLVT clock trees with a buffer at each clock pin and wide leaves split, detailed route
   with no violation, a Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views written
   one corner a session from an SDC without drivers. Its whole sign-off run ends in SIGNOFF PASS (runs/08).
-- The top's floorplan with every macro pin on a routing track (checked at both levels), its clock tree (hand
-  trunk to the planes, register tree held back to the planes' mean insertion, clock-gate clones) and its
-  global route with no overflow.
+- The top to GDS (runs/09): floorplan with every macro pin on a routing track (checked at both levels, with
+  a bad case in CI) and a routing band along the notch; host port buffers held under their pins in global
+  placement; its clock tree and global route with no overflow; detailed route with no violation. Its first
+  whole sign-off run passed DRC, LVS, routing, equivalence, gate-level simulation, crossings, power,
+  structure (after the `[[allow]]` entries) and setup.
 - Project scripts for flat timing, Gray buses, clock reports, SLVT share and utilization, and the IR sum, each
-  seen to fail on its bad case; `make views` and `make signoff`.
+  seen to fail on its bad case. The IR sum has run on both levels' reports (3.46% per rail, a miss).
 
 Open (each stands in `signoff/pending`):
 
-- The top with the current RTL and plane has not been routed. Its last detailed route (runs/08, earlier
-  output stage and plane views) ended with one M4 spacing violation against the die outline at the inner
-  corner of the notch, so the top has no GDS, no views and no whole sign-off run; flat timing, the flat Gray
-  and clock reports and the IR sum have not run.
-- The top's output stage: with the ring of entries it missed setup by 34.6 ps on 6 paths from the read select
-  to the `host_rx_data` ports after the clock tree (runs/08).
-- `make signoff` and `make views` have not yet run end to end.
+- Top hold (-8.0 ps at FF on 6 endpoints), slew (414 pins at SS) and clock-pin slew (82.6 ps on 8 pins):
+  the buffer ECO stage written for them has not finished a run; the scan SDC's lane timing is corrected
+  but not yet rerun.
+- Top IR drop 2.76% / 2.83% against 2%, and so the sum over both levels; the grid is unchanged.
+- The top's row in runs/signoff.csv, flat timing, the flat Gray and clock reports and the top clock report.
+- `make signoff` and `make views` have not run end to end; the plane's views have been collected by
+  `scripts/collect_views.sh`, the top's not.
 - The message model has not been run again with the RTL's rules for two of its fixes.
 
 ## RTL freeze
 
 The RTL was frozen at commit `54c56ed`. A later RTL change needs a reason from a report, a review or a failing
 test, written in its commit. Changes since: the output stage's load enables (`f0d24ff`, for the 62 ps setup
-miss of runs/07) and then its ring of entries with a registered read select (`45915dc`, for the 172 ps miss
-of the load enables, runs/08).
+miss of runs/07) then its ring of entries with a registered read select (`45915dc`, for the 172 ps miss
+of the load enables, runs/08), and a copy of the read select for each 32-bit port slice (`3311b01`, for the
+34.6 ps miss of the single select, runs/09).
 
 ## Using the repository
 
