@@ -37,6 +37,10 @@ dict lappend domains core_clk host_* {scan_in[0]} {scan_in[1]} {scan_in[2]} {sca
   {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}
 dict lappend domains apb_clk apb_psel apb_penable apb_pwrite {apb_paddr[*]} {apb_pwdata[*]} {apb_prdata[*]} \
   apb_pready apb_pslverr apb_irq {scan_in[8]} {scan_out[8]}
+for {set lane 0} {$lane < 8} {incr lane} {
+  dict lappend domains lane${lane}_rx_clk "lane${lane}_rx_data[*]"
+  dict lappend domains plane[expr {$lane / 2}]_tx_clk "lane${lane}_tx_data[*]"
+}
 for {set chain 9} {$chain < 41} {incr chain} {
   set plane [expr {($chain - 9) / 8}]
   set clock [lindex [list core_clk core_clk core_clk core_clk core_clk lane[expr {2 * $plane}]_rx_clk \
@@ -55,21 +59,6 @@ dict for {clock patterns} $domains {
     set_output_delay {*}$outside -max 1500 $outputs
     set_output_delay {*}$outside -min 0 $outputs
   }
-}
-
-# LANES
-# The lane data keep the SerDes interface's timing in every mode, against the clock at the pin
-# as in functional mode: the PHY's receive data stay 60 ps past the forwarded clock's edge, and
-# its transmit capture keeps 40 ps of hold. With the generic 0 ps minimum at the mean arrival,
-# the plane pins' own hold requirement (32 ps at FF from the plane's timing view) failed on
-# receive data that no PHY can deliver that early.
-for {set lane 0} {$lane < 8} {incr lane} {
-  set data [get_ports "lane${lane}_rx_data[*]"]
-  set_input_delay -clock lane${lane}_rx_clk -max 520 $data
-  set_input_delay -clock lane${lane}_rx_clk -min 60 $data
-  set data [get_ports "lane${lane}_tx_data[*]"]
-  set_output_delay -clock plane[expr {$lane / 2}]_tx_clk -max 480 $data
-  set_output_delay -clock plane[expr {$lane / 2}]_tx_clk -min -40 $data
 }
 
 source constraints/llr_top.async.sdc
