@@ -191,7 +191,15 @@ puts "FLOW before the buffer ECO: $slew_misses slew, $cap_misses capacitance and
 set handle [open $::flow(reports)/5_3_eco_buffers.txt w]
 puts $handle "before: $slew_misses slew, $cap_misses capacitance, $hold_misses hold misses"
 
-if {$slew_misses + $cap_misses + $hold_misses > 0} {
+# The buffer ECO is off at the top: its first run there (runs/09) inserted 227 cells and
+# rerouted 464 nets, and the detailed route stopped at 1,464 violations (783 shorts, 489
+# end-of-line keep-outs) against the wires left in place. The top keeps the swaps only, and
+# its slew, hold and clock-slew misses stay open.
+set buffer_eco_levels {llr_plane}
+if {$::flow(level) ni $buffer_eco_levels} {
+  puts "FLOW the buffer ECO is off at $::flow(level); misses left: $slew_misses slew, $cap_misses capacitance, $hold_misses hold"
+  puts $handle "off at this level"
+} elseif {$slew_misses + $cap_misses + $hold_misses > 0} {
   set_routing_layers -signal M2-$::flow(max_layer) -clock M4-$::flow(max_layer)
   foreach {layer adjustment} $::flow(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
