@@ -48,8 +48,14 @@ On the final database of that route (Vt-swap ECO only: 99 cells), the whole run 
 * slack: hold -8.0 ps at FF on 6 functional endpoints (host inputs whose registers sit close to the port
   buffers now under the pins, 32 ps late on the tree); in scan mode -43.6 ps at FF on 474 endpoints, the
   lane receive data into the plane pins. The scan SDC put the lane data at 0 ps minimum from the mean clock,
-  where the functional SDC has the PHY's 60 ps; the plane pins need 32 ps at FF. The scan SDC now keeps the
-  lane interface's timing in every mode.
+  where the functional SDC has the PHY's 60 ps; the plane pins need 32 ps at FF. Giving the scan SDC the
+  PHY's timing (``b950d6e``) failed sign-off's sdc check in CI's early run: the specification's scan-mode
+  port budget is at most 0 ns minimum and at least 1.5 ns maximum as written. It was reverted. The cause is
+  in the hierarchy: the plane's own scan SDC measures its lane ports from the mean arrival of its lane
+  registers (about 158 ps into its tree), while at the top ``at_mean_arrival`` skips the planes and the
+  lane clocks reach no other register, so the same 0 ps counts from the clock pin. The plane was closed
+  against the easier reference; the fix is hold delay on the plane's lane inputs against the clock at the
+  pin. Open.
 * clocks: clock-pin slew 82.6 ps at TT on 8 pins (limit 60), ``host_frame[17]``: one leaf ran 74 um down
   the channel between two SRAMs.
 * ir: 2.76% on VDD and 2.83% on VSS, against the top's share of 2%. The drop is spread over the whole top
@@ -75,3 +81,50 @@ only nets whose pins changed are routed again. The first attempt stopped in deta
 
 on nets that were not touched. The stage now takes the blocked pins from the router's log, unroutes their
 nets too, and routes again, three times at most.
+
+Second attempt (``2c11a37``): before the repair, 414 slew, 0 capacitance and 5 hold misses by the stage's own
+count; four wide clock leaves were split, and ``repair_design`` and hold repair added or resized 227 cells, so
+464 nets lost their wires. The router stopped twice more on a pin without access point (three pins in all),
+then routed, and its violations went 6,472, 1,850, 1,617, 1,470 and stayed at 1,464 for the remaining
+iterations::
+
+     783 violation type: Short
+     489 violation type: Lef58EolKeepOut
+      78 violation type: Metal Spacing
+      56 violation type: Lef58CutSpacingTable
+      49 violation type: Lef58SpacingEndOfLine
+       9 violation type: Cut Short
+
+The first ones listed lie in the channel west of the first SRAM pair (x 32 to 36 um), between new wires and
+wires left in place, clock leaves among them. The stage stopped there (``5_3_eco_failed.odb`` kept in the
+build). Diagnosis not done further: whether the router may move the wires left in place was not checked.
+The buffer ECO is now off at the top (the plane keeps it; it has no miss there), so the top's flow builds to
+GDS again with the swaps only, and its slew, hold and clock-slew misses stay open. Next: repair slew once more
+after the last incremental global route, where the 92 misses first appear, and reroute from there.
+
+Flat timing on the first final database
+---------------------------------------
+
+``make flat-timing THREADS=2`` on the netlists and SPEF of this run and of the plane's (table in
+``build/sta/flat_timing/flat_timing.txt``; the rows that matter):
+
+====  ===  ==========  ======  ======  ======  =====  =====  =====
+mode  cnr  group       setup   hier    delta   hold   hier   delta
+====  ===  ==========  ======  ======  ======  =====  =====  =====
+func  SS   core_clk    -107.1  +1.9    -109.0  +10.7  +0.7   +10.0
+func  SS   path delay  -50.1   +64.6   -114.7  -      -      -
+func  FF   core_clk    +145.1  +168.0  -22.9   -16.4  -8.1   -8.3
+scan  SS   path delay  -50.1   +64.6   -114.7  -      -      -
+scan  FF   core_clk    +2941   +2905   +36.1   -16.4  -8.1   -8.3
+====  ===  ==========  ======  ======  ======  =====  =====  =====
+
+Lane and transmit clocks are met flat in both modes (setup 92 to 153 ps better than hierarchical, hold
+about 2 ps worse). Two causes read from the worst flat paths:
+
+* core_clk setup, -107.1 ps at ``u_plane0/cfg_lock_timeout_q[14]``: one INVx4 at the top drives the
+  configuration bit to all four planes (83.3 fF, 202 ps slew), and the plane's first hold-delay cell
+  behind its pin (HB4xp67) then takes 677 ps. Through the plane's timing view the top met its worst
+  core_clk path at +1.9 ps, so the view gives this input far less delay at such a slew. The top needs a driver per plane for these broadcast nets.
+* path delay, -50.1 ps: the 600 ps maximum delay from ``core_rst_n`` to the lane reset synchronizers spans
+  both levels; the top used 429 ps of it to the plane pin and the plane 243 ps. The budget is not split
+  between the levels.

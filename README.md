@@ -19,8 +19,8 @@ SIGNOFF PASS (27 checks; figures of the files of `790c6ce`, unchanged and record
 `3311b01`). The top is routed with the current RTL and plane and streamed to GDS (runs/09): detailed route with
 no violation, and its first whole sign-off run passed 23 checks, DRC and LVS among them, and failed slack
 (hold), electrical (slew), clocks (clock-pin slew), IR drop and record. A buffer ECO stage for the slew, hold
-and clock misses is written (`flow/eco.tcl`); its first top run had not finished when these figures were
-taken. The IR drop at the top is open.
+and clock misses (`flow/eco.tcl`) ended its first top run with 1,464 route violations and is off at the top;
+those misses and the IR drop at the top are open.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ on the top routed from the RTL of `3311b01` and the flow of `9a3f88a`, before th
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
 | Setup / hold, plane, func and scan | met at SS / FF | +1.3 ps / +3.3 ps (sign-off, extracted) | runs/08 |
-| Setup / hold, top | met at SS / FF | +1.9 ps / -8.0 ps on 6 endpoints (func); scan -43.6 ps on 474 lane inputs under the old scan SDC | runs/09 |
+| Setup / hold, top | met at SS / FF | +1.9 ps / -8.0 ps on 6 endpoints (func); scan -43.6 ps at FF on 474 lane inputs at the plane pins | runs/09 |
 | `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 85.4 ps at global route (flow estimate); flat not yet reported | runs/08, runs/09 |
 | `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 519.2 ps mean at global route (flow estimate); flat not yet reported | runs/08, runs/09 |
 | Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx) | runs/08 |
@@ -68,8 +68,8 @@ Closed at this commit:
 Open (each stands in `signoff/pending`):
 
 - Top hold (-8.0 ps at FF on 6 endpoints), slew (414 pins at SS) and clock-pin slew (82.6 ps on 8 pins):
-  the buffer ECO stage written for them has not finished a run; the scan SDC's lane timing is corrected
-  but not yet rerun.
+  the buffer ECO written for them left 1,464 route violations on the top (runs/09) and is off there; in scan
+  mode the lane inputs miss hold by 43.6 ps at the plane pins (runs/09).
 - Top IR drop 2.76% / 2.83% against 2%, and so the sum over both levels; the grid is unchanged.
 - The top's row in runs/signoff.csv, flat timing, the flat Gray and clock reports and the top clock report.
 - `make signoff` and `make views` have not run end to end; the plane's views have been collected by
