@@ -128,3 +128,17 @@ about 2 ps worse). Two causes read from the worst flat paths:
 * path delay, -50.1 ps: the 600 ps maximum delay from ``core_rst_n`` to the lane reset synchronizers spans
   both levels; the top used 429 ps of it to the plane pin and the plane 243 ps. The budget is not split
   between the levels.
+
+Reports on the first final database
+-----------------------------------
+
+* ``make gray-report`` (flat): all 16 Gray pointer buses pass; worst skew 9.4 ps and delay 87.8 ps at SS.
+* ``make clock-report-top``: core_clk 11,001 registers, insertion 548.3 ps and skew 83.6 ps at SS
+  (66.8 ps at FF); the planes' core_clk pins at 256.2 to 273.4 ps against their 255 ps share. Pass.
+* ``make clock-report-flat``: core_clk over 37,217 registers, insertion 594.3 ps at SS (limit 595) and skew
+  129.6 ps at SS, 130.3 ps at FF, against 100 ps (``u_merge.head_hot[227]`` to
+  ``u_plane3/txq_data_q[48]``): a miss. Lane and transmit clocks pass (at most 177.2 ps insertion, 17.5 ps
+  skew). The late end is plane 3, whose pin the top's trunk reaches 18 ps after plane 0's.
+* ``make ir-sum``: 3.457% on VDD and 3.462% on VSS against 3%, a miss (top 2.76% / 2.83%).
+* ``make abstract-llr_top THREADS=8`` and ``scripts/collect_views.sh`` for both levels: GDS, LEF, Liberty a
+  corner (each in a session of its own), netlist, SPEF, SDC and pin order in ``build/views``.

@@ -157,5 +157,36 @@ One row for each run that decided something; the record beside it gives the caus
      - 0
      - 33,276
      - ``790c6ce``
+   * - 09-top-first-route (clock tree)
+     - ``llr_top``
+     - clock tree
+     - +15.1
+     - 0
+     - +5.7 (FF)
+     - not run
+     - not run
+     - 55,245
+     - ``9a3f88a``
+   * - 09-top-first-route (sign-off)
+     - ``llr_top``
+     - GDS, first whole sign-off run (23 passed, 7 failed)
+     - +1.9
+     - 0
+     - -8.0 (FF)
+     - 0
+     - 0
+     - 
+     - ``9a3f88a``
+   * - 09-top-first-route (buffer ECO)
+     - ``llr_top``
+     - ECO detailed route stopped
+     - 
+     - 
+     - 
+     - 
+     - 1,464
+     - 
+     - ``2c11a37``
+
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

@@ -18,7 +18,8 @@ controller.
 SIGNOFF PASS (27 checks; figures of the files of `790c6ce`, unchanged and recorded again after commit
 `3311b01`). The top is routed with the current RTL and plane and streamed to GDS (runs/09): detailed route with
 no violation, and its first whole sign-off run passed 23 checks, DRC and LVS among them, and failed slack
-(hold), electrical (slew), clocks (clock-pin slew), IR drop and record. A buffer ECO stage for the slew, hold
+(hold), electrical (slew), clocks (clock-pin slew), IR drop and record, and structure and levels, which
+are mended since (ports listed under `[[allow]]`; the plane's run repeated). A buffer ECO stage for the slew, hold
 and clock misses (`flow/eco.tcl`) ended its first top run with 1,464 route violations and is off at the top;
 those misses and the IR drop at the top are open.
 
@@ -34,14 +35,15 @@ on the top routed from the RTL of `3311b01` and the flow of `9a3f88a`, before th
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
 | Setup / hold, plane, func and scan | met at SS / FF | +1.3 ps / +3.3 ps (sign-off, extracted) | runs/08 |
 | Setup / hold, top | met at SS / FF | +1.9 ps / -8.0 ps on 6 endpoints (func); scan -43.6 ps at FF on 474 lane inputs at the plane pins | runs/09 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 85.4 ps at global route (flow estimate); flat not yet reported | runs/08, runs/09 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 519.2 ps mean at global route (flow estimate); flat not yet reported | runs/08, runs/09 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx) | runs/08 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); plane alone: at most 9.4 ps / 87.8 ps; flat not yet reported | runs/08 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 83.6 ps; flat 130.3 ps at FF (miss) | runs/08, runs/09 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 548.3 ps, plane pins 256 to 273 ps (share 255); flat 594.3 ps | runs/08, runs/09 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx); flat: 177.2 / 17.5 ps (lane), 103.8 / 1.7 ps (tx) | runs/08, runs/09 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16: at most 9.4 ps / 87.8 ps | runs/09 |
 | SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top 3.3% after the clock tree, utilization 54.1% at placement (flow reports) | runs/08, runs/09 |
 | Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70% / 0.63%; top 2.76% / 2.83%; sum 3.46% / 3.46% (VDD / VSS) | runs/08, runs/09 |
 | Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps; top 82.6 ps on 8 pins | runs/08, runs/09 |
 | Slew limit (sign-off) | 320 ps | plane met; top 414 pins over at SS, worst 706 ps | runs/09 |
+| Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup -107.1 ps flat against +1.9 ps, reset max delay -50.1 ps against +64.6 ps, hold -16.4 ps against -8.1 ps (misses) | runs/09 |
 | Coverage, lines / branches | 90% | 100% / 100% at both levels | CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | CI |
 | Cells | about 112,000 planned | plane 33,276; top 55,245 standard cells after the clock tree, 188,349 with four planes | runs/08, runs/09 |
@@ -63,7 +65,10 @@ Closed at this commit:
   whole sign-off run passed DRC, LVS, routing, equivalence, gate-level simulation, crossings, power,
   structure (after the `[[allow]]` entries) and setup.
 - Project scripts for flat timing, Gray buses, clock reports, SLVT share and utilization, and the IR sum, each
-  seen to fail on its bad case. The IR sum has run on both levels' reports (3.46% per rail, a miss).
+  seen to fail on its bad case, and run on the routed top (runs/09): Gray buses flat and the top's clock
+  report pass; flat timing, the flat clock skew and the IR sum are misses.
+- Hand-off views of both levels collected in `build/views` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC,
+  pin order).
 
 Open (each stands in `signoff/pending`):
 
@@ -71,9 +76,13 @@ Open (each stands in `signoff/pending`):
   the buffer ECO written for them left 1,464 route violations on the top (runs/09) and is off there; in scan
   mode the lane inputs miss hold by 43.6 ps at the plane pins (runs/09).
 - Top IR drop 2.76% / 2.83% against 2%, and so the sum over both levels; the grid is unchanged.
-- The top's row in runs/signoff.csv, flat timing, the flat Gray and clock reports and the top clock report.
-- `make signoff` and `make views` have not run end to end; the plane's views have been collected by
-  `scripts/collect_views.sh`, the top's not.
+- Flat timing: core_clk setup -107.1 ps at SS (one top inverter drives a configuration bit to all four
+  planes, 202 ps slew, and a plane's input delay cell then takes 677 ps), the 600 ps reset maximum delay
+  missed by 50.1 ps (not split between the levels), hold -16.4 ps at FF (runs/09).
+- Flat core_clk skew 130.3 ps against 100 ps.
+- The top's row in runs/signoff.csv.
+- `make signoff` and `make views` have not run end to end as single commands; their steps have run one by
+  one.
 - The message model has not been run again with the RTL's rules for two of its fixes.
 
 ## RTL freeze
