@@ -182,9 +182,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# The mesh repeats every mesh_pitch, VSS first and VDD half a pitch later. Its first VSS strap
+# is centred on the VSS bump column, and the bump grid is an odd number of half pitches, so
+# that each rail's bumps land on straps of their own net.
 set mesh_width $::flow(mesh_width)
-set mesh_spacing [expr {$::flow(bump_pitch) / 2.0 - $mesh_width}]
-set mesh_offset [expr {$::flow(bump_pitch) / 2.0 - $mesh_width / 2.0}]
+set mesh_pitch $::flow(mesh_pitch)
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set mesh_offset [expr {fmod($::flow(bump_origin), $mesh_pitch)}]
+set steps [expr {$::flow(bump_pitch) / $mesh_pitch}]
+if {abs($steps - round($steps)) > 1e-6 || int(round($steps)) % 2 == 0} {
+  error "FLOW bump pitch $::flow(bump_pitch) um puts the other rail's bumps off its straps at a mesh pitch of $mesh_pitch um"
+}
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -192,9 +200,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $::flow(m7_width) -pitch $::flow(m7_pitch) -offset 2.0 \
   -spacing [expr {$::flow(m7_pitch) / 2.0 - $::flow(m7_width)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $::flow(bump_pitch) \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [expr {$mesh_offset - $core_south}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $::flow(bump_pitch) \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [expr {$mesh_offset - $core_west}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -223,6 +231,12 @@ foreach net {VDD VSS} {
 # BUMPS
 # Each bump stands where an M9 strap crosses an M8 strap of its own net. The list is what the
 # IR analysis at sign-off takes as its sources.
+# The bumps of both rails lie on a grid of half the bump pitch from the first VSS bump.
+proc on_bump_grid {coordinate} {
+  set half [expr {$::flow(bump_pitch) / 2.0}]
+  set rest [expr {fmod($coordinate - $::flow(bump_origin) + 1000 * $half, $half)}]
+  return [expr {min($rest, $half - $rest) < 1e-3}]
+}
 set handle [open $::flow(reports)/bumps.txt w]
 foreach net {VDD VSS} {
   set vertical {}
@@ -245,7 +259,10 @@ foreach net {VDD VSS} {
     lassign $strap x0 y0 x1 y1
     foreach cross $horizontal {
       lassign $cross u0 v0 u1 v1
-      if {$u0 <= $x0 && $u1 >= $x1 && $v0 >= $y0 && $v1 <= $y1} {
+      set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+      set y [expr {($v0 + $v1) / 2.0 / $dbu}]
+      set on_grid [expr {[on_bump_grid $x] && [on_bump_grid $y]}]
+      if {$on_grid && $u0 <= $x0 && $u1 >= $x1 && $v0 >= $y0 && $v1 <= $y1} {
         puts $handle [format "%s M9 %.3f %.3f" $net [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($v0 + $v1) / 2.0 / $dbu}]]
       }
     }

@@ -32,8 +32,13 @@ set ::flow(pin_layer_horizontal) M4
 # POWER GRID
 set ::flow(m7_width) 0.544
 set ::flow(m7_pitch) 10.8
-set ::flow(mesh_width) 1.6
-set ::flow(bump_pitch) 40.0             ;# each rail, the two rails 20 um apart
+# M8 and M9 carry nothing else, so the mesh is as dense as the deck's 2 um strap width allows
+# at 2 um spacing. At a 40 um pitch, one 1.6 um strap each, the top dropped 2.76% on VDD and
+# 2.83% on VSS, spread evenly between bumps (runs/10).
+set ::flow(mesh_width) 2.0
+set ::flow(mesh_pitch) 8.0
+set ::flow(bump_pitch) 40.0             ;# each rail, the two rails 20 um apart in x and y
+set ::flow(bump_origin) 19.2            ;# um, the first VSS bump in x and in y
 set ::flow(cut_pitch_m6_m7) 0.078
 set ::flow(cut_pitch_m8_m9) 0.114
 
