@@ -14,6 +14,12 @@ foreach {port clock} $resets {
   set_max_delay -ignore_clock_latency 600 -from [get_ports $port]
   set_false_path -hold -from [get_ports $port]
 }
+# FLOW: core_rst_n crosses the whole top to the planes, whose own paths from their pin take up
+# to 243 ps (flat timing, runs/09), and flat timing then missed the 600 ps bound by 50 ps. The
+# flow gives the top's part 400 ps, of which the planes' views take up to 71 ps at their pins.
+if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
+  set_max_delay -ignore_clock_latency 400 -from [get_ports core_rst_n]
+}
 
 # CONFIGURATION HANDSHAKE
 # The request and acknowledge toggles must reach their first synchronizer stage within 600 ps,

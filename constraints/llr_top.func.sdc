@@ -22,8 +22,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # SCAN ENABLE
 # Functional mode holds scan_en low. The flow sets flow_scan_en_free to time it as a plain
-# input instead, so that shift paths stay timed and get hold repair.
-if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
+# input instead, so that shift paths stay timed and get hold repair. The flow's session also
+# takes the margins marked FLOW below; sign-off and the views never read them.
+set flow_session [expr {[info exists ::flow_scan_en_free] && $::flow_scan_en_free}]
+if {$flow_session} {
   source constraints/llr_top.scan_en.sdc
 } else {
   set_case_analysis 0 [get_ports scan_en]
@@ -39,6 +41,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set data [get_ports "lane${lane}_rx_data[*]"]
   set_input_delay -clock lane${lane}_rx_clk -max 520 $data
   set_input_delay -clock lane${lane}_rx_clk -min 60 $data
+  # FLOW: scan mode lets a lane input change 0 ps after its clock's mean register arrival,
+  # which at the top, where no register takes a lane clock, is the edge at the port. The planes
+  # need 32 ps of hold at their lane pins at FF: the functional 60 ps covers it and scan mode's
+  # 0 ps did not (-43.6 ps on 474 pins, runs/09). The flow repairs hold against the scan bound.
+  if {$flow_session} {
+    set_input_delay -clock lane${lane}_rx_clk -min 0 $data
+  }
   set data [get_ports "lane${lane}_tx_data[*]"]
   set_output_delay -clock plane[expr {$lane / 2}]_tx_clk -max 480 $data
   set_output_delay -clock plane[expr {$lane / 2}]_tx_clk -min -40 $data
@@ -51,6 +60,11 @@ set host_inputs [get_ports {host_tx_valid host_tx_data[*] host_rx_ready}]
 set host_outputs [get_ports {host_tx_ready host_rx_valid host_rx_data[*]}]
 set_input_delay {*}$outside -max 425 $host_inputs
 set_input_delay {*}$outside -min 0 $host_inputs
+# FLOW: host inputs into their frame registers lost 22 ps of hold at FF between global route
+# and the routed extraction (runs/09), where the flow's 12 ps margin left them 8 ps short.
+if {$flow_session} {
+  set_input_delay {*}$outside -min -20 $host_inputs
+}
 set_output_delay {*}$outside -max 425 $host_outputs
 set_output_delay {*}$outside -min 0 $host_outputs
 

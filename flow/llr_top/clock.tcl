@@ -112,6 +112,10 @@ if {$::env(CTS_STEP) eq "tree"} {
       $iterm connect $net
     }
   }
+  # A leaf that the clustering left 74 um long, down the channel between two SRAMs, gave its
+  # registers 82.6 ps of clock-pin slew at TT against 60 (runs/09). Leaves wider than 45 um are
+  # split as in the plane.
+  split_wide_leaves $buffer 45.0
   attach_macro_clocks $srams $buffer 2
   buffer_clock_ports $buffer
   set root [[[$block findInst clkbuf_port_core_clk] findITerm Y] getNet]

@@ -8,6 +8,48 @@ set_derates
 set_wire_model
 set_latency_estimate
 
+# A buffer for each plane's loads on every signal net that feeds more than one plane,
+# placed the given distance above the pins' centre; returns the new instances' names.
+proc buffer_plane_branches {master above} {
+  set block [flow_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set by_plane [dict create]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::flow(blocks)} {
+        dict lappend by_plane [$inst getName] $iterm
+      }
+    }
+    if {[dict size $by_plane] < 2} {
+      continue
+    }
+    dict for {plane iterms} $by_plane {
+      set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+      set y [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + $above}]
+      set name "plane_branch_[llength $added]"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      lappend added $name
+    }
+  }
+  return $added
+}
+
 # The planes' clock pins see only the top's trunk, since their timing view counts the
 # plane's own tree from the pin.
 foreach inst [[flow_block] getInsts] {
@@ -74,6 +116,16 @@ if {$step eq "global"} {
   # A fanout limit makes repair build real trees for scan_en and the wide select nets, which
   # otherwise only get their slew mended.
   set_max_fanout $::flow(max_fanout) [current_design]
+
+  # PLANE BRANCHES
+  # The planes' timing views are scalar, taken with their own port drivers, so the top sees
+  # no cost in a slow edge at a plane pin. Flat timing found a configuration bit that one
+  # inverter sent to all four planes with a 202 ps edge, behind which a plane's delay cell
+  # took 677 ps and missed setup by 107 ps (runs/09). Each plane's share of a net that feeds
+  # several planes gets a buffer of its own just above its pins. They are not marked
+  # dont_touch, since repair then cannot buffer the wire ahead of them (RSZ-3006).
+  set branches [buffer_plane_branches [kit_cell BUFx4 LVT] 1.0]
+  puts "FLOW plane branch buffers: [llength $branches]"
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100
