@@ -49,11 +49,14 @@ set place_args [expr {[info exists ::flow(max_displacement)] ? [list -max_displa
 # select nets that cross the SRAMs, so timing is repaired again on the routed parasitics.
 # Hold keeps 12 ps here: with 6 ps the plane's port inputs, whose registers hang on a long
 # clock branch, lost up to 8.8 ps to detailed routing and missed by 2.8 ps at FF (runs/08).
-set hold_margin 12
+# A level may keep more (hold_margin).
+set hold_margin [expr {[info exists ::flow(hold_margin)] ? $::flow(hold_margin) : 12}]
 # Slew keeps a 15% margin: repaired to the limit here, 19 plane pins on six nets ended up to
 # 13% over it once detailed routing and extraction had run (runs/06). Capacitance keeps 20%:
-# at 10% a net to an SRAM write-data pin still ended 1% over (runs/08).
-repair_design -slew_margin 15 -cap_margin 20
+# at 10% a net to an SRAM write-data pin still ended 1% over (runs/08). A level may keep more
+# slew margin (slew_margin).
+set slew_margin [expr {[info exists ::flow(slew_margin)] ? $::flow(slew_margin) : 15}]
+repair_design -slew_margin $slew_margin -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 allow_delay_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -73,6 +76,16 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_
 # repaired once more, with small buffers that the legalizer places near their loads.
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
 
+global_route -start_incremental
+detailed_placement {*}$place_args
+global_route -end_incremental -allow_congestion
+
+# The routes of the moved and new cells change the loads once more: at the top, 92 pins were
+# over the slew limit after the last incremental route, and 414 after detailed routing
+# (runs/09). Slew and capacitance are repaired again on these routes, and only then is the
+# route final.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin 20
 global_route -start_incremental
 detailed_placement {*}$place_args
 utl::teeStringBegin

@@ -45,6 +45,11 @@ set ::flow(cut_pitch_m8_m9) 0.114
 # ROUTING
 set ::flow(layer_adjustments) {M2 0.35 M3 0.25 M4 0.1 M5 0.1 M6 0.1 M7 0.1}   ;# 7,515 overflows at the plane's 0.6 to 0.15
 set ::flow(max_layer) M7                ;# M8 and M9 carry the supply mesh only
+# 414 pins ended over the slew limit after detailed routing, against 92 at global route
+# (runs/09), so slew keeps more margin at global route. Hold keeps the default 12 ps: at 20 ps,
+# hold repair at global route had 6,647 endpoints to mend and had not ended after 35 minutes
+# (runs/10). The inputs that lost hold after global route get their margin in the SDC.
+set ::flow(slew_margin) 30              ;# percent
 
 # PLACEMENT
 set ::flow(density) 0.62
