@@ -119,7 +119,7 @@ Power
 -----
 
 - One supply pair, ``VDD`` and ``VSS``. The top's supply pins are on its M9 mesh, and the M8/M9 mesh covers
-  the block outside the notch.
+  the block outside the notch: on each layer a 2 um strap of each rail every 8 um, VSS and VDD 4 um apart.
 - Signals inside the block use M1 to M7, and M8 and M9 carry power. Chip signals are routed around the block,
   not over it.
 - The IR analysis feeds the mesh at bumps on a 40 um grid over the block and takes those bumps as ideal

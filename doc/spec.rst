@@ -625,8 +625,9 @@ Routing and power
 - Signals route on M1 to M6 in the planes and on M1 to M7 at the top. M8 and M9 carry power only.
 - Planes have M1/M2 rails and M5/M6 straps, with their supply pins on M6. SRAM power pins on M4 are joined by
   M5 straps.
-- The top adds M7 straps at a coarse pitch, which also join the planes' M6 pins, and an M8/M9 mesh. The mesh
-  is fed at bumps on a 40 um grid, and the IR analysis takes those bumps as its sources.
+- The top adds M7 straps at a coarse pitch, which also join the planes' M6 pins, and an M8/M9 mesh of 2 um
+  straps, each rail every 8 um on both layers. The mesh is fed at bumps on a 40 um grid, and the IR analysis
+  takes those bumps as its sources.
 - Static IR drop may not exceed 3% per rail. The drops of the two levels add, so we share it as 1% in the
   plane and 2% at the top.
 - For IR analysis a ``fakeram_256x64`` counts 2.5 mW and a ``fakeram_256x128`` 4 mW, so 5 mW per plane and 32

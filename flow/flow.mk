@@ -9,6 +9,7 @@ YOSYS ?= yosys
 flow_design = $(or $(DESIGN_JSON),designs/$(1).json)
 flow_rtl = $(shell python3 -c 'import json; d = json.load(open("$(call flow_design,$(1))")); print(" ".join(d["files"]))')
 # flow.tcl and what it sources; clock.tcl and route.tcl count only for the stages that read them
+# (the top's placement reads clock.tcl for its buffer insertion)
 flow_lib = $(addprefix flow/lib/,flow.tcl kit.tcl timing.tcl pins.tcl scan.tcl checks.tcl place.tcl)
 # The flow reads the functional SDC and what it sources; the scan-mode SDC serves sign-off only.
 flow_sdc = $(filter-out constraints/$(1).scan.sdc,$(sort $(wildcard constraints/$(1).*.sdc)))
@@ -46,11 +47,11 @@ floorplan-%: synth-%
 	  $(call flow_openroad,$*,2_floorplan,flow/$*/floorplan.tcl))
 
 gplace-%: floorplan-%
-	$(call flow_stage,$*,build/$*/3_1_gplace.odb,build/$*/2_floorplan.odb flow/$*/place.tcl $(call flow_common,$*),\
+	$(call flow_stage,$*,build/$*/3_1_gplace.odb,build/$*/2_floorplan.odb flow/$*/place.tcl flow/lib/clock.tcl $(call flow_common,$*),\
 	  PLACE_STEP=global $(call flow_openroad,$*,3_1_gplace,flow/$*/place.tcl))
 
 place-%: gplace-%
-	$(call flow_stage,$*,build/$*/3_place.odb,build/$*/3_1_gplace.odb flow/$*/place.tcl $(call flow_common,$*),\
+	$(call flow_stage,$*,build/$*/3_place.odb,build/$*/3_1_gplace.odb flow/$*/place.tcl flow/lib/clock.tcl $(call flow_common,$*),\
 	  PLACE_STEP=detail $(call flow_openroad,$*,3_place,flow/$*/place.tcl))
 
 ctree-%: place-%

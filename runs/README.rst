@@ -187,6 +187,26 @@ One row for each run that decided something; the record beside it gives the caus
      - 1,464
      - 
      - ``2c11a37``
+   * - 10-top-second-route (hold margin 20 ps)
+     - ``llr_top``
+     - global route stopped in hold repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``323ad52``
+   * - 10-top-second-route (sign-off)
+     - ``llr_top``
+     - GDS, second whole sign-off run (25 passed)
+     - +3.4
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0
+     - 56,571
+     - ``a3c079e``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

@@ -282,11 +282,17 @@ proc report_corner_slack {corners} {
 # A buffer at (x, y) um, fed from a net, taking over the given loads on a net of its own.
 # Returns the new net.
 proc insert_clock_buffer {input loads master name x y} {
+  return [insert_placed_buffer $input $loads $master $name clknet_$name CLOCK $x $y]
+}
+
+# A buffer of the given master placed at x y um, driven by the input net, driving the given
+# loads on a new net of the given name and type; returns the new net.
+proc insert_placed_buffer {input loads master name net_name type x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType $type
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/clock.tcl
 set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "global"}]
 flow_begin [expr {$step eq "global" ? "3_1_gplace" : "3_place"}]
 load_stage [expr {$step eq "global" ? "2_floorplan" : "3_1_gplace"}]
@@ -34,16 +35,7 @@ proc buffer_plane_branches {master above} {
       set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
       set y [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + $above}]
       set name "plane_branch_[llength $added]"
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set branch [odb::dbNet_create $block ${name}_net]
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $buffer setPlacementStatus PLACED
+      insert_placed_buffer $net $iterms $master $name ${name}_net SIGNAL $x $y
       lappend added $name
     }
   }

@@ -9,44 +9,41 @@ kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% 
 
 ![llr_top after detailed route](runs/llr_top_routed.png)
 
-The picture is the instance map of the top's final database of runs/09 (routed with no violation, before
-the buffer ECO; made by `scripts/layout_picture.py`): grey, the four planes along the south edge and the
-eight reorder SRAMs; colours, the top's own units; hatched, the northeast notch kept for the management
-controller.
+The picture is the instance map of the top's final database of runs/10 (routed with no violation; made by
+`scripts/layout_picture.py`): grey, the four planes along the south edge and the eight reorder SRAMs;
+colours, the top's own units; hatched, the northeast notch kept for the management controller.
 
 **Status: not signed off.** The plane is signed off: its whole `signoff run` on the current files ends in
 SIGNOFF PASS (27 checks; figures of the files of `790c6ce`, unchanged and recorded again after commit
-`3311b01`). The top is routed with the current RTL and plane and streamed to GDS (runs/09): detailed route with
-no violation, and its first whole sign-off run passed 23 checks, DRC and LVS among them, and failed slack
-(hold), electrical (slew), clocks (clock-pin slew), IR drop and record, and structure and levels, which
-are mended since (ports listed under `[[allow]]`; the plane's run repeated). A buffer ECO stage for the slew, hold
-and clock misses (`flow/eco.tcl`) ended its first top run with 1,464 route violations and is off at the top;
-those misses and the IR drop at the top are open.
+`3311b01`). The top is routed with the current RTL and plane and streamed to GDS, and its second whole sign-off
+run (runs/10, flow of `a3c079e`) passed 25 checks, DRC, LVS, IR drop and clocks among them. It is open on
+three: hold (-2.3 ps at FF on 3 scan-shift endpoints), slew (40 pins at SS, worst 572 ps) and the run record;
+`ir` and `clocks` reported only that their pending rows were now to be removed, which is done.
 
 ## Targets and results
 
 Plane figures are from the whole `signoff run` on the files of commit `790c6ce`, repeated with the same figures
-after commit `3311b01` ([runs/08](runs/08-top-pin-access.rst)); top figures from the first whole `signoff run`
-on the top routed from the RTL of `3311b01` and the flow of `9a3f88a`, before the buffer ECO
-([runs/09](runs/09-top-first-route.rst)); function figures from CI on commit `5d4eac1`.
+after commit `3311b01` ([runs/08](runs/08-top-pin-access.rst)); top figures from the second whole `signoff run`
+on the top routed from the RTL of `3311b01` and the flow of `a3c079e` ([runs/10](runs/10-top-second-route.rst));
+function figures from CI on commit `5d4eac1`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
 | Setup / hold, plane, func and scan | met at SS / FF | +1.3 ps / +3.3 ps (sign-off, extracted) | runs/08 |
-| Setup / hold, top | met at SS / FF | +1.9 ps / -8.0 ps on 6 endpoints (func); scan -43.6 ps at FF on 474 lane inputs at the plane pins | runs/09 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 83.6 ps; flat 130.3 ps at FF (miss) | runs/08, runs/09 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 548.3 ps, plane pins 256 to 273 ps (share 255); flat 594.3 ps | runs/08, runs/09 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx); flat: 177.2 / 17.5 ps (lane), 103.8 / 1.7 ps (tx) | runs/08, runs/09 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16: at most 9.4 ps / 87.8 ps | runs/09 |
-| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top 3.3% after the clock tree, utilization 54.1% at placement (flow reports) | runs/08, runs/09 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70% / 0.63%; top 2.76% / 2.83%; sum 3.46% / 3.46% (VDD / VSS) | runs/08, runs/09 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps; top 82.6 ps on 8 pins | runs/08, runs/09 |
-| Slew limit (sign-off) | 320 ps | plane met; top 414 pins over at SS, worst 706 ps | runs/09 |
-| Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup -107.1 ps flat against +1.9 ps, reset max delay -50.1 ps against +64.6 ps, hold -16.4 ps against -8.1 ps (misses) | runs/09 |
+| Setup / hold, top | met at SS / FF | +3.4 ps / -2.3 ps on 3 scan-shift endpoints (both modes); lane inputs met in scan mode | runs/10 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 94.9 ps; flat 106.8 ps at FF, 103.4 ps at SS (miss) | runs/08, runs/10 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 560.3 ps, plane pins 238 to 247 ps (share 255); flat 568.8 ps | runs/08, runs/10 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx); flat: 177.2 / 17.5 ps (lane), 103.8 / 1.7 ps (tx) | runs/08, runs/10 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16: at most 9.4 ps / 87.8 ps | runs/10 |
+| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top 3.2% after the clock tree, utilization 54.1% at placement (flow reports) | runs/08, runs/10 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70% / 0.63%; top 1.34% / 1.66%; sum 2.04% / 2.29% (VDD / VSS) | runs/08, runs/10 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps; top 53.2 ps | runs/08, runs/10 |
+| Slew limit (sign-off) | 320 ps | plane met; top 40 pins over at SS, worst 572 ps | runs/10 |
+| Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup -3.7 ps flat against +3.1 ps, hold -4.3 ps against -2.3 ps (misses); reset maximum delay +11.1 ps | runs/10 |
 | Coverage, lines / branches | 90% | 100% / 100% at both levels | CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | CI |
-| Cells | about 112,000 planned | plane 33,276; top 55,245 standard cells after the clock tree, 188,349 with four planes | runs/08, runs/09 |
+| Cells | about 112,000 planned | plane 33,276; top 56,571 standard cells after the clock tree, 189,675 with four planes | runs/08, runs/10 |
 
 ## What is closed and what is open
 
@@ -59,28 +56,34 @@ Closed at this commit:
 - The plane to GDS: SLVT clock trees with a buffer at each clock pin and wide leaves split, detailed route
   with no violation, a Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views written
   one corner a session from an SDC without drivers. Its whole sign-off run ends in SIGNOFF PASS (runs/08).
-- The top to GDS (runs/09): floorplan with every macro pin on a routing track (checked at both levels, with
-  a bad case in CI) and a routing band along the notch; host port buffers held under their pins in global
-  placement; its clock tree and global route with no overflow; detailed route with no violation. Its first
-  whole sign-off run passed DRC, LVS, routing, equivalence, gate-level simulation, crossings, power,
-  structure (after the `[[allow]]` entries) and setup.
+- The top to GDS (runs/09, runs/10): floorplan with every macro pin on a routing track (checked at both
+  levels, with a bad case in CI) and a routing band along the notch; an M8/M9 mesh of 2 um straps every 8 um
+  per rail under the 40 um bump grid; host port buffers held under their pins in global placement; a buffer
+  for each plane's share of a net that feeds several planes; clock leaves wider than 45 um split; slew repaired
+  again after the last incremental global route; its clock tree and global route with no overflow; detailed
+  route with no violation. Its second whole sign-off run passed DRC, LVS, IR drop (1.34% / 1.66%), clocks
+  (clock-pin slew 53.2 ps, port skew 46.5 ps against 47.1), routing, equivalence, gate-level simulation,
+  crossings, power, structure and setup (+3.4 ps at SS).
 - Project scripts for flat timing, Gray buses, clock reports, SLVT share and utilization, and the IR sum, each
-  seen to fail on its bad case, and run on the routed top (runs/09): Gray buses flat and the top's clock
-  report pass; flat timing, the flat clock skew and the IR sum are misses.
-- Hand-off views of both levels collected in `build/views` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC,
-  pin order).
+  seen to fail on its bad case, and run on the routed top of runs/10: the IR sum (2.04% / 2.29%) and the
+  top's clock report pass, and flat timing meets the reset bound; flat core_clk setup and hold and the flat
+  clock skew are misses.
+- Hand-off views of both levels collected in `build/views` from the first routed top (runs/09): GDS, LEF,
+  Liberty a corner, netlist, SPEF, SDC, pin order. They have not been collected again from runs/10.
 
 Open (each stands in `signoff/pending`):
 
-- Top hold (-8.0 ps at FF on 6 endpoints), slew (414 pins at SS) and clock-pin slew (82.6 ps on 8 pins):
-  the buffer ECO written for them left 1,464 route violations on the top (runs/09) and is off there; in scan
-  mode the lane inputs miss hold by 43.6 ps at the plane pins (runs/09).
-- Top IR drop 2.76% / 2.83% against 2%, and so the sum over both levels; the grid is unchanged.
-- Flat timing: core_clk setup -107.1 ps at SS (one top inverter drives a configuration bit to all four
-  planes, 202 ps slew, and a plane's input delay cell then takes 677 ps), the 600 ps reset maximum delay
-  missed by 50.1 ps (not split between the levels), hold -16.4 ps at FF (runs/09).
-- Flat core_clk skew 130.3 ps against 100 ps.
+- Top hold: -2.3 ps at FF on 3 scan-shift endpoints, a register's QN straight into the next register's SI
+  (runs/10).
+- Top slew: 40 pins at SS, worst 572 ps: a 150 um net to plane branch buffers, the core reset synchronizer's
+  reset pins, and constant `apb_prdata` outputs whose buffers were placed between planes 1 and 2, 150 um from
+  their pins (runs/10). The buffer ECO of `flow/eco.tcl` stays off at the top since runs/09.
+- Flat timing: core_clk setup -3.7 ps at SS (`u_out_stage.slice_select`, +3.1 ps hierarchical) and hold -4.3 ps
+  at FF (a configuration input of plane 2) (runs/10).
+- Flat core_clk skew 106.8 ps at FF against 100 ps (runs/10).
 - The top's row in runs/signoff.csv.
+- The 600 ps reset bound is split between the levels in the top's flow only (400 ps to the plane pins); the
+  plane's own SDC still allows it the whole 600 ps, and the plane takes 243 ps of it (runs/09).
 - `make signoff` and `make views` have not run end to end as single commands; their steps have run one by
   one.
 - The message model has not been run again with the RTL's rules for two of its fixes.
