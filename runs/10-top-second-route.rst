@@ -83,7 +83,22 @@ Whole sign-off run
 
 Project reports on this run's outputs:
 
-* ``make flat-timing THREADS=3``: core_clk setup -3.7 ps at SS flat against +3.1 ps hierarchical, at
+* ``make flat-timing THREADS=3`` (table in ``build/sta/flat_timing/flat_timing.txt``; the rows that matter,
+  worst slack in ps, hierarchical being the worse of the top on the plane's Liberty and the plane alone):
+
+  ====  ===  ==========  ======  ======  ======  =====  =====  =====
+  mode  cnr  group       setup   hier    delta   hold   hier   delta
+  ====  ===  ==========  ======  ======  ======  =====  =====  =====
+  func  SS   core_clk    -3.7    +3.1    -6.8    +15.6  +15.6  0.0
+  func  SS   path delay  +11.1   +109.0  -97.9   -      -      -
+  func  FF   core_clk    +131.9  +108.0  +23.9   -4.3   -2.3   -2.0
+  func  FF   path delay  +166.3  +228.5  -62.2   -      -      -
+  scan  SS   core_clk    +2747   +2744   +3.7    +15.6  +15.6  0.0
+  scan  FF   core_clk    +2869   +2845   +23.8   -4.3   -2.3   -2.0
+  ====  ===  ==========  ======  ======  ======  =====  =====  =====
+
+  Lane, transmit and APB clocks are met flat in both modes (lane setup at least 300.6 ps, hold at least
+  31.8 ps at SS). In words: core_clk setup -3.7 ps at SS flat against +3.1 ps hierarchical, at
   ``u_out_stage.slice_select[1][0]`` (-107.1 ps in runs/09); hold -4.3 ps at FF flat against -2.3 ps, at
   ``u_plane2/cfg_force_fail_q`` (-16.4 ps in runs/09); the reset maximum delay now met flat, +11.1 ps at SS
   (-50.1 ps in runs/09). Lane and transmit clocks are met flat in both modes.
