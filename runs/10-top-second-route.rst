@@ -108,3 +108,21 @@ Project reports on this run's outputs:
   103.4 ps at SS and 106.8 ps at FF against 100 ps (``host_frame[88]`` to ``u_plane1/txq_data_q[48]``): still a
   miss, from 130.3 ps. Lane and transmit clocks pass.
 * ``make gray-report`` (flat): all 16 Gray pointer buses pass; worst skew 9.4 ps and delay 87.8 ps at SS.
+
+Buffer ECO trial on this database
+---------------------------------
+
+After the sign-off run, the buffer ECO of ``flow/eco.tcl`` was tried at the top with margins of 0% for slew and
+capacitance and 2 ps for hold, so that it would touch only what sign-off had found (a working-tree edit, not
+committed). Before it the flow counted 40 slew, 0 capacitance and 4 hold misses, the same as sign-off. It split
+one clock leaf (45.9 um), inserted or resized 12 cells and unrouted 25 nets, against 227 cells and 464 nets in
+runs/09. Its detailed route then stopped twice with::
+
+   [ERROR DRT-1231] Pin buffer_frame\[1653\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin buffer_frame\[1273\]$_DFF_P_/SE does not have access point
+
+(and ``drain_frame[319]``'s SE with the first), scan-enable pins of registers next to the new cells, on nets
+that the ECO had not touched. The stage unrouted those nets and routed again each time; the third route had
+139 violations halfway through its first iteration after 16 minutes when it was stopped, for lack of time in
+the session. Nothing of it was kept: the final database and the figures above are those of the swaps only.
+Whether the router reaches zero on so small an ECO is not known.

@@ -207,6 +207,16 @@ One row for each run that decided something; the record beside it gives the caus
      - 0
      - 56,571
      - ``a3c079e``
+   * - 10-top-second-route (buffer ECO trial)
+     - ``llr_top``
+     - ECO detailed route stopped by hand
+     - 
+     - 
+     - 
+     - 
+     - 139 (first iteration, half done)
+     - 
+     - ``623d15b`` with a working-tree edit
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

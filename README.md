@@ -77,7 +77,8 @@ Open (each stands in `signoff/pending`):
   (runs/10).
 - Top slew: 40 pins at SS, worst 572 ps: a 150 um net to plane branch buffers, the core reset synchronizer's
   reset pins, and constant `apb_prdata` outputs whose buffers were placed between planes 1 and 2, 150 um from
-  their pins (runs/10). The buffer ECO of `flow/eco.tcl` stays off at the top since runs/09.
+  their pins (runs/10). The buffer ECO of `flow/eco.tcl` stays off at the top since runs/09; a trial limited to sign-off's
+  misses (12 cells, 25 nets) was stopped by hand in its detailed route at 139 violations (runs/10).
 - Flat timing: core_clk setup -3.7 ps at SS (`u_out_stage.slice_select`, +3.1 ps hierarchical) and hold -4.3 ps
   at FF (a configuration input of plane 2) (runs/10).
 - Flat core_clk skew 106.8 ps at FF against 100 ps (runs/10).
