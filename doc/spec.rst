@@ -769,19 +769,36 @@ Rumur outside CI. Each model must finish within five minutes, and says at its to
   overflows, that no frame is lost or duplicated, tag order, the six-cycle latency, and that one frame per
   cycle is reachable.
 
-Results (``make model``, 2 threads): the message model reaches 3.77 million states in 132 s and the merge model
-4.36 million in 185 s, with no violation. Each fails within a minute with one of its rules turned off
-(``make -C model mutants``).
+Results of ``make model`` at 2 threads, with the model's own fixes: the message model reached 3.77 million states
+in 132 s and the merge model 4.36 million in 185 s, with no violation. At one thread the merge model does not
+end within the five minutes. Each model fails with one of its rules turned off (``make -C model mutants``,
+122 s at most at one thread).
 
 The message model found three faults, now rules of section Start, failure and re-enable and rows 16 to 18 of
-the design review. For two of them the RTL takes another fix than the model does, and the model has not been
-run again with the RTL's fix:
+the design review. For two of them the RTL takes another fix than the model first did. The model follows the
+RTL by default, and with ``RTL_INIT_FAIL`` and ``RTL_HANDSHAKE_TIMEOUT`` set false it takes its own fix again and
+repeats the earlier result (3.77 million states).
 
-- An init without an acknowledge while up. The model restarts the handshake of the end that receives it. The
-  RTL fails that plane and reports it, as the plan asks, and software re-enables it.
-- A re-enabled plane's old frames against the tag space. The model stops new tags while such a plane is in
-  its handshake, since its tag space of 8 cannot show a time bound. The RTL bounds the handshake by
-  ``lock_timeout`` instead.
+- An init without an acknowledge while up. The end that receives it fails and reports it, and software
+  re-enables it. The model's own fix restarted that end's handshake.
+- A re-enabled plane's old frames against the tag space. New tags are issued during the handshake, and the
+  plane fails once the far host has taken ``HANDSHAKE_STEPS`` frames since the handshake began. The bound is
+  the share of a lap that the RTL can carry within the largest ``lock_timeout`` (about 38,000 of 65,024 tags),
+  rounded up. The handshake may end at any point before it. A timeout after fewer frames and a far plane's
+  handshake timeout are left out, since a forced failure covers them.
+
+With the RTL's rules the message model reaches 3.61 million states in 205 s on one thread with no violation.
+Its three host frames never reach the bound, so that run does not exercise the timeout.
+
+``make -C model lap`` runs the message model with 8 tags, a reorder buffer of two and eight host frames, and it
+fails: the merge takes a stale frame as new data. A plane fails while it holds a frame that the far host has
+already taken, and it is re-enabled before that frame drains. The other plane carries four frames, the
+handshake times out, and two frames already in the far reorder buffer pass the head before the drained copy
+arrives. In the RTL the same sequence moves the head by at most 1 + 38,000 + 512 tags, well inside the 65,024
+of a lap, but a tag space of four reorder buffers cannot show that margin, and a run with 12 tags does not end
+within five minutes. The miss stays listed. Note that nothing bounds how often the same old frame can sit
+through a timed-out handshake when software re-enables before the drain: two such handshakes can carry about
+76,000 frames, more than a lap, and that case has not been checked.
 
 Where the specification was silent the model decides as follows:
 

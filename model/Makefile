@@ -5,13 +5,13 @@ THREADS := 2
 TIME_LIMIT := 300
 MODELS := llr_link llr_merge
 
-.PHONY: model ref mutants clean
+.PHONY: model lap ref mutants clean
 
 model: $(MODELS:%=$(BUILD)/%.pass)
 
 # VERIFIERS
 
-$(BUILD)/%.pass: %.m
+define check
 	@command -v rumur > /dev/null || { echo "rumur is not installed (apt-get install -y rumur)" >&2; exit 1; }
 	@mkdir -p $(BUILD)
 	@rm -f $@
@@ -25,6 +25,27 @@ $(BUILD)/%.pass: %.m
 	fi
 	@grep -a "cover\|rules fired in" $(BUILD)/$*.log
 	@touch $@
+endef
+
+$(BUILD)/%.pass: %.m
+	$(check)
+
+# LAP OF THE TAG SPACE
+
+# Eight tags, a reorder buffer of two and frames beyond the buffer dropped as in
+# the hardware let the head lap the tag space, which the run above cannot.
+LAP := -e "s/^  REORDER: 4;/  REORDER: 2;/" -e "s/^  TAGS: 16;/  TAGS: 8;/" \
+       -e "s/^  HOST_FRAMES: 3;/  HOST_FRAMES: 8;/" -e "s/^  FAULTS: 1;/  FAULTS: 0;/" \
+       -e "s/    error \"frame beyond the reorder buffer\";/    return;/"
+
+lap: $(BUILD)/llr_link_lap.pass
+
+$(BUILD)/llr_link_lap.m: llr_link.m
+	@mkdir -p $(BUILD)
+	sed $(LAP) $< > $@
+
+$(BUILD)/llr_link_lap.pass: $(BUILD)/%.pass: $(BUILD)/%.m
+	$(check)
 
 # REFERENCE MODEL
 
@@ -52,15 +73,10 @@ $(BUILD)/mutant_first_data.m: llr_link.m
 	@mkdir -p $(BUILD)
 	sed "s/^  FIX_FIRST_DATA: true;/  FIX_FIRST_DATA: false;/" $< > $@
 
-# The alias needs the head to lap the tag space, so this one runs with eight
-# tags, a reorder buffer of two, and frames beyond the buffer dropped as in
-# the hardware.
+# the alias needs the head to lap the tag space
 $(BUILD)/mutant_stale_replay.m: llr_link.m
 	@mkdir -p $(BUILD)
-	sed -e "s/^  FIX_STALE_REPLAY: true;/  FIX_STALE_REPLAY: false;/" \
-	    -e "s/^  REORDER: 4;/  REORDER: 2;/" -e "s/^  TAGS: 16;/  TAGS: 8;/" \
-	    -e "s/^  HOST_FRAMES: 3;/  HOST_FRAMES: 8;/" -e "s/^  FAULTS: 1;/  FAULTS: 0;/" \
-	    -e "s/    error \"frame beyond the reorder buffer\";/    return;/" $< > $@
+	sed -e "s/^  FIX_STALE_REPLAY: true;/  FIX_STALE_REPLAY: false;/" $(LAP) $< > $@
 
 $(BUILD)/mutant_head_first.m: llr_merge.m
 	@mkdir -p $(BUILD)

@@ -6,11 +6,13 @@
 -- A frame on a lane is a copy; the frame is owned by the top, a near plane or
 -- the far merge.
 -- Timing facts kept as guards: the replay timeout fires only on a quiet link,
--- frames and credits on a lane stay younger than half the tag space, and
--- software re-enables an end only after its lanes have emptied.
+-- frames and credits on a lane stay younger than half the tag space, software
+-- re-enables an end only after its lanes have emptied, and the far host takes
+-- at most HANDSHAKE_STEPS frames during one near handshake.
 -- Left out: beats, markers and lock (a lock timeout is a forced failure),
 -- timer values, retry limits above 1, runs longer than three host frames, a
--- second lane fault or forced failure, a third re-enable, faults on plane 1.
+-- second lane fault or forced failure, a third re-enable, faults on plane 1,
+-- a handshake timeout of a far plane (a forced failure) or before the bound.
 
 const
   PLANES: 2;
@@ -37,6 +39,17 @@ const
   FIX_NO_ACK_IN_HANDSHAKE: true;
   FIX_STALE_REPLAY: true;
   FIX_FIRST_DATA: true;
+
+  -- The RTL fixes two of them another way. Set false for the model's own fix:
+  -- the end restarts on an init without an acknowledge while up, and no tag is
+  -- issued while a re-enabled plane with frames is in its handshake.
+  RTL_INIT_FAIL: true;
+  RTL_HANDSHAKE_TIMEOUT: true;
+
+  -- Far host frames within lock_timeout. The RTL carries at most about 38,000
+  -- frames in 65,535 cycles against the 65,024 tags of a lap, and the bound
+  -- takes the same share of TAGS - REORDER, rounded up.
+  HANDSHAKE_STEPS: (TAGS - REORDER) * 38000 / 65024 + 1;
 
 type
   plane_t: 0..PLANES-1;
@@ -97,6 +110,7 @@ type
     fifo: frame_t;
     ackinit: boolean;     -- receive side acknowledges the far init
     since: boolean;       -- far data accepted since the handshake
+    steps: 0..HANDSHAKE_STEPS;  -- far host frames since the handshake started
   end;
 
   far_t: record
@@ -136,6 +150,7 @@ var
   reenables: 0..REENABLES;
   retry_failed: boolean;
   init_failed: boolean;
+  handshake_failed: boolean;
 
 -- FUNCTIONS
 
@@ -167,6 +182,18 @@ end;
 function next_seq(p: plane_t): seq_t;
 begin
   return seq_add(near[p].base, near[p].count);
+end;
+
+function in_handshake(p: plane_t): boolean;
+begin
+  return !near[p].failed & !near_up(p);
+end;
+
+-- Handshake steps are counted only when the run has enough host frames to
+-- reach the bound. Otherwise the count would add states and never matter.
+function timed(): boolean;
+begin
+  return FIX_STALE_REPLAY & RTL_HANDSHAKE_TIMEOUT & HANDSHAKE_STEPS <= HOST_FRAMES;
 end;
 
 function replaying(p: plane_t): boolean;
@@ -403,6 +430,7 @@ begin
     n.rxdone := false;
     n.sending := false;
     n.ackinit := false;
+    n.steps := 0;
     undefine n.send;
     undefine n.start;
     undefine n.retries;
@@ -418,6 +446,7 @@ begin
     n.start := n.base;
     n.retries := 0;
     n.since := false;
+    n.steps := 0;
   end;
 end;
 
@@ -483,7 +512,7 @@ begin
         n.rxdone := true;
         n.ackinit := true;
         n.since := false;
-      elsif FIX_INIT_RESTART & r.ack = ANONE then
+      elsif FIX_INIT_RESTART & !RTL_INIT_FAIL & r.ack = ANONE then
         -- the far end restarted, so this end takes its number and restarts too
         n.txdone := false;
         n.ackinit := true;
@@ -526,6 +555,7 @@ begin
     endif;
     if near_up(p) then
       live[p] := true;
+      n.steps := 0;
     endif;
   end;
 end;
@@ -635,7 +665,7 @@ begin
         f.since := false;
         f.errored := false;
         f.nack := false;
-      elsif FIX_INIT_RESTART & !x.initack then
+      elsif FIX_INIT_RESTART & !RTL_INIT_FAIL & !x.initack then
         f.txdone := false;
         f.expected := x.seq;
         f.ack := AINIT;
@@ -644,7 +674,7 @@ begin
         f.since := false;
         f.errored := false;
         f.nack := false;
-      elsif x.seq = f.taken & !f.since then
+      elsif x.seq = f.taken & !f.since & (x.initack | !FIX_INIT_RESTART) then
         if !x.initack & !near[p].rxdone & !near[p].failed then
           error "far plane ignores a new near init that needs its answer";
         endif;
@@ -750,6 +780,7 @@ begin
       n.fifo_valid := false;
       n.ackinit := false;
       n.since := false;
+      n.steps := 0;
     end;
     alias f: far[p] do
       f.txdone := false;
@@ -777,13 +808,14 @@ begin
   reenables := 0;
   retry_failed := false;
   init_failed := false;
+  handshake_failed := false;
 end;
 
 -- NEAR TOP
 
 rule "host frame tagged and striped"
   issued < HOST_FRAMES & tag_diff(next_tag, credit) < REORDER & !drain_pending() & !stranded()
-  & (!FIX_STALE_REPLAY | !stale_plane())
+  & (!FIX_STALE_REPLAY | RTL_HANDSHAKE_TIMEOUT | !stale_plane())
   & target(PLANES) < PLANES & !queue_valid[target(PLANES)]
 ==>
 var q: plane_t;
@@ -931,6 +963,20 @@ ruleset p: plane_t do
     rewind(p, near[p].base);
   end;
 
+  -- The far host takes at most HANDSHAKE_STEPS frames during one handshake,
+  -- and the timeout can fire once it has. This is sound for the tags, because
+  -- the handshake can still end at any point before and the RTL carries no
+  -- more frames within lock_timeout. A timeout after fewer frames is left out.
+  -- It moves the tags less, and a forced failure can come at any point.
+  rule "near handshake times out"
+    FIX_STALE_REPLAY & RTL_HANDSHAKE_TIMEOUT & in_handshake(p)
+    & near[p].steps = HANDSHAKE_STEPS
+  ==>
+  begin
+    handshake_failed := true;
+    near_fail(p);
+  end;
+
 -- NEAR PLANE RECEIVE
 
   rule "near plane receives"
@@ -1069,12 +1115,21 @@ end;
 
 rule "far host takes the head frame"
   valid[0] & lanes_young()
+  & (!timed() | forall p: plane_t do !in_handshake(p) | near[p].steps < HANDSHAKE_STEPS end)
 ==>
 begin
   if !stored[0] then
     error "delivered frame is not the one sent with its tag";
   endif;
   head_step();
+
+  if timed() then
+    for p: plane_t do
+      if in_handshake(p) then
+        near[p].steps := near[p].steps + 1;
+      endif;
+    end;
+  endif;
 end;
 
 -- PROPERTIES
@@ -1088,10 +1143,10 @@ invariant "reorder buffer holds only outstanding fresh frames"
   end;
 
 invariant "a single error is recovered"
-  retry_failed -> (faults >= 2 | forces > 0);
+  retry_failed -> (faults >= 2 | forces > 0 | handshake_failed);
 
 invariant "an init fails a plane only after a failure"
-  init_failed -> (forces > 0 | retry_failed);
+  init_failed -> (forces > 0 | retry_failed | handshake_failed);
 
 -- software re-enables a failed end while its budget lasts
 function stuck(): boolean;
