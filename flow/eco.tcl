@@ -17,8 +17,33 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# RESUME
+# A buffer ECO whose route left violations saved its database; its clean-up rounds can run
+# again from there without the swaps and repair before them.
+if {$::env(ECO_STEP) eq "resume"} {
+  flow_begin 5_3_eco
+  load_stage 5_3_eco_failed SS
+  set_routing_layers -signal M2-$::flow(max_layer) -clock M4-$::flow(max_layer)
+  foreach {layer adjustment} $::flow(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set handle [open $::flow(reports)/5_3_eco_buffers.txt a]
+  puts $handle "resumed from 5_3_eco_failed"
+  eco_route [flow_block] $handle 0
+  close $handle
+  save_stage 5_3_eco
+  flow_end
+  exit
+}
+
 flow_begin 5_3_eco
 load_stage_corners 5_2_route $corners
+# The level's ECO margins, in ps for slack and percent for slew and capacitance: the Vt swaps
+# mend paths below their targets, the buffer ECO pins below the slew and capacitance margins
+# and endpoints below the hold margin. The level may leave clock leaves alone (leaf_span 0).
+set eco [dict merge {swap_hold 0.0 swap_setup 0.0 slew 15 cap 20 hold 4 leaf_span 45.0} \
+  [expr {[info exists ::flow(eco)] ? $::flow(eco) : {}}]]
+puts "FLOW ECO settings: $eco"
 foreach corner $corners {
   read_spef -corner $corner $::flow(out)/5_3_eco.spef
 }
@@ -45,7 +70,7 @@ for {set round 1} {$round <= 5} {incr round} {
   set failing {}
   foreach corner $corners {
     foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max [dict get $eco swap_hold]] {
       set drivers {}
       foreach pin [[$end path] pins] {
         if {[$pin is_driver] && ![$pin is_top_level_port]} {
@@ -101,7 +126,8 @@ set faster {R L L SL}
 set hold_keep 10.0
 for {set round 1} {$round <= 5} {incr round} {
   set failing {}
-  foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [dict get $eco swap_setup]] {
     set drivers {}
     foreach pin [[$end path] pins] {
       if {[$pin is_driver] && ![$pin is_top_level_port]} {
@@ -179,11 +205,40 @@ proc eco_net_pins {block} {
   return $nets
 }
 
-proc eco_unroute {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Each output port driven by a buffer whose input is a tie cell gets a tie cell of its own, and
+# both move beside the port's pin. The shared tie goes once nothing else uses it. Returns the
+# moved buffers and the new tie cells.
+proc place_constant_port_drivers {} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set source [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    if {$source eq "NULL" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    set tie [odb::dbInst_create $block [[$source getInst] getMaster] eco_tie_$tag]
+    set net [odb::dbNet_create $block eco_tie_net_$tag]
+    [$tie findITerm [[$source getMTerm] getName]] connect $net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    remove_unloaded $input
+    place_beside_pin $buffer $bterm
+    place_beside_pin $tie $bterm
+    lappend moved $buffer $tie
   }
+  return $moved
 }
 
 lassign [eco_misses $corners] slew_misses cap_misses hold_misses
@@ -191,15 +246,7 @@ puts "FLOW before the buffer ECO: $slew_misses slew, $cap_misses capacitance and
 set handle [open $::flow(reports)/5_3_eco_buffers.txt w]
 puts $handle "before: $slew_misses slew, $cap_misses capacitance, $hold_misses hold misses"
 
-# The buffer ECO is off at the top: its first run there (runs/09) inserted 227 cells and
-# rerouted 464 nets, and the detailed route stopped at 1,464 violations (783 shorts, 489
-# end-of-line keep-outs) against the wires left in place. The top keeps the swaps only, and
-# its slew, hold and clock-slew misses stay open.
-set buffer_eco_levels {llr_plane}
-if {$::flow(level) ni $buffer_eco_levels} {
-  puts "FLOW the buffer ECO is off at $::flow(level); misses left: $slew_misses slew, $cap_misses capacitance, $hold_misses hold"
-  puts $handle "off at this level"
-} elseif {$slew_misses + $cap_misses + $hold_misses > 0} {
+if {$slew_misses + $cap_misses + $hold_misses > 0} {
   set_routing_layers -signal M2-$::flow(max_layer) -clock M4-$::flow(max_layer)
   foreach {layer adjustment} $::flow(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -212,13 +259,20 @@ if {$::flow(level) ni $buffer_eco_levels} {
   set net_pins [eco_net_pins $block]
 
   global_route -start_incremental
-  # Clock leaves whose registers span more than 45 um get a second buffer, as in the plane's
-  # tree: at the top, a leaf ran 74 um down the channel between two SRAMs and its far
-  # registers saw 82.6 ps of clock slew at TT (limit 60).
-  split_wide_leaves [kit_cell BUFx12 SLVT] 45.0
-  repair_design -slew_margin 15 -cap_margin 20
+  # Constant outputs: synthesis gives the whole design one tie cell of each kind, with a buffer
+  # for each output port that it drives, and placement left those buffers beside the tie, at
+  # the top 150 um from their pins (apb_prdata, 489 ps of slew at SS in runs/10).
+  set relocated [place_constant_port_drivers]
+  puts "FLOW [llength $relocated] constant port drivers moved beside their pins"
+  # Clock leaves whose registers span more than the level's leaf span get a second buffer, as
+  # in the plane's tree: at the top, a leaf ran 74 um down the channel between two SRAMs and
+  # its far registers saw 82.6 ps of clock slew at TT (limit 60).
+  if {[dict get $eco leaf_span] > 0} {
+    split_wide_leaves [kit_cell BUFx12 SLVT] [dict get $eco leaf_span]
+  }
+  repair_design -slew_margin [dict get $eco slew] -cap_margin [dict get $eco cap]
   allow_delay_cells
-  repair_timing -hold -setup_margin 10 -hold_margin 4
+  repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
 
   # Cells in place keep their spot; new cells and cells of a new size are legalized.
   set moved {}
@@ -227,13 +281,23 @@ if {$::flow(level) ni $buffer_eco_levels} {
     if {[$inst isFixed]} {
       continue
     }
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [lsearch -exact $relocated $inst] >= 0} {
       lappend moved $inst
     } else {
       $inst setPlacementStatus LOCKED
     }
   }
+  # A site of padding on each side of a new or resized cell keeps the neighbours' pins
+  # reachable: on the first top ECO (runs/10), registers beside new cells lost their SE pin's
+  # access point (DRT-1231).
+  foreach inst $moved {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $moved {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
@@ -262,42 +326,7 @@ if {$::flow(level) ni $buffer_eco_levels} {
   puts $handle "[llength $moved] new or resized cells, [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion
 
-  # The router can stop on a pin with no access point, on a net next to a new cell that was
-  # not touched (DRT-1231 on the first top ECO, two register pins). Those nets lose their
-  # wires too, and the route runs again, three times at most.
-  set drc_report $::flow(reports)/5_3_eco_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || ![llength $blocked]} {
-      error "FLOW the buffer ECO's detailed route stopped: $message"
-    }
-    foreach {match pin} $blocked {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "FLOW the router's blocked pin $pin is not in the database"
-      }
-      eco_unroute [$iterm getNet]
-      puts "FLOW route attempt $attempt: $pin has no access point, its net [[$iterm getNet] getName] is routed again"
-      puts $handle "route attempt $attempt: $pin had no access point; its net is routed again"
-    }
-  }
-  set violations [route_violations $drc_report]
-  check_placement -verbose
-
-  puts $handle "detailed route: $violations violations"
-  if {$violations > 0} {
-    close $handle
-    save_stage 5_3_eco_failed
-    error "FLOW the buffer ECO's detailed route left $violations violations"
-  }
+  eco_route $block $handle
 }
 close $handle
 

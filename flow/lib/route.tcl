@@ -38,3 +38,106 @@ proc route_violations {report} {
   close $handle
   return $count
 }
+
+# ECO ROUTING
+proc eco_unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# DETAILED ROUTE OF THE ECO
+# The router can stop on a pin with no access point, on a net that was not touched (DRT-1231
+# at the top: the SE pins of three registers, the same three in two ECOs of different size).
+# Those nets lose their wires too, and the route runs again, five times at most.
+proc eco_detailed_route {block drc_report handle} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 5 || ![llength $blocked]} {
+      error "FLOW the buffer ECO's detailed route stopped: $message"
+    }
+    foreach {match pin} $blocked {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "FLOW the router's blocked pin $pin is not in the database"
+      }
+      eco_unroute [$iterm getNet]
+      puts "FLOW route attempt $attempt: $pin has no access point, its net [[$iterm getNet] getName] is routed again"
+      puts $handle "route attempt $attempt: $pin had no access point; its net is routed again"
+    }
+  }
+}
+
+# Signal nets named in the router's violation report
+proc violation_nets {block report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "FLOW the router's violation net $name is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
+# The route, then rounds on what it left: at the top (runs/11), 113 violations between new
+# wires and old ones stayed through 60 iterations, among them the rerouted scan-enable nets
+# against clock leaves. Every signal net in a violation loses its wires and gets a new global
+# route, twice at most. Then antennas, as in the main route. A resumed ECO starts from the
+# last route's report.
+proc eco_route {block handle {route_first 1}} {
+  set drc_report $::flow(reports)/5_3_eco_drc.rpt
+  if {$route_first} {
+    eco_detailed_route $block $drc_report $handle
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    set violations [route_violations $drc_report]
+    if {$violations == 0} {
+      break
+    }
+    set nets [violation_nets $block $drc_report]
+    puts "FLOW clean-up round $round: $violations violations, [dict size $nets] nets routed again"
+    puts $handle "clean-up round $round: $violations violations, [dict size $nets] nets routed again"
+    global_route -start_incremental
+    dict for {name net} $nets {
+      eco_unroute $net
+    }
+    global_route -end_incremental -allow_congestion
+    eco_detailed_route $block $drc_report $handle
+  }
+
+  set antenna_report $::flow(reports)/5_3_eco_antenna.txt
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $antenna_report]} {
+      break
+    }
+    repair_antennas
+    detailed_placement
+    eco_detailed_route $block $drc_report $handle
+  }
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  set violations [route_violations $drc_report]
+  check_placement -verbose
+  puts $handle "antenna nets: $antenna_nets"
+  puts $handle "detailed route: $violations violations"
+  if {$antenna_nets > 0 || $violations > 0} {
+    close $handle
+    save_stage 5_3_eco_failed
+    error "FLOW the buffer ECO left $violations route violations and $antenna_nets antenna nets"
+  }
+}

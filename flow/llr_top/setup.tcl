@@ -50,6 +50,11 @@ set ::flow(max_layer) M7                ;# M8 and M9 carry the supply mesh only
 # hold repair at global route had 6,647 endpoints to mend and had not ended after 35 minutes
 # (runs/10). The inputs that lost hold after global route get their margin in the SDC.
 set ::flow(slew_margin) 30              ;# percent
+# ECO on the routed top: the Vt swaps aim at 6 ps of hold and 8 ps of setup, since flat timing
+# read core_clk setup 6.8 ps and hold 2.0 ps worse than the top on the plane's views (runs/10).
+# Buffers mend slew and capacitance within 5% of their limits and hold below 6 ps. The clock
+# leaves stay as they are: the host port registers' skew had 0.6 ps to spare at sign-off.
+set ::flow(eco) {swap_hold 6.0 swap_setup 8.0 slew 5 cap 5 hold 6 leaf_span 0}
 
 # PLACEMENT
 set ::flow(density) 0.62
