@@ -217,6 +217,46 @@ One row for each run that decided something; the record beside it gives the caus
      - 139 (first iteration, half done)
      - 
      - ``623d15b`` with a working-tree edit
+   * - 11-top-buffer-eco (first ECO, 6 threads)
+     - ``llr_top``
+     - ECO detailed route killed by the OOM killer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``511a7cd`` with the ECO's working-tree edit
+   * - 11-top-buffer-eco (ECO)
+     - ``llr_top``
+     - ECO detailed route stopped at 113 violations
+     - 
+     - 
+     - 
+     - 
+     - 113
+     - 
+     - ``ba22048`` less the clean-up rounds
+   * - 11-top-buffer-eco (sign-off)
+     - ``llr_top``
+     - ECO resumed, GDS, whole sign-off run (27 passed)
+     - +10.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 61,075 placed
+     - ``ba22048``
+   * - 11-top-buffer-eco (clean clone)
+     - both
+     - ``make signoff`` stopped at the top's detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``511a7cd``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.
