@@ -11,17 +11,7 @@ set route_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 10
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Each repair round places diodes and routes again. Three rounds are allowed.
-set antenna_report $::flow(reports)/5_2_route_antenna.txt
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $antenna_report]} {
-    break
-  }
-  repair_antennas
-  detailed_placement
-  detailed_route {*}$route_args
-}
-set antenna_nets [check_antennas -report_file $antenna_report]
+set antenna_nets [repair_antenna_rounds $::flow(reports)/5_2_route_antenna.txt {detailed_route {*}$route_args}]
 
 check_placement -verbose
 set violations [route_violations $drc_report]

@@ -39,6 +39,21 @@ proc route_violations {report} {
   return $count
 }
 
+# ANTENNAS
+# Each repair round places diodes and runs the given route again, three rounds at most.
+# Returns the nets still over the rule.
+proc repair_antenna_rounds {report route} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $report]} {
+      break
+    }
+    repair_antennas
+    detailed_placement
+    uplevel 1 $route
+  }
+  return [check_antennas -report_file $report]
+}
+
 # ECO ROUTING
 proc eco_unroute {net} {
   set wire [$net getWire]
@@ -121,16 +136,8 @@ proc eco_route {block handle {route_first 1}} {
     eco_detailed_route $block $drc_report $handle
   }
 
-  set antenna_report $::flow(reports)/5_3_eco_antenna.txt
-  for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $antenna_report]} {
-      break
-    }
-    repair_antennas
-    detailed_placement
-    eco_detailed_route $block $drc_report $handle
-  }
-  set antenna_nets [check_antennas -report_file $antenna_report]
+  set antenna_nets [repair_antenna_rounds $::flow(reports)/5_3_eco_antenna.txt \
+    {eco_detailed_route $block $drc_report $handle}]
   set violations [route_violations $drc_report]
   check_placement -verbose
   puts $handle "antenna nets: $antenna_nets"
