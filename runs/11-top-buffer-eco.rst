@@ -119,6 +119,18 @@ Project reports on this database
    * - Gray buses, flat
      - 16 pass
      - 16 pass
+   * - Flat core_clk skew at FF / SS (limit 100 ps)
+     - 106.8 / 103.4 ps
+     - 106.0 / 102.5 ps
+   * - Top core_clk registers, insertion / skew at SS
+     - 560.3 / 94.9 ps
+     - 559.7 / 94.6 ps
+   * - IR drop added over both levels, VDD / VSS
+     - 2.035% / 2.289%
+     - 2.035% / 2.289%
+   * - SLVT share, top / with four planes
+     - 
+     - 3.24% / 3.63%
 
 The flat misses are the same two paths as before: ``host_rx_ready`` into ``u_out_stage.slice_select[1][0]``, and
 ``cfg_force_fail[2]`` into plane 2's ``cfg_force_fail_q``, where flat hold is 6.7 ps worse than the plane's

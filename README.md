@@ -37,14 +37,14 @@ CI on commit `5d4eac1`.
 | `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 559.7 ps, plane pins 241 to 247 ps (share 255); flat 567.7 ps | runs/08, runs/11 |
 | Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx); flat: 177.2 / 17.5 ps (lane), 103.8 / 1.7 ps (tx) | runs/08, runs/10 |
 | Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16: at most 9.4 ps / 87.8 ps | runs/11 |
-| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top 3.2% after the clock tree, utilization 54.1% at placement (flow reports) | runs/08, runs/10 |
+| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top 3.24% of its own cells and 3.63% with the four planes, utilization 61.0% of its own region above the planes (`make cell-mix-llr_top` on the final database) | runs/08, runs/11 |
 | Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70% / 0.63%; top 1.34% / 1.66%; sum 2.04% / 2.29% (VDD / VSS) | runs/08, runs/11 |
 | Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps; top 53.2 ps | runs/08, runs/11 |
 | Slew limit (sign-off) | 320 ps | plane met; top 30 pins over at SS and 4 at TT and FF, worst 572 ps (miss) | runs/11 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup -1.4 ps flat against +3.1 ps, hold -3.4 ps against +3.3 ps (misses); reset maximum delay +6.9 ps | runs/11 |
 | Coverage, lines / branches | 90% | 100% / 100% at both levels | CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | CI |
-| Cells | about 112,000 planned | plane 33,276; top 56,571 standard cells after the clock tree, 189,675 with four planes | runs/08, runs/10 |
+| Cells | about 112,000 planned | plane 33,276; top 61,075 standard cells in the final database, 194,179 with four planes (taps, fill and decap left out) | runs/08, runs/11 |
 
 ## What is closed and what is open
 
