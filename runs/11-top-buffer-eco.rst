@@ -94,9 +94,11 @@ removed. ``electrical`` stays open. The ``apb_prdata`` pins are gone from its li
    [INFO RSZ-0039] Resized 1 instances.
 
 The ECO session reads the extracted SPEF for timing, but repair works on its own estimate of the wires, and with
-none it took wire-load models and judged the nets repaired after one resize. The next step is an estimate from
-the global route's guides before the repair, or a buffer placed by hand on ``net13708`` at the middle of its
-loads.
+none it took wire-load models and judged the nets repaired after one resize. A session on the final database
+read the pins over the limit with each estimate: none from placement (``plane_branch_148/A`` 193 ps), 5 from the
+global route's guides (``plane_branch_148/A`` 520 ps) and 30 from the extracted SPEF. So an estimate from the
+guides ahead of the ECO's repair would show it the reset net, though not the 26 pins under 340 ps, whose slack
+the repair's margin must then cover.
 
 Project reports on this database
 --------------------------------
