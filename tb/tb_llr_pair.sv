@@ -1025,6 +1025,242 @@ module tb_llr_pair;
     finish_run(2000);
   endtask
 
+  // PAIR LAP
+  // A plane that is forced down right after its last data frame still holds the frames whose acks are on
+  // the way back, although the peer host already has them. It is re-enabled at once, and again from the
+  // interrupt when its handshake runs out, so the newest of those frames sit through two handshakes of
+  // LOCK_TIMEOUT core cycles while three planes carry traffic. The dut host then stops with the far head
+  // LAP_PARK tags short of a lap of the oldest held tag, so the drain after the second timeout sends the
+  // old frames into the far reorder window. A block that drains them first, or ignores a re-enable, ends
+  // the attempt early and passes. The peer scoreboard must see no stale frame either way.
+  localparam int LAP_LOCK = 65535;
+  localparam int LAP_TAGS = 65536;
+  localparam int LAP_PARK = 64;
+  localparam int LAP_WINDOW = 512;
+  localparam int LAP_PAUSE = 10;           // the FIFO runs empty before the force lands, acks still out
+
+  int          lap_plane = 0;
+  bit          lap_watch = 1'b0;
+  longint      lap_seen [4] = '{0, 0, 0, 0};
+  logic [15:0] lap_tag [256];              // tag of each sequence number on the watched plane's wire
+  logic [7:0]  lap_last_seq = '0;
+  bit          lap_sent [LAP_TAGS];        // tags sent on the watched plane
+  bit          lap_count = 1'b0;
+  int          lap_moved = 0;              // of those, data frames seen again on another dut plane
+
+  always @(posedge core_clk[DUT]) begin
+    logic [63:0] word;
+    for (int p = 0; p < 4; p++) begin
+      if (lap_watch && link_frames[p] != lap_seen[p]) begin
+        lap_seen[p] = link_frames[p];
+        word = link_header[p];
+        if (word[1:0] == KIND_DATA && p == lap_plane) begin
+          lap_tag[word[15:8]] = word[47:32];
+          lap_last_seq = word[15:8];
+          lap_sent[word[47:32]] = 1'b1;
+        end else if (lap_count && word[1:0] == KIND_DATA && lap_sent[word[47:32]]) begin
+          lap_moved = lap_moved + 1;
+        end
+      end
+    end
+  end
+
+  // Next frame on the watched dut plane that is, or is not, an init frame; -1 after the limit
+  task automatic lap_wait_wire(input bit init, input longint limit, output longint at, output logic [63:0] header);
+    longint start;
+    longint frames;
+    start = cycles[DUT];
+    frames = link_frames[lap_plane];
+    at = -1;
+    header = '0;
+    while (cycles[DUT] - start <= limit) begin
+      @(posedge core_clk[DUT]);
+      if (link_frames[lap_plane] != frames) begin
+        frames = link_frames[lap_plane];
+        if ((link_header[lap_plane][1:0] == KIND_INIT) == init) begin
+          at = cycles[DUT];
+          header = link_header[lap_plane];
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic lap_wait_irq(input int side, input int limit, input string what);
+    longint start;
+    start = cycles[side];
+    while (apb_irq[side] !== 1'b1) begin
+      wait_cycles(side, 1);
+      if (cycles[side] - start > longint'(limit)) begin
+        $error("%s: no interrupt from %s within %0d core cycles", what, side_name(side), limit);
+        break;
+      end
+    end
+  endtask
+
+  task automatic lap_wait_taken(input int limit, input string what);
+    longint start;
+    start = cycles[DUT];
+    while (received[PEER] != taken[DUT]) begin
+      @(posedge core_clk[DUT]);
+      if (cycles[DUT] - start > longint'(limit)) begin
+        $error("%s: the peer has %0d of the %0d frames taken by the dut host after %0d core cycles", what,
+               received[PEER], taken[DUT], limit);
+        break;
+      end
+    end
+  endtask
+
+  // Frames the plane holds from its init number up to the next new number in PLANE_STATUS
+  task automatic lap_held(input logic [7:0] start_seq, input string what, output int held);
+    logic [31:0] status;
+    reg_read(DUT, status_addr(lap_plane), status);
+    held = int'(8'(status[15:8] - start_seq));
+    if (status[15:8] != 8'(lap_last_seq + 8'd1)) begin
+      $error("%s: dut plane %0d next sequence number %02h, the last data frame on its lanes was %02h", what,
+             lap_plane, status[15:8], lap_last_seq);
+    end
+    $display("%s: dut plane %0d holds %0d frames from %02h (tag %04h), %0d drained so far, core cycle %0d", what,
+             lap_plane, held, start_seq, lap_tag[start_seq], lap_moved, cycles[DUT]);
+  endtask
+
+  task automatic run_pair_lap();
+    logic [3:0]  mask;
+    logic [63:0] header;
+    logic [7:0]  held_seq;
+    longint      init_cycle;
+    longint      end_cycle;
+    longint      park;
+    int          held;
+    int          distance;
+    bit          holding;
+    string       what;
+    watchdog_ns = 150000.0;
+    lap_plane = int'(seed % 4);
+    mask = 4'(1 << lap_plane);
+    power_up(512, 4, LAP_LOCK);
+    start_traffic();
+    release_core(DUT);
+    release_core(PEER);
+    judge = 1'b1;
+    wait_cycles(DUT, STATUS_SETTLE);
+    wait_both_up(4'hF, 2000, "pair lap bring-up");
+    lap_watch = 1'b1;
+    wait_cycles(DUT, 400);
+
+    // FORCED DOWN WITH TAKEN FRAMES
+    // The re-enable of the same write follows one round after the force, so the drain has time for
+    // one or two frames. Drained frames are counted only while no tag can repeat a lap.
+    what = "forced down after the last data frame";
+    lap_count = 1'b1;
+    traffic_enable[DUT] = 1'b0;
+    wait_cycles(DUT, LAP_PAUSE);
+    reg_write(DUT, REG_CONTROL, {20'h0, mask, 4'h0, mask});
+    lap_wait_wire(1'b1, 400, init_cycle, header);
+    if (init_cycle < 0) begin
+      $error("%s: dut plane %0d sent no init frame after its re-enable", what, lap_plane);
+    end
+    held_seq = header[15:8];
+    lap_wait_taken(3000, what);
+    lap_held(held_seq, what, held);
+    if (held + lap_moved == 0) begin
+      $error("%s: dut plane %0d held no frame at its failure", what, lap_plane);
+    end
+    holding = held > 0;
+    lap_count = 1'b0;
+    wait_failed(PEER, mask, 600, what);
+    clear_irq(DUT);
+    clear_irq(PEER);
+    traffic_enable[DUT] = 1'b1;
+
+    // FIRST HANDSHAKE RUNS OUT
+    if (holding) begin
+      what = "first handshake";
+      lap_count = 1'b1;
+      fork
+        lap_wait_wire(1'b0, LAP_LOCK + 4 * IRQ_SLACK, end_cycle, header);
+        begin
+          lap_wait_irq(DUT, LAP_LOCK + 4 * IRQ_SLACK, what);
+          reenable(DUT, mask);
+        end
+      join
+      $display("%s: init frames from core cycle %0d to %0d", what, init_cycle, end_cycle);
+      if (end_cycle < 0) begin
+        $error("%s: dut plane %0d still sends init frames", what, lap_plane);
+      end
+      clear_irq(DUT);
+      lap_wait_wire(1'b1, 400, init_cycle, header);
+      if (init_cycle < 0) begin
+        $display("%s: the re-enable from the interrupt left dut plane %0d failed", what, lap_plane);
+        holding = 1'b0;
+      end else begin
+        held_seq = header[15:8];
+        wait_cycles(DUT, 200);
+        lap_held(held_seq, what, held);
+        holding = held > 0;
+      end
+      lap_count = 1'b0;
+    end
+
+    // SECOND HANDSHAKE, FAR HEAD PARKED
+    if (holding) begin
+      what = "second handshake";
+      park = longint'(lap_tag[held_seq]) + LAP_TAGS - LAP_PARK;
+      while (taken[DUT] + 1 < park) begin
+        @(posedge core_clk[DUT]);
+        if (cycles[DUT] - init_cycle > LAP_LOCK) begin
+          $error("%s: the dut host took %0d frames before the timeout, %0d needed", what, taken[DUT], park);
+          break;
+        end
+      end
+      traffic_enable[DUT] = 1'b0;
+      lap_wait_taken(4000, what);
+      for (int n = 0; n < held; n++) begin
+        distance = int'(16'(lap_tag[8'(held_seq + n)] - 16'(taken[DUT])));
+        if (distance >= LAP_WINDOW) begin
+          $error("%s: held tag %04h is %0d tags ahead of the parked head %04h", what, lap_tag[8'(held_seq + n)],
+                 distance, 16'(taken[DUT]));
+        end
+      end
+      $display("%s: far head parked at tag %04h (%0d frames), %0d tags short of held tag %04h, core cycle %0d",
+               what, 16'(taken[DUT]), taken[DUT], int'(16'(lap_tag[held_seq] - 16'(taken[DUT]))),
+               lap_tag[held_seq], cycles[DUT]);
+      lap_count = 1'b1;
+      lap_wait_wire(1'b0, LAP_LOCK + 4 * IRQ_SLACK - (cycles[DUT] - init_cycle), end_cycle, header);
+      $display("%s: init frames from core cycle %0d to %0d", what, init_cycle, end_cycle);
+      if (end_cycle < 0) begin
+        $error("%s: dut plane %0d still sends init frames", what, lap_plane);
+      end
+      wait_drained(DUT, mask, 2000, what);
+      wait_cycles(DUT, 200);
+      $display("%s: %0d frames of dut plane %0d drained in all", what, lap_moved, lap_plane);
+      lap_count = 1'b0;
+      traffic_enable[DUT] = 1'b1;
+      while (taken[DUT] < park + LAP_WINDOW) begin
+        @(posedge core_clk[DUT]);
+      end
+    end
+
+    // BOTH ENDS BACK
+    what = "pair lap recovery";
+    wait_drained(DUT, mask, 3000, what);
+    wait_drained(PEER, mask, 3000, what);
+    reenable(DUT, mask);
+    reenable(PEER, mask);
+    wait_both_up(mask, 3000, what);
+    wait_cycles(DUT, 300);
+    clear_irq(DUT);
+    clear_irq(PEER);
+    expect_irq(DUT, 8'h00, what);
+    expect_irq(PEER, 8'h00, what);
+    for (int side = 0; side < 2; side++) begin
+      for (int p = 0; p < 4; p++) begin
+        expect_plane_state(side, p, 3'b001, what);
+      end
+    end
+    finish_run(holding ? LAP_TAGS : 1000);
+  endtask
+
   // RUN SELECTION
   initial begin : main
     $timeformat(-9, 1, " ns", 0);
@@ -1040,6 +1276,7 @@ module tb_llr_pair;
       "pair_handshake": run_pair_handshake();
       "pair_restart": run_pair_restart();
       "pair_timeout": run_pair_timeout();
+      "pair_lap": run_pair_lap();
       default: $error("unknown test %s", test_name);
     endcase
   end
