@@ -17,11 +17,29 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# SETTINGS
+# The level's ECO margins, in ps for slack and percent for slew and capacitance: the Vt swaps
+# mend paths below their targets, the buffer ECO pins below the slew and capacitance margins
+# and endpoints below the hold margin. The level may leave clock leaves alone (leaf_span 0).
+# With estimate placement, the buffer ECO picks the nets with a pin within the slew or
+# capacitance margin on the extracted parasitics and repairs those nets alone, on the placement
+# estimate, to the estimate margin (percent) and wire_length (um); with none, it repairs every
+# net on the resizer's wire-load view. route_passes bounds each detailed route's passes.
+proc eco_settings {} {
+  flow_begin 5_3_eco
+  set eco [dict merge {swap_hold 0.0 swap_setup 0.0 slew 15 cap 20 hold 4 leaf_span 45.0 \
+    estimate none estimate_margin 0 wire_length 0 block_hold {} route_passes 64} \
+    [expr {[info exists ::flow(eco)] ? $::flow(eco) : {}}]]
+  puts "FLOW ECO settings: $eco"
+  set ::flow(eco_route_passes) [dict get $eco route_passes]
+  return $eco
+}
+
 # RESUME
 # A buffer ECO whose route left violations saved its database; its clean-up rounds can run
 # again from there without the swaps and repair before them.
 if {$::env(ECO_STEP) eq "resume"} {
-  flow_begin 5_3_eco
+  eco_settings
   load_stage 5_3_eco_failed SS
   set_routing_layers -signal M2-$::flow(max_layer) -clock M4-$::flow(max_layer)
   foreach {layer adjustment} $::flow(layer_adjustments) {
@@ -36,14 +54,8 @@ if {$::env(ECO_STEP) eq "resume"} {
   exit
 }
 
-flow_begin 5_3_eco
+set eco [eco_settings]
 load_stage_corners 5_2_route $corners
-# The level's ECO margins, in ps for slack and percent for slew and capacitance: the Vt swaps
-# mend paths below their targets, the buffer ECO pins below the slew and capacitance margins
-# and endpoints below the hold margin. The level may leave clock leaves alone (leaf_span 0).
-set eco [dict merge {swap_hold 0.0 swap_setup 0.0 slew 15 cap 20 hold 4 leaf_span 45.0} \
-  [expr {[info exists ::flow(eco)] ? $::flow(eco) : {}}]]
-puts "FLOW ECO settings: $eco"
 foreach corner $corners {
   read_spef -corner $corner $::flow(out)/5_3_eco.spef
 }
@@ -51,6 +63,18 @@ set ::flow_scan_en_free 1
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+# Hold at the hardened blocks' inputs: their timing views read 16.3 ps of hold at FF at plane
+# 2's cfg_force_fail pin, where flat timing of both levels' netlists read -3.4 ps (runs/11).
+# The views' hold checks lose that much against the flat netlist, so the top's hold swaps and
+# buffers aim higher there: block_hold names block clock pins and the hold uncertainty (ps)
+# that they take in place of their clock's own, in this stage only.
+dict for {pin_name uncertainty} [dict get $eco block_hold] {
+  foreach inst [[flow_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $pin_name] ne "NULL"} {
+      set_clock_uncertainty -hold $uncertainty [get_pins [[$inst findITerm $pin_name] getName]]
+    }
+  }
+}
 report_corner_slack $corners
 file rename -force $::flow(reports)/5_3_eco_slack.txt $::flow(reports)/5_3_eco_before.txt
 
@@ -226,6 +250,10 @@ proc place_constant_port_drivers {} {
     if {$source eq "NULL" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
       continue
     }
+    # A tie of its own already, from an earlier ECO
+    if {[llength [$input getITerms]] == 2} {
+      continue
+    }
     set name [$bterm getName]
     regsub -all {[^A-Za-z0-9_]} $name _ tag
     set tie [odb::dbInst_create $block [[$source getInst] getMaster] eco_tie_$tag]
@@ -239,6 +267,67 @@ proc place_constant_port_drivers {} {
     lappend moved $buffer $tie
   }
   return $moved
+}
+
+# Signal nets with a pin within the margin (percent) of its max slew or max capacitance, as a
+# dict from name to net, on the session's parasitics. The tool's report lists pins worst first.
+proc limit_nets {check margin} {
+  set report $::flow(reports)/5_3_eco_${check}_pins.txt
+  set count 5000
+  report_check_types -max_$check -max_count $count > $report
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set block [flow_block]
+  set nets {}
+  set parsed 0
+  set within 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)} $line -> name limit value slack]} {
+      continue
+    }
+    incr parsed
+    set within [expr {$value > $limit * (100.0 - $margin) / 100.0}]
+    if {!$within} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "FLOW $report names $name, which is not a pin"
+    }
+    set net [expr {[$pin is_top_level_port] ? [[$block findBTerm $name] getNet] : [sta::sta_to_db_net [$pin net]]}]
+    if {$net eq "NULL"} {
+      error "FLOW $name in $report has no net"
+    }
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  if {!$parsed} {
+    error "FLOW no pin read from $report"
+  }
+  if {$within && $parsed >= $count} {
+    error "FLOW more than $count pins within $margin% of their $check limit"
+  }
+  return $nets
+}
+
+# Repair of the given nets alone: every other signal net is held (do-not-touch) while the
+# repair runs on the placement estimate, to the margin (percent) and the wire length (um).
+proc repair_limit_nets {nets margin length} {
+  set held {}
+  foreach net [[flow_block] getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set_wire_model
+  estimate_parasitics -placement
+  repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $length
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
 }
 
 lassign [eco_misses $corners] slew_misses cap_misses hold_misses
@@ -270,9 +359,20 @@ if {$slew_misses + $cap_misses + $hold_misses > 0} {
   if {[dict get $eco leaf_span] > 0} {
     split_wide_leaves [kit_cell BUFx12 SLVT] [dict get $eco leaf_span]
   }
-  repair_design -slew_margin [dict get $eco slew] -cap_margin [dict get $eco cap]
-  allow_delay_cells
-  repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
+  if {[dict get $eco estimate] eq "none"} {
+    repair_design -slew_margin [dict get $eco slew] -cap_margin [dict get $eco cap]
+    allow_delay_cells
+    repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
+  } else {
+    # Hold first, on the extracted parasitics; then the nets picked on them are repaired alone
+    # on the placement estimate, and split where longer than wire_length (um).
+    set limited [dict merge [limit_nets slew [dict get $eco slew]] [limit_nets capacitance [dict get $eco cap]]]
+    puts "FLOW [dict size $limited] nets with a pin within the slew or capacitance margin"
+    puts $handle "[dict size $limited] nets within the slew or capacitance margin: [lsort [dict keys $limited]]"
+    allow_delay_cells
+    repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
+    repair_limit_nets $limited [dict get $eco estimate_margin] [dict get $eco wire_length]
+  }
 
   # Cells in place keep their spot; new cells and cells of a new size are legalized.
   set moved {}

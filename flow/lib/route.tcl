@@ -63,13 +63,16 @@ proc eco_unroute {net} {
 }
 
 # DETAILED ROUTE OF THE ECO
+# At most ::flow(eco_route_passes) passes each (the router's own default is 64): at the top
+# (runs/11) an ECO route stayed at 113 violations from its 5th pass to its 64th, 62 minutes,
+# and the clean-up rounds below then ended at 0.
 # The router can stop on a pin with no access point, on a net that was not touched (DRT-1231
 # at the top: the SE pins of three registers, the same three in two ECOs of different size).
 # Those nets lose their wires too, and the route runs again, five times at most.
 proc eco_detailed_route {block drc_report handle} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::flow(eco_route_passes)} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return

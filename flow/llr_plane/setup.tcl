@@ -31,6 +31,13 @@ set ::flow(pin_timed) {rx0_clk rx1_clk tx_clk}
 set ::flow(layer_adjustments) {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
 set ::flow(max_layer) M6
 
+# ECO
+# The nets with a pin within 15% of the slew or 20% of the capacitance limit on the extraction
+# are repaired alone on the placement estimate, to 25% and 50 um: the ECO's repair on wire-load
+# models left one pin at 329 ps against 320 at sign-off in the plane that this flow built from
+# a clean clone.
+set ::flow(eco) {estimate placement estimate_margin 25 wire_length 50}
+
 # FLOORPLAN CHECK
 set ::flow(utilization_band) {0.50 0.60}    ;# cells, taps and macros over the level's own region
 set ::flow(non_scan_allowed) {DFFASRHQNx1*} ;# reset synchronizer stages

@@ -50,11 +50,21 @@ set ::flow(max_layer) M7                ;# M8 and M9 carry the supply mesh only
 # hold repair at global route had 6,647 endpoints to mend and had not ended after 35 minutes
 # (runs/10). The inputs that lost hold after global route get their margin in the SDC.
 set ::flow(slew_margin) 30              ;# percent
-# ECO on the routed top: the Vt swaps aim at 6 ps of hold and 8 ps of setup, since flat timing
-# read core_clk setup 6.8 ps and hold 2.0 ps worse than the top on the plane's views (runs/10).
-# Buffers mend slew and capacitance within 5% of their limits and hold below 6 ps. The clock
-# leaves stay as they are: the host port registers' skew had 0.6 ps to spare at sign-off.
-set ::flow(eco) {swap_hold 6.0 swap_setup 8.0 slew 5 cap 5 hold 6 leaf_span 0}
+# ECO on the routed top. The Vt swaps aim at 6 ps of hold and 14 ps of setup: flat timing times
+# the host ports from the mean clock arrival of every core_clk register, planes' included, 11.1
+# ps later than the top's own mean, and read host_rx_ready's path 11.2 ps worse than the top
+# did (runs/11). Hold at the planes' inputs aims 20 ps higher (28 ps of uncertainty at their
+# core_clk pins in place of 8), for the 19.7 ps that flat timing lost against the plane's view
+# on cfg_force_fail (runs/11). Hold buffers below 6 ps. The clock leaves stay as they are: the
+# host port registers' skew had 0.6 ps to spare at sign-off.
+# Slew and capacitance: the nets with a pin within 5% of a limit on the extraction are repaired
+# alone, to 25% on the placement estimate, which reads the plane outputs' nets 6% under the
+# extraction, and split every 50 um, since the estimate reads the 150 um reset net, routed
+# largely on M2, at 193 ps against 572 ps extracted. With wire-load models the repair had left
+# 30 pins over the limit (runs/11). Each ECO route stops at 20 passes and the clean-up rounds
+# follow.
+set ::flow(eco) {swap_hold 6.0 swap_setup 14.0 slew 5 cap 5 hold 6 leaf_span 0 estimate placement
+  estimate_margin 25 wire_length 50 block_hold {core_clk 28} route_passes 20}
 
 # PLACEMENT
 set ::flow(density) 0.62
