@@ -833,11 +833,16 @@ module tb_llr_pair;
     force_fail(PEER, planes);
     wait_failed(DUT, planes, 500, what);
     wait_failed(PEER, planes, 500, what);
-    wait_drained(DUT, planes, 2000, what);
-    wait_drained(PEER, planes, 2000, what);
+    bring_back(planes, 2000, what);
+  endtask
+
+  // Both ends drained, re-enabled and up again, with no interrupt left
+  task automatic bring_back(input logic [3:0] planes, input int limit, input string what);
+    wait_drained(DUT, planes, limit, what);
+    wait_drained(PEER, planes, limit, what);
     reenable(DUT, planes);
     reenable(PEER, planes);
-    wait_both_up(planes, 2000, what);
+    wait_both_up(planes, limit, what);
     wait_cycles(DUT, 300);
     clear_irq(DUT);
     clear_irq(PEER);
@@ -1243,16 +1248,7 @@ module tb_llr_pair;
 
     // BOTH ENDS BACK
     what = "pair lap recovery";
-    wait_drained(DUT, mask, 3000, what);
-    wait_drained(PEER, mask, 3000, what);
-    reenable(DUT, mask);
-    reenable(PEER, mask);
-    wait_both_up(mask, 3000, what);
-    wait_cycles(DUT, 300);
-    clear_irq(DUT);
-    clear_irq(PEER);
-    expect_irq(DUT, 8'h00, what);
-    expect_irq(PEER, 8'h00, what);
+    bring_back(mask, 3000, what);
     for (int side = 0; side < 2; side++) begin
       for (int p = 0; p < 4; p++) begin
         expect_plane_state(side, p, 3'b001, what);
