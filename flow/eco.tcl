@@ -328,6 +328,22 @@ proc repair_limit_nets {nets margin length} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+
+  # The repair leaves nets driven by a hardened block's pin as they are (the plane's rxf_data
+  # outputs into the top's frame registers kept 334 ps, runs/12), so each gets a buffer at the pin.
+  set count 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set dbu [[flow_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [kit_cell BUFx4f LVT] -net [[sta::find_pin [$driver getName]] net] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_block_buffer
+    incr count
+  }
+  puts "FLOW $count nets from block pins buffered at the pin"
 }
 
 lassign [eco_misses $corners] slew_misses cap_misses hold_misses
