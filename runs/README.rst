@@ -257,6 +257,47 @@ One row for each run that decided something; the record beside it gives the caus
      - 
      - 
      - ``511a7cd``
+   * - 12-top-slew-eco (clean-clone plane)
+     - ``llr_plane``
+     - ``make signoff`` to the plane's views, whole sign-off run (27 passed, electrical failed); stopped in the
+       top's global route
+     - +7.1
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 
+     - ``e2a6f4e``
+   * - 12-top-slew-eco (plane ECO)
+     - ``llr_plane``
+     - ECO on the clean clone's route, SIGNOFF PASS (28 passed)
+     - +6.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 
+     - ``42f6b9f``
+   * - 12-top-slew-eco (first top ECO)
+     - ``llr_top``
+     - second ECO pass on runs/11, sign-off stopped in DRC (22 passed, 21 pins over the slew limit)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``42f6b9f``
+   * - 12-top-slew-eco (second top ECO)
+     - ``llr_top``
+     - second ECO pass on runs/11, GDS, whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +14.7
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 61,116 placed
+     - ``f2e367c``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.
