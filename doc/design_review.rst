@@ -175,3 +175,27 @@ plane there is its own far end. They are covered by a second bench with two bloc
      - A handshake that has not ended ``lock_timeout`` cycles after it started fails the plane, which bounds
        the tags that pass to about 38,000.
      - ``pair_timeout``, message model
+
+The pair bench later found a case in the RTL that the message model cannot reach, since its tag space is too
+small to show a lap. It is open.
+
+.. list-table:: Pair bench
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Rule
+     - Covered by
+   * - 19
+     - A plane holds frames that the far host already has and is re-enabled before they drain. Its handshake
+       runs out, software re-enables it again before the drain has taken them, and the second handshake runs
+       out too. The two handshakes let the other planes carry about 76,000 frames, more than a lap, so a
+       drained copy falls inside the far reorder window again and is merged in place of the new frame of
+       its tag.
+     - serious
+     - Open. Holding a re-enable until the drain has taken frames already held through a handshake passes
+       every run, but leaves a block whose planes have all failed with such frames unable to recover without a
+       core reset, so the rule must bound the tags that pass instead.
+     - ``pair_lap`` (fails)
