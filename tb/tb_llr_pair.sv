@@ -61,6 +61,7 @@ module tb_llr_pair;
   int          lane_delay [16] = '{3, 5, 6, 2, 4, 4, 2, 6, 5, 3, 2, 5, 6, 4, 3, 3};
   logic        judge = 1'b0;
   logic [7:0]  spoil = '0;
+  logic [7:0]  garble = '0;
   longint      link_markers [8];
   longint      link_frames [8];
   logic [63:0] link_header [8];
@@ -157,6 +158,7 @@ module tb_llr_pair;
         .delay1    (lane_delay[8*s+2*p+1]),
         .judge     (judge),
         .spoil     (spoil[4*s+p]),
+        .garble    (garble[4*s+p]),
         .tx0_data  (tx_data[s][2*p]),
         .tx1_data  (tx_data[s][2*p+1]),
         .tx_clk    (tx_clk[s][p]),
@@ -1257,6 +1259,203 @@ module tb_llr_pair;
     finish_run(holding ? LAP_TAGS : 1000);
   endtask
 
+  // PAIR OUTAGE
+  // Noise on every lane in both directions takes the whole link down at load, so every plane of both ends
+  // fails with unacknowledged frames and, with no plane live, nothing drains. A driver on each end
+  // re-enables a failed plane from its fail interrupt up to OUTAGE_RETRIES times while the outage lasts,
+  // then leaves it failed until the link is back and re-enables every failed plane once more. Both blocks
+  // must come back without a core reset.
+  localparam int OUTAGE_LOCK = 1300;
+  localparam int OUTAGE_RETRIES = 3;
+  localparam int OUTAGE_CYCLES = 5600;     // first failures after about 1100 cycles, then one per retry
+  localparam int OUTAGE_RECOVERY = 4 * OUTAGE_LOCK;
+  localparam int OUTAGE_TRAFFIC = 1000;
+
+  bit          outage_on = 1'b0;
+  bit          driver_on [2] = '{1'b0, 1'b0};
+  bit          driver_resume [2] = '{1'b0, 1'b0};     // the link is back
+  logic [3:0]  driver_up [2] = '{4'h0, 4'h0};          // up bits of the last status poll
+  logic [3:0]  resume_failed [2] = '{4'h0, 4'h0};      // planes failed when the link came back
+  logic [7:0]  resume_lock [2] = '{8'h0, 8'h0};        // lane lock bits at that time
+  logic [31:0] driver_status [2][4];
+  int          outage_reenables [2][4];
+  int          outage_draining [2][4];                 // of those, re-enables of a plane still draining
+  int          later_reenables [2][4];
+  longint      first_fail [2][4];
+
+  // Interrupt service and status poll of one end. Only this task uses the end's APB while it runs.
+  task automatic outage_driver(input int side);
+    logic [31:0] events;
+    logic [31:0] status;
+    logic [3:0]  planes;
+    while (driver_on[side]) begin
+      if (driver_resume[side]) begin
+        driver_resume[side] = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          reg_read(side, status_addr(p), status);
+          resume_failed[side][p] = status[1];
+          resume_lock[side][2*p +: 2] = status[4:3];
+        end
+        reenable(side, resume_failed[side]);
+      end
+
+      if (apb_irq[side] === 1'b1) begin
+        reg_read(side, REG_IRQ_STATUS, events);
+        reg_write(side, REG_IRQ_STATUS, events);
+        planes = events[3:0] | events[7:4];
+        for (int p = 0; p < 4; p++) begin
+          if (planes[p]) begin
+            reg_read(side, status_addr(p), status);
+            if (first_fail[side][p] < 0) begin
+              first_fail[side][p] = cycles[side];
+            end
+            if (!outage_on) begin
+              later_reenables[side][p] = later_reenables[side][p] + 1;
+            end else if (outage_reenables[side][p] == OUTAGE_RETRIES) begin
+              planes[p] = 1'b0;
+            end else begin
+              outage_reenables[side][p] = outage_reenables[side][p] + 1;
+              if (status[2]) begin
+                outage_draining[side][p] = outage_draining[side][p] + 1;
+              end
+            end
+          end
+        end
+        if (planes != 0) begin
+          reenable(side, planes);
+        end
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        reg_read(side, status_addr(p), driver_status[side][p]);
+        driver_up[side][p] = driver_status[side][p][0];
+      end
+    end
+  endtask
+
+  function automatic string outage_states();
+    string text;
+    text = "";
+    for (int side = 0; side < 2; side++) begin
+      text = {text, (side == DUT) ? "" : ", ", side_name(side), ":"};
+      for (int p = 0; p < 4; p++) begin
+        text = {text, $sformatf(" %03b", driver_status[side][p][2:0])};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic run_pair_outage();
+    longint          start_cycle;
+    longint          end_cycle;
+    longint          up_cycle;
+    longint unsigned offered [2];
+    string           what;
+    watchdog_ns = 20000.0;
+    for (int side = 0; side < 2; side++) begin
+      for (int p = 0; p < 4; p++) begin
+        outage_reenables[side][p] = 0;
+        outage_draining[side][p] = 0;
+        later_reenables[side][p] = 0;
+        first_fail[side][p] = -1;
+        driver_status[side][p] = '0;
+      end
+    end
+    power_up(256, 3, OUTAGE_LOCK);
+    start_traffic();
+    release_core(DUT);
+    release_core(PEER);
+    judge = 1'b1;
+    wait_cycles(DUT, STATUS_SETTLE);
+    wait_both_up(4'hF, 2000, "pair outage bring-up");
+    wait_cycles(DUT, 600);
+    expect_irq(DUT, 8'h00, "pair outage bring-up");
+    expect_irq(PEER, 8'h00, "pair outage bring-up");
+
+    // OUTAGE AND RECOVERY
+    what = "link outage";
+    driver_on[DUT] = 1'b1;
+    driver_on[PEER] = 1'b1;
+    up_cycle = -1;
+    fork
+      outage_driver(DUT);
+      outage_driver(PEER);
+      begin
+        outage_on = 1'b1;
+        garble = 8'hFF;
+        start_cycle = cycles[DUT];
+        wait_cycles(DUT, OUTAGE_CYCLES);
+        garble = '0;
+        outage_on = 1'b0;
+        end_cycle = cycles[DUT];
+        driver_resume[DUT] = 1'b1;
+        driver_resume[PEER] = 1'b1;
+        while (cycles[DUT] - end_cycle <= OUTAGE_RECOVERY) begin
+          @(posedge core_clk[DUT]);
+          if (driver_up[DUT] == 4'hF && driver_up[PEER] == 4'hF) begin
+            up_cycle = cycles[DUT];
+            break;
+          end
+        end
+        driver_on[DUT] = 1'b0;
+        driver_on[PEER] = 1'b0;
+      end
+    join
+
+    $display("%s: noise from dut core cycle %0d to %0d, LOCK_TIMEOUT %0d, every plane up at %0d", what,
+             start_cycle, end_cycle, OUTAGE_LOCK, up_cycle);
+    $display("%s: when the link came back, failed planes dut %04b, peer %04b, lane lock dut %08b, peer %08b",
+             what, resume_failed[DUT], resume_failed[PEER], resume_lock[DUT], resume_lock[PEER]);
+    $display("%s: frames received by then, dut %0d, peer %0d", what, received[DUT], received[PEER]);
+    for (int side = 0; side < 2; side++) begin
+      for (int p = 0; p < 4; p++) begin
+        $display("%s: %s plane %0d failed by %0d, re-enabled %0d times in the outage (%0d while draining), %0d after",
+                 what, side_name(side), p, first_fail[side][p], outage_reenables[side][p],
+                 outage_draining[side][p], later_reenables[side][p]);
+      end
+    end
+
+    // A lockup ends the run here, since every later wait would only time out.
+    if (driver_up[DUT] == 4'h0 && driver_up[PEER] == 4'h0) begin
+      $error("%s: lockup, no plane up %0d core cycles after the outage ended and the failed planes were re-enabled (up/failed/draining %s)",
+             what, OUTAGE_RECOVERY, outage_states());
+      $finish;
+    end else if (up_cycle < 0) begin
+      $error("%s: not every plane up %0d core cycles after the outage (up/failed/draining %s)", what,
+             OUTAGE_RECOVERY, outage_states());
+    end
+
+    // RE-ENABLES IN THE OUTAGE
+    for (int side = 0; side < 2; side++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (outage_reenables[side][p] < 2) begin
+          $error("%s: %s plane %0d re-enabled %0d times in the outage, at least 2 needed", what, side_name(side), p,
+                 outage_reenables[side][p]);
+        end else if (outage_draining[side][p] == 0) begin
+          $error("%s: %s plane %0d held no frame at any re-enable in the outage", what, side_name(side), p);
+        end
+      end
+    end
+
+    // TRAFFIC AGAIN
+    // Frames that a host hands over once every plane is up must reach the far host.
+    what = "pair outage recovery";
+    offered[DUT] = taken[DUT];
+    offered[PEER] = taken[PEER];
+    wait_cycles(DUT, OUTAGE_TRAFFIC);
+    for (int side = 0; side < 2; side++) begin
+      if (received[side] <= offered[1 - side]) begin
+        $error("%s: %0d frames reached the %s host %0d core cycles after every plane was up, %0d were sent before",
+               what, received[side], side_name(side), OUTAGE_TRAFFIC, offered[1 - side]);
+      end
+      for (int p = 0; p < 4; p++) begin
+        expect_plane_state(side, p, 3'b001, what);
+      end
+      expect_irq(side, 8'h00, what);
+    end
+    finish_run(1200);
+  endtask
+
   // RUN SELECTION
   initial begin : main
     $timeformat(-9, 1, " ns", 0);
@@ -1273,6 +1472,7 @@ module tb_llr_pair;
       "pair_restart": run_pair_restart();
       "pair_timeout": run_pair_timeout();
       "pair_lap": run_pair_lap();
+      "pair_outage": run_pair_outage();
       default: $error("unknown test %s", test_name);
     endcase
   end

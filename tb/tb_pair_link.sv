@@ -14,6 +14,7 @@ module tb_pair_link
   input  int          delay1,
   input  logic        judge,         // wire checks armed, resynchronized on the next marker
   input  logic        spoil,         // corrupt acknowledges ahead of the first data frame
+  input  logic        garble,        // noise in place of the lane words at the far end
   input  logic [63:0] tx0_data,
   input  logic [63:0] tx1_data,
   output logic        tx_clk,
@@ -43,6 +44,8 @@ module tb_pair_link
   bit           spoiled = 1'b0;
   logic [63:0]  cut_header = '0;
   logic [511:0] frame = '0;
+  logic [63:0]  noise0 = 64'h9E37_79B9_7F4A_7C15 ^ 64'(16 * SIDE + 2 * PLANE);
+  logic [63:0]  noise1 = 64'h9E37_79B9_7F4A_7C15 ^ 64'(16 * SIDE + 2 * PLANE + 1);
   string        name = "";
 
   initial begin
@@ -59,6 +62,15 @@ module tb_pair_link
       lane1_words[i] = '0;
     end
   end
+
+  function automatic logic [63:0] next_noise(input logic [63:0] state);
+    logic [63:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    return x;
+  endfunction
 
   function automatic real half_period();
     return PERIOD_NS * (1.0 + real'(ppm) * 1.0e-6) / 2.0;
@@ -202,15 +214,23 @@ module tb_pair_link
   end
 
   // RECEIVE SIDE
-  // Lane clocks lag tx_clk by less than half a period, so each falling edge sees a settled queue.
+  // Lane clocks lag tx_clk by less than half a period, so each falling edge sees a settled queue. While
+  // garble is high the far end receives noise on both lanes with its clocks still running, as over a
+  // link that has gone down, so it misses markers and loses lock.
   always @(negedge rx0_clk) begin
-    if (written > longint'(delay0)) begin
+    if (garble) begin
+      noise0 = next_noise(noise0);
+      rx0_data <= noise0;
+    end else if (written > longint'(delay0)) begin
       rx0_data <= lane0_words[(written - 1 - delay0) % DEPTH];
     end
   end
 
   always @(negedge rx1_clk) begin
-    if (written > longint'(delay1)) begin
+    if (garble) begin
+      noise1 = next_noise(noise1);
+      rx1_data <= noise1;
+    end else if (written > longint'(delay1)) begin
       rx1_data <= lane1_words[(written - 1 - delay1) % DEPTH];
     end
   end
