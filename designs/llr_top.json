@@ -29,6 +29,7 @@
     "rtl/top/llr_config_sync.sv",
     "rtl/top/llr_credit.sv",
     "rtl/top/llr_drain_buffer.sv",
+    "rtl/top/llr_lap_guard.sv",
     "rtl/top/llr_merge.sv",
     "rtl/top/llr_out_stage.sv",
     "rtl/top/llr_reorder.sv",
@@ -209,7 +210,8 @@
       "+test=resets +seed=7",
       "+test=resetsweep +seed=8",
       "+test=apb +seed=9",
-      "+test=refail +seed=10"
+      "+test=refail +seed=10",
+      "+test=lap +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

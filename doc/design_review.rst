@@ -177,7 +177,7 @@ plane there is its own far end. They are covered by a second bench with two bloc
      - ``pair_timeout``, message model
 
 The pair bench later found a case in the RTL that the message model cannot reach, since its tag space is too
-small to show a lap. It is open.
+small to show a lap. It is now settled by a rule of the specification.
 
 .. list-table:: Pair bench
    :header-rows: 1
@@ -195,7 +195,9 @@ small to show a lap. It is open.
        drained copy falls inside the far reorder window again and is merged in place of the new frame of
        its tag.
      - serious
-     - Open. Holding a re-enable until the drain has taken frames already held through a handshake passes
-       every run, but leaves a block whose planes have all failed with such frames unable to recover without a
-       core reset, so the rule must bound the tags that pass instead.
-     - ``pair_lap`` (fails)
+     - The top gives out no tag of a quarter of the tag space while a frame of the following quarter is held
+       in the block, so no held frame is more than 49,151 tags behind. While another plane is live it recalls
+       a plane that holds such a frame and is not live, so the frame drains. Holding the re-enable until the
+       drain instead would leave a block whose planes have all failed unable to recover without a core reset
+       (section Lap bound).
+     - ``lap``, ``pair_lap``, ``pair_outage``

@@ -155,3 +155,7 @@ Link and software
 - After a failure the block drains the plane by itself. A failed plane comes back only when both ends of its
   link are re-enabled through ``CONTROL``. An end that is still up when the other end's init arrives fails
   and reports an init while up, and must then be re-enabled as well.
+- A plane that is not up and still holds frames 32,769 or more tags behind the next tag can be failed by the
+  block while another plane is up, and it reports the failure like any other. Host transmit waits until
+  those frames have drained, so software should let such a plane drain before it re-enables it
+  (Eltanin-LLR specification, section Lap bound).

@@ -145,11 +145,15 @@ All core-side ports are registered inside the plane and in the top.
    * - ``cfg_force_fail``, ``cfg_reenable``
      - in
      - 1
-     - one-cycle commands
+     - one-cycle commands, and ``cfg_force_fail`` is held high while the top recalls the plane
    * - ``sts_up``, ``sts_failed``, ``sts_draining``, ``sts_lock[1:0]``, ``sts_next_seq[7:0]``
      - out
      - 
      - status levels
+   * - ``sts_ack_count``
+     - out
+     - 8
+     - frames freed by acknowledgement since the core reset, modulo 256 (drained frames are not counted)
    * - ``sts_fail_event``, ``sts_init_error``, ``sts_crc_error``, ``sts_seq_error``, ``sts_replay``,
        ``sts_timeout``
      - out

@@ -147,12 +147,14 @@ Start, failure and re-enable
   re-enables it.
 - A plane fails on a rewind past ``retry_limit``, on a lane out of lock for more than ``lock_timeout`` core
   cycles while the plane is up or in its handshake, on a handshake that has not ended ``lock_timeout`` core
-  cycles after it started, on an init frame as above, or when software forces it. The handshake bound also
-  bounds how far the tags move while a re-enabled plane holds frames that it will replay. In at most 65,535
-  cycles the other three planes carry at most about 38,000 frames, well short of the 65,024 tags after
-  which an old tag would fall inside the far reorder window again. A
-  failed plane stays failed until software re-enables it. A re-enable of a plane that is not failed does
+  cycles after it started, on an init frame as above, when software forces it, or when the top recalls it.
+  A failed plane stays failed until software re-enables it. A re-enable of a plane that is not failed does
   nothing. A core reset needs both ends of the link to be reset.
+- The handshake bound does not limit how far the tags move while a plane holds frames that it will replay
+  or drain, because software can re-enable the plane again before each drain. The limit is a tag distance
+  instead. The top gives out no tag of a quarter of the tag space while a frame of the following quarter is
+  still held anywhere in the block, and while another plane is live it recalls a plane that holds such a
+  frame and is not live, so that the frame drains. Section Top transmit derives the margins.
 - A failed plane sends idle frames with no acknowledgement, takes no acknowledgement, credit or data from
   received frames, closes any open ``rxf`` frame as bad, and drains.
 
@@ -235,6 +237,45 @@ merge head are 0.
 Frames are striped in strict round-robin over the live planes. Each plane has one 512-bit queue entry that
 feeds ``txq``. Drained frames take the queue entries ahead of host frames. When a plane fails, a frame in its
 queue entry that has not started is moved to a survivor after the drained frames.
+
+Lap bound
+~~~~~~~~~
+
+A frame that the far host has already taken can still be held in the block, because its acknowledgement
+was on the way when its plane failed. After a drain or a re-enable it is sent again with its own tag, and
+the far merge drops it only while its tag lies behind the far head. Once the tags have moved 65,024 past it
+(a lap of 65,536 less the reorder window of 512), the old tag falls inside the window again and the frame is
+merged as new data. A frame that the far end has not received cannot cause this, because the far head
+stops at it and the credit window stops the tags 512 past it.
+
+We therefore split the tag space into four quarters by tag bits [15:14]. A host frame takes a tag of
+quarter ``q`` only while no frame with a tag of quarter ``q + 1`` (modulo 4) is held in the block. A frame
+is held from its tag until its plane frees it by acknowledgement, and again while it is in the drain
+buffer, in a queue entry or in another plane after a drain.
+
+- A tag given out is at most 49,151 ahead of any held frame. The remaining 15,873 tags of the lap cover
+  copies that the far plane has acknowledged but not yet written into its reorder memory.
+- The stall begins no earlier than 32,769 tags past the held frame. In normal operation a held frame is
+  within about one reorder window of the next tag, so host traffic waits only when a plane holds frames
+  through failures.
+
+The top needs no tag from inside a plane. A plane frees its frames in the order in which they came on
+``txq``, by acknowledgement or by drain. The top counts the frames that it starts on each plane's ``txq``
+and the drained frames that reach its drain buffer, and the plane counts the frames freed by
+acknowledgement (``sts_ack_count``). A quarter is held by a plane until the newest frame of that quarter
+sent to it is freed.
+
+While at least one plane is live, the top recalls every plane that is not live and holds a frame of
+quarter ``q + 1``, where ``q`` is the quarter of the next tag. A recall fails the plane as a forced failure
+does, and it lasts while the plane holds such a frame. The recalled plane drains onto the live planes, the
+far end drops the copies as duplicates and acknowledges them, and the stall ends.
+
+- A re-enable of a recalled plane acts at a drain frame boundary, and the plane fails again in the next
+  cycle and drains on. Software that re-enables the plane again and again can slow the drain, but the stall
+  keeps the tags within the bound meanwhile, and host traffic resumes once the frames have drained.
+- With no plane live no tag is given out and no plane is recalled. The planes can then come up and replay
+  their frames, which the far end drops by tag, so a block whose planes have all failed recovers without a
+  core reset.
 
 Top receive and merge
 ---------------------
@@ -739,12 +780,19 @@ nack. Every run has a watchdog.
    * - ``refail``
      - 32 cycles of fail, re-enable mid-drain, up, fail and re-enable under full load, with re-enables at
        every offset to the drain grants; every good data frame on a lane must carry its own payload
+   * - ``lap``
+     - the lap bound. A plane whose lanes are cut keeps frames that the host already has through its
+       handshake, while the other planes carry the tags three quarters of a lap on. No tag of the next
+       quarter may be taken while the plane still drains, and the host must keep its rate in the quarters
+       before. Every plane is first failed and drained once.
 
 A second bench links two blocks plane to plane (``dut`` and ``peer``), for the cases between two ends that
 a loopback cannot show. Its runs are ``pair_traffic`` (both directions at load), ``pair_handshake`` (the
 ends' handshakes end on different frames), ``pair_restart`` (an end restarted alone) and ``pair_timeout``
 (a handshake that never ends). ``pair_lap`` (old frames held through two timed-out handshakes, see section
-Protocol models) fails and is left out of the sign-off runs.
+Lap bound) and ``pair_outage`` (every plane of both ends lost for longer than ``lock_timeout`` and
+re-enabled during the outage) are run on their own and are left out of the sign-off runs. ``pair_lap``
+alone takes about 65 s.
 
 Every run is repeated on the synthesized and final netlists, which start from random or all-ones state,
 memories included. The sign-off tool also runs them for coverage and mutants.
@@ -799,13 +847,15 @@ arrives. In the RTL the same sequence moves the head by at most 1 + 38,000 + 512
 of a lap, but a tag space of four reorder buffers cannot show that margin, and a run with 12 tags does not end
 within five minutes. The miss stays listed.
 
-Nothing bounds how often the same old frame can sit through a timed-out handshake when software re-enables
-the plane before the drain. The pair bench's ``pair_lap`` run drives two such handshakes at the largest
-``lock_timeout`` and parks the dut host with the far head 64 tags short of a lap of the oldest held tag. The
-RTL fails it: the peer host takes a held frame as new data (tag 0159 in place of frame 65,881). The run is
-not among the pair runs of the top's sign-off configuration, since it fails and alone takes 73 s, more than
-the coverage check allows all runs together. It runs when its plusargs (``+test=pair_lap +seed=5``) are added
-there.
+The handshake bound does not cover an old frame that sits through several timed-out handshakes, when
+software re-enables the plane before each drain. The RTL bounds that case by tag distance instead (section
+Lap bound), which the message model does not include, so the lap run above still fails. The pair bench's
+``pair_lap`` run drives two such handshakes at the largest ``lock_timeout`` and tries to park the dut host
+with the far head 64 tags short of a lap of the oldest held tag. The RTL passes it. When the next tag
+reaches the quarter before that of the held frames, the top stalls the host and recalls the plane, and its
+frames drain and are dropped by the far end as duplicates. The run is not among the pair runs of the top's
+sign-off configuration, since it alone takes about 65 s, more than the coverage check allows all runs
+together. It runs when its plusargs (``+test=pair_lap +seed=5``) are added there.
 
 Where the specification was silent the model decides as follows:
 

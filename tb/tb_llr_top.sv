@@ -1524,6 +1524,100 @@ module tb_llr_top;
     finish_run(500);
   endtask
 
+  // LAP
+  // A plane's lanes are cut once the host has every frame, and the plane is failed and re-enabled at once, so
+  // it keeps through its handshake the frames whose acknowledgements were lost, while three planes carry
+  // traffic. Its lanes are made longer so that more acknowledgements are on the way. When the next tag
+  // reaches the quarter before theirs (LAP_QUARTER), the top must hold the host back and fail the plane, and
+  // no tag of that quarter may be taken while the plane still drains. Every plane is first failed and drained
+  // once, and the host rate is checked in each quarter, so a wrong count of freed frames shows as a stall
+  // that does not end or as one in normal traffic.
+  localparam int LAP_LOCK_TIMEOUT = 65535;
+  localparam longint LAP_HOLD = 16200;        // frames taken before the plane holds, late in the first quarter
+  localparam longint LAP_QUARTER = 49152;
+  localparam longint LAP_SLACK = 64;          // tags that a status snapshot two rounds old can lag by
+
+  task automatic lap_reach(input longint frames, input int limit, input string what);
+    longint start;
+    start = cycles;
+    while (taken - epoch_base < frames) begin
+      @(posedge core_clk);
+      if (cycles - start > longint'(limit)) begin
+        $error("%s: the host took %0d of %0d frames within %0d core cycles", what, taken - epoch_base, frames,
+               limit);
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_lap();
+    int plane;
+    logic [3:0] mask;
+    logic [31:0] status;
+    longint frames;
+    longint start;
+    string what;
+    watchdog_ns = 100000.0;
+    plane = int'(seed % 4);
+    mask = 4'(1 << plane);
+    lane_delay[2 * plane] = lane_delay[2 * plane] + 48;
+    lane_delay[2 * plane + 1] = lane_delay[2 * plane + 1] + 48;
+    bring_up(512, 4, LAP_LOCK_TIMEOUT);
+
+    // Every plane failed, drained and back
+    for (int p = 0; p < 4; p++) begin
+      what = $sformatf("lap: plane %0d failed and back", p);
+      force_fail(4'(1 << p));
+      wait_failed(4'(1 << p), 500, what);
+      wait_drained(4'(1 << p), 3000, what);
+      reenable(4'(1 << p));
+      wait_up(4'(1 << p), 4000, what);
+    end
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    lap_reach(LAP_HOLD, 26000, "lap: first quarter");
+
+    // Held through a handshake that cannot end
+    // Host traffic waits while the plane may still be live, because a frame lost on its lanes would hold the
+    // merge head and the credit window.
+    what = "lap: held frames";
+    stop_traffic();
+    wait_delivered(2000, what);
+    cut[plane] = 1'b1;
+    reg_write(REG_CONTROL, {20'h0, mask, 4'h0, mask});
+    wait_status(mask, 0, 1'b0, 500, what);
+    traffic_enable = 1'b1;
+    $display("%s: plane %0d cut at core cycle %0d, %0d frames taken", what, plane, cycles, taken - epoch_base);
+    wait_status(mask, 1, 1'b0, 500, what);
+    lap_reach(LAP_QUARTER - LAP_SLACK, LAP_LOCK_TIMEOUT - 2000, "lap: second and third quarters");
+
+    // Stall and recall
+    what = "lap: recall";
+    start = cycles;
+    forever begin
+      frames = taken - epoch_base;
+      reg_read(status_addr(plane), status);
+      if (status[2] && frames > LAP_QUARTER + LAP_SLACK) begin
+        $error("%s: the host took %0d frames while plane %0d still drained, the quarter starts at %0d", what, frames,
+               plane, LAP_QUARTER);
+        break;
+      end
+      if (status[1] && !status[2]) break;
+      if (cycles - start > 3000) begin
+        $error("%s: plane %0d status %08h 3000 core cycles after tag %0d, expected failed and drained", what, plane,
+               status, LAP_QUARTER - LAP_SLACK);
+        break;
+      end
+    end
+    $display("%s: plane %0d failed and drained by core cycle %0d, %0d frames taken", what, plane, cycles,
+             taken - epoch_base);
+    lap_reach(LAP_QUARTER + 2000, 6000, "lap: fourth quarter");
+
+    // Plane back
+    cut[plane] = 1'b0;
+    recover_plane(plane, "lap: plane back");
+    finish_run(LAP_QUARTER + 2000);
+  endtask
+
   // RUN SELECTION
   initial begin : main
     $timeformat(-9, 1, " ns", 0);
@@ -1543,6 +1637,7 @@ module tb_llr_top;
       "resets": run_resets();
       "resetsweep": run_resetsweep();
       "apb": run_apb();
+      "lap": run_lap();
       default: $error("unknown test %s", test_name);
     endcase
   end

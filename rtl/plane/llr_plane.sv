@@ -41,6 +41,7 @@ module llr_plane #(
   output logic         sts_draining,
   output logic [1:0]   sts_lock,
   output logic [7:0]   sts_next_seq,
+  output logic [7:0]   sts_ack_count,
   output logic         sts_fail_event,
   output logic         sts_init_error,
   output logic         sts_crc_error,
@@ -201,6 +202,7 @@ module llr_plane #(
   logic [7:0] oldest_seq;
   logic [7:0] next_seq;
   logic [7:0] send_seq;
+  logic [7:0] ack_count;
   logic       drain_boundary;
 
   llr_link_ctrl u_link_ctrl (
@@ -305,6 +307,7 @@ module llr_plane #(
     .next_seq         (next_seq),
     .oldest_seq       (oldest_seq),
     .send_seq         (send_seq),
+    .ack_count        (ack_count),
     .replay_running   (replay_running),
     .window_open      (window_open),
     .outstanding      (outstanding),
@@ -491,6 +494,7 @@ module llr_plane #(
       sts_draining <= 1'b0;
       sts_lock <= '0;
       sts_next_seq <= '0;
+      sts_ack_count <= '0;
       sts_fail_event <= 1'b0;
       sts_init_error <= 1'b0;
       sts_crc_error <= 1'b0;
@@ -506,6 +510,7 @@ module llr_plane #(
       sts_draining <= draining;
       sts_lock <= rx_lock;
       sts_next_seq <= next_seq;
+      sts_ack_count <= ack_count;
       sts_fail_event <= fail_event;
       sts_init_error <= init_error_event;
       sts_crc_error <= rx_crc_error;

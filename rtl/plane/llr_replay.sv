@@ -40,6 +40,7 @@ module llr_replay
   output logic [7:0]   next_seq,
   output logic [7:0]   oldest_seq,
   output logic [7:0]   send_seq,
+  output logic [7:0]   ack_count,          // frames freed by acknowledgement
   output logic         replay_running,
   output logic         window_open,
   output logic         outstanding,
@@ -92,6 +93,19 @@ module llr_replay
       outstanding_count <= 7'(next_seq - oldest_seq);
     end
   end
+
+  // The drain moves oldest_seq as well, so the frames it takes are counted apart and taken off.
+  logic [7:0] drain_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_count <= '0;
+    end else if (drain_take) begin
+      drain_count <= drain_count + 8'd1;
+    end
+  end
+
+  assign ack_count = oldest_seq - drain_count;
 
   assign window_open = !outstanding_count[6];
   assign outstanding = (outstanding_count != 7'd0);

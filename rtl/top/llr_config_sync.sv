@@ -17,6 +17,7 @@ module llr_config_sync (
   input  logic [3:0]        sts_seq_error,
   input  logic [3:0]        sts_replay,
   input  logic [3:0]        sts_timeout,
+  input  logic [3:0]        recall,           // the lap guard fails these planes
   output logic [3:0]        live,
   output logic [3:0]        live_next,
   output logic [3:0]        failed,
@@ -112,7 +113,7 @@ module llr_config_sync (
         cfg_retry_limit <= (command_retry_limit == 4'd0) ? 4'd1 : command_retry_limit;
         cfg_lock_timeout <= (command_lock_timeout < 16'd1024) ? 16'd1024 : command_lock_timeout;
       end
-      cfg_force_fail <= {4{serve}} & command[39:36];
+      cfg_force_fail <= ({4{serve}} & command[39:36]) | recall;
       cfg_reenable <= {4{serve}} & command[43:40];
     end
   end

@@ -90,6 +90,7 @@ module llr_top (
   logic [3:0]             sts_draining;
   logic [3:0][1:0]        sts_lock;
   logic [3:0][7:0]        sts_next_seq;
+  logic [3:0][7:0]        sts_ack_count;
   logic [3:0]             sts_fail_event;
   logic [3:0]             sts_init_error;
   logic [3:0]             sts_crc_error;
@@ -127,6 +128,11 @@ module llr_top (
   logic                   drain_full;
   logic [511:0]           drain_frame;
   logic [3:0]             drain_busy;
+  logic [3:0]             entry_start;
+  logic [3:0][1:0]        entry_quarter;
+  logic [3:0]             drain_returned;
+  logic                   lap_open;
+  logic [3:0]             recall;
 
   logic [7:0]             buffer_full;
   logic [7:0]             buffer_full_next;
@@ -205,6 +211,7 @@ module llr_top (
     .sts_draining      (sts_draining[0]),
     .sts_lock          (sts_lock[0]),
     .sts_next_seq      (sts_next_seq[0]),
+    .sts_ack_count     (sts_ack_count[0]),
     .sts_fail_event    (sts_fail_event[0]),
     .sts_init_error    (sts_init_error[0]),
     .sts_crc_error     (sts_crc_error[0]),
@@ -255,6 +262,7 @@ module llr_top (
     .sts_draining      (sts_draining[1]),
     .sts_lock          (sts_lock[1]),
     .sts_next_seq      (sts_next_seq[1]),
+    .sts_ack_count     (sts_ack_count[1]),
     .sts_fail_event    (sts_fail_event[1]),
     .sts_init_error    (sts_init_error[1]),
     .sts_crc_error     (sts_crc_error[1]),
@@ -305,6 +313,7 @@ module llr_top (
     .sts_draining      (sts_draining[2]),
     .sts_lock          (sts_lock[2]),
     .sts_next_seq      (sts_next_seq[2]),
+    .sts_ack_count     (sts_ack_count[2]),
     .sts_fail_event    (sts_fail_event[2]),
     .sts_init_error    (sts_init_error[2]),
     .sts_crc_error     (sts_crc_error[2]),
@@ -355,6 +364,7 @@ module llr_top (
     .sts_draining      (sts_draining[3]),
     .sts_lock          (sts_lock[3]),
     .sts_next_seq      (sts_next_seq[3]),
+    .sts_ack_count     (sts_ack_count[3]),
     .sts_fail_event    (sts_fail_event[3]),
     .sts_init_error    (sts_init_error[3]),
     .sts_crc_error     (sts_crc_error[3]),
@@ -408,6 +418,7 @@ module llr_top (
     .sts_seq_error     (sts_seq_error),
     .sts_replay        (sts_replay),
     .sts_timeout       (sts_timeout),
+    .recall            (recall),
     .live              (live),
     .live_next         (live_next),
     .failed            (failed),
@@ -473,7 +484,7 @@ module llr_top (
     .entry_waiting   (entry_waiting),
     .entry_frame     (entry_frame),
     .host_full       (host_full),
-    .host_window_open(host_window_open),
+    .host_window_open(host_window_open & lap_open),
     .host_frame      (host_frame),
     .take_drain      (take_drain),
     .take_entry      (take_entry),
@@ -493,6 +504,7 @@ module llr_top (
       .move_out  (take_entry[p]),
       .free      (entry_free[p]),
       .waiting   (entry_waiting[p]),
+      .start     (entry_start[p]),
       .frame     (entry_frame[p]),
       .txq_valid (txq_valid[p]),
       .txq_data  (txq_data[p]),
@@ -500,6 +512,28 @@ module llr_top (
       .txq_credit(txq_credit[p])
     );
   end
+
+  // LAP GUARD
+  for (genvar p = 0; p < 4; p++) begin : g_quarter
+    assign entry_quarter[p] = entry_frame[p][47:46];
+    assign drain_returned[p] = drain_busy[p] & drain_valid[p] & drain_last[p];
+  end
+
+  llr_lap_guard u_lap_guard (
+    .clk          (core_clk),
+    .reset        (core_reset),
+    .tag          (host_frame[47:32]),
+    .live         (live),
+    .start        (entry_start),
+    .waiting      (entry_waiting),
+    .entry_quarter(entry_quarter),
+    .drain_full   (drain_full),
+    .drain_quarter(drain_frame[47:46]),
+    .returned     (drain_returned),
+    .ack_count    (sts_ack_count),
+    .open         (lap_open),
+    .recall       (recall)
+  );
 
   // RECEIVE AND MERGE
   for (genvar p = 0; p < 4; p++) begin : g_rx_buffer

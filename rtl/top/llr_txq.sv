@@ -9,6 +9,7 @@ module llr_txq (
   input  logic         move_out,      // the unstarted frame leaves for another plane
   output logic         free,          // a frame can be loaded this cycle
   output logic         waiting,       // holds a frame that has not started
+  output logic         start,         // its first beat goes out in the next cycle
   output logic [511:0] frame,
   output logic         txq_valid,
   output logic [127:0] txq_data,
@@ -20,7 +21,6 @@ module llr_txq (
   logic         occupied;
   logic         sending;
   logic [1:0]   beat;
-  logic         start;
   logic         final_beat;
   logic         gated_clk;
 
