@@ -35,8 +35,9 @@ views: gds-llr_plane abstract-llr_plane gds-llr_top abstract-llr_top
 # Every level from a clean checkout to GDS, the command at each level, then the project's own
 # checks. It runs every step and fails at the end if any failed.
 SIGNOFF_CORES ?= 8
+PLANE_CORES ?= 3
 signoff:
-	bash scripts/signoff_all.sh
+	THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) PLANE_CORES=$(PLANE_CORES) bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/llr_plane build/llr_top build/signoff build/ci

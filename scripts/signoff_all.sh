@@ -1,49 +1,67 @@
 #!/usr/bin/env bash
 # Full sign-off from a clean build: views of both levels, the signoff command at each level,
-# and the project's own checks. Each step's log is kept in build/signoff_all.
+# and the project's own checks. Each step's log is kept in build/signoff_all, and its result
+# line in build/signoff_all/results.
+#
+# The plane's sign-off and its own checks run beside the top's build, since the top reads only
+# the plane's views: PLANE_CORES cores for them, THREADS for the top's stages.
 set -u
 cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 SIGNOFF_CORES=${SIGNOFF_CORES:-8}
+PLANE_CORES=${PLANE_CORES:-3}
 log=build/signoff_all
 rm -rf "$log"
 mkdir -p "$log"
-failed=0
+results=$log/results
+: >"$results"
 
 step() {
     local name=$1
     shift
-    local start=$SECONDS
+    local start=$SECONDS line
     if "$@" >"$log/$name.log" 2>&1; then
-        echo "pass $name $((SECONDS - start)) s"
+        line="pass $name $((SECONDS - start)) s"
     else
-        echo "FAIL $name $((SECONDS - start)) s (see $log/$name.log)"
-        failed=$((failed + 1))
+        line="FAIL $name $((SECONDS - start)) s (see $log/$name.log)"
     fi
+    echo "$line"
+    echo "$line" >>"$results"
 }
 
 # BUILD
 step clean make clean
-step views make views THREADS="$THREADS"
+step views_plane make gds-llr_plane abstract-llr_plane THREADS="$THREADS"
 
-# COMMAND
+# PLANE, beside the top's build
 # OPEN passes here, with its items on the pending list; only PASS is signed off.
-step signoff_plane signoff run signoff/llr_plane.toml -j "$SIGNOFF_CORES"
+plane_checks() {
+    step signoff_plane signoff run signoff/llr_plane.toml -j "$PLANE_CORES"
+    step scan_plane make scan-sim-llr_plane
+    step cell_mix_plane make cell-mix-llr_plane
+    step clocks_plane make clock-report-plane THREADS="$PLANE_CORES"
+}
+plane_checks &
+plane_job=$!
+
+step views make views THREADS="$THREADS"
+wait "$plane_job"
+
+# TOP
 step signoff_top signoff run signoff/llr_top.toml -j "$SIGNOFF_CORES"
 grep -h 'SIGNOFF' "$log"/signoff_*.log | tail -n 2
 
 # PROJECT CHECKS
-step scan_plane make scan-sim-llr_plane
 step scan_top make scan-sim-llr_top
 step four_state make four-state
-step cell_mix_plane make cell-mix-llr_plane
 step cell_mix_top make cell-mix-llr_top
 step ir_sum make ir-sum
 step flat_timing make flat-timing
 step gray_buses make gray-report
-step clocks_plane make clock-report-plane
 step clocks_top make clock-report-top
 step clocks_flat make clock-report-flat
 
-echo "$failed steps failed"
-[ "$failed" -eq 0 ]
+steps=$(wc -l <"$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "$steps steps, $failed failed"
+[ "$steps" -eq 16 ] && [ "$failed" -eq 0 ]
