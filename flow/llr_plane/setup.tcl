@@ -28,7 +28,9 @@ set ::flow(latency) {core_clk 340 rx0_clk 310 rx1_clk 310 tx_clk 310}   ;# ps, p
 set ::flow(pin_timed) {rx0_clk rx1_clk tx_clk}
 
 # ROUTING
-set ::flow(layer_adjustments) {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
+# With the status pins of the lap bound, one M3 cell above the transmit FIFO kept an overflow of
+# one track (15 for 14) through every repair route, with M3 at 56% of its derated capacity.
+set ::flow(layer_adjustments) {M2 0.6 M3 0.40 M4 0.2 M5 0.15 M6 0.15}
 set ::flow(max_layer) M6
 
 # ECO

@@ -152,10 +152,11 @@ if {$::env(CTS_STEP) eq "tree"} {
 
   # REGISTER TREE DELAY
   # The top's registers should see the clock when the planes' registers do: at the plane
-  # pin plus the plane's mean insertion, read from the routed plane's clock report. Delay
-  # buffers at the port hold back the register tree until it does.
+  # pin plus the plane's mean insertion, read from the routed plane's clock report, plus
+  # register_offset. Delay buffers at the port hold back the register tree until it does,
+  # in steps of about 15 ps (BUFx2 SLVT, where BUFx4 LVT took 24).
   set plane_mean [block_clock_mean llr_plane core_clk SS]
-  set delay_master [kit_cell BUFx4 LVT]
+  set delay_master [kit_cell BUFx2 SLVT]
   set delays 0
   while 1 {
     estimate_parasitics -placement
@@ -166,7 +167,7 @@ if {$::env(CTS_STEP) eq "tree"} {
     }
     set registers [clock_pin_latencies core_clk SS registers]
     set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    set gap [expr {$pin_latency + $plane_mean - $register_mean}]
+    set gap [expr {$pin_latency + $plane_mean + $::flow(register_offset) - $register_mean}]
     puts [format "FLOW planes at %.1f ps + %.1f ps, top registers at %.1f ps, %d delay buffers" \
       $pin_latency $plane_mean $register_mean $delays]
     if {$gap < $::flow(delay_step) / 2.0 || $delays >= $::flow(max_delay_buffers)} {

@@ -85,5 +85,10 @@ set ::flow(non_scan_allowed) {DFFASRHQNx1*} ;# reset synchronizer stages
 # CLOCK TREES
 set ::flow(trunk_split) {155.0 200.0}   ;# um, above the middle of the planes
 set ::flow(trunk_step) 50.0             ;# um between trunk buffers
-set ::flow(delay_step) 20.0             ;# ps, about one delay buffer
-set ::flow(max_delay_buffers) 16
+set ::flow(delay_step) 15.0             ;# ps, about one delay buffer
+set ::flow(max_delay_buffers) 24
+# From this estimate to the routed block, the top's registers fell 28 ps behind the planes' at
+# SS and 22 ps at FF (runs/12), and at this stage FF already sits 27 ps lower than SS. With the
+# spread of each level's registers, the flat skew stays within 100 ps for a routed offset of
+# -17 to +8 ps at SS, so the registers are aimed 23 ps after the planes' here.
+set ::flow(register_offset) 23.0        ;# ps
