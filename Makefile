@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 LEVELS := llr_plane llr_top
 
-.PHONY: all ci bench model signoff views clean
+.PHONY: all ci bench pair-long pair-long-bad-case model signoff views clean
 
 all: place-llr_plane place-llr_top
 
@@ -16,6 +16,14 @@ all: place-llr_plane place-llr_top
 bench:
 	signoff run signoff/llr_top.toml --only lock,design,bench --out build/signoff/llr_top.bench
 	signoff run signoff/llr_plane.toml --only lock,design,bench --out build/signoff/llr_plane.bench
+
+# Pair bench runs too long for sign-off
+pair-long:
+	bash scripts/pair_long.sh
+
+pair-long-bad-case:
+	$(call expect_failure,pair-long: FAIL test=pair_lap.seed=5 in .*watchdog: pair_lap still running,\
+	  bash scripts/pair_long.sh tests/cases/pair_long_bad)
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -40,4 +48,4 @@ signoff:
 	THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) PLANE_CORES=$(PLANE_CORES) bash scripts/signoff_all.sh
 
 clean:
-	rm -rf build/llr_plane build/llr_top build/signoff build/ci
+	rm -rf build/llr_plane build/llr_top build/signoff build/ci build/pair_long

@@ -787,12 +787,9 @@ nack. Every run has a watchdog.
        before. Every plane is first failed and drained once.
 
 A second bench links two blocks plane to plane (``dut`` and ``peer``), for the cases between two ends that
-a loopback cannot show. Its runs are ``pair_traffic`` (both directions at load), ``pair_handshake`` (the
-ends' handshakes end on different frames), ``pair_restart`` (an end restarted alone) and ``pair_timeout``
-(a handshake that never ends). ``pair_lap`` (old frames held through two timed-out handshakes, see section
-Lap bound) and ``pair_outage`` (every plane of both ends lost for longer than ``lock_timeout`` and
-re-enabled during the outage) are run on their own and are left out of the sign-off runs. ``pair_lap``
-alone takes about 65 s.
+a loopback cannot show. Its sign-off runs are ``pair_traffic`` (both directions at load), ``pair_handshake``
+(the ends' handshakes end on different frames), ``pair_restart`` (an end restarted alone) and
+``pair_timeout`` (a handshake that never ends).
 
 Every run is repeated on the synthesized and final netlists, which start from random or all-ones state,
 memories included. The sign-off tool also runs them for coverage and mutants.
@@ -800,6 +797,37 @@ memories included. The sign-off tool also runs them for coverage and mutants.
 An assertion in the top checks the merge latency in every run. A frame whose tag equals the merge head when
 its last beat is at a plane port with ``rxf_good``, while ``host_rx_ready`` stays high and the output stage
 is empty, must be presented on ``host_rx_valid`` within 6 core cycles.
+
+Two longer runs of the pair bench are left out of the sign-off runs, because all bench runs of the sign-off
+command must end within 40 s together. ``make pair-long`` runs them on the RTL alone, and CI runs that
+target. They are not repeated on the netlists and do not count for coverage or mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Covers
+     - Wall time
+     - Limit
+   * - ``pair_lap``
+     - ``+test=pair_lap +seed=5``
+     - old frames held through two timed-out handshakes (section Lap bound)
+     - about 75 s
+     - 300 s
+   * - ``pair_outage``
+     - ``+test=pair_outage +seed=1``
+     - every plane of both ends lost for longer than ``lock_timeout`` and re-enabled during the outage
+     - about 5 s
+     - 30 s
+
+The target builds the pair bench with Verilator from the design's RTL and runs each with the first clock's
+period, as the sign-off command does. A run passes under the sign-off command's rule, and a time-out or a
+crash is a failure. The SRAM macros and the clock gate are simulated with the project's own models in
+``tb/models``, which the sign-off configuration does not read. Note that an SRAM model replaces the word on a
+write, where the kit's model ORs it into the old word, and that its read data comes one cycle after the read
+and is unknown after a cycle without ``ce_in``. ``make pair-long-bad-case`` cuts the watchdog to 2 us
+(``tests/cases/pair_long_bad``), and both runs must then fail.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -853,9 +881,8 @@ Lap bound), which the message model does not include, so the lap run above still
 ``pair_lap`` run drives two such handshakes at the largest ``lock_timeout`` and tries to park the dut host
 with the far head 64 tags short of a lap of the oldest held tag. The RTL passes it. When the next tag
 reaches the quarter before that of the held frames, the top stalls the host and recalls the plane, and its
-frames drain and are dropped by the far end as duplicates. The run is not among the pair runs of the top's
-sign-off configuration, since it alone takes about 65 s, more than the coverage check allows all runs
-together. It runs when its plusargs (``+test=pair_lap +seed=5``) are added there.
+frames drain and are dropped by the far end as duplicates. The run is one of the pair bench's long runs
+(section Verification plan), outside the sign-off runs.
 
 Where the specification was silent the model decides as follows:
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function checks at both levels, the plane through global placement,
-# the floorplan check, the own checks' bad cases, and early constraint checks at both levels.
+# Landing checks: function checks at both levels, the pair bench's long runs, the plane through
+# global placement, the floorplan check, the own checks' bad cases, and early constraint checks at both levels.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -40,6 +40,13 @@ function_checks() {
     step plane_function signoff run signoff/llr_plane.toml -j "$SIGNOFF_CORES" --only lock,design,bench,coverage,mutants --out build/ci/plane_function
 }
 
+# PAIR BENCH LONG RUNS
+# A group of their own, since they need 2 cores for a few minutes and the other groups take longer.
+pair_long() {
+    step pair_long make pair-long
+    step pair_long_bad_case make pair-long-bad-case
+}
+
 # PLANE FLOW
 # The top is synthesized against the plane's Liberty view, so it follows the plane's placement.
 plane_flow() {
@@ -62,6 +69,7 @@ top_synth() {
 rm -f build/ci/*.status
 function_checks &
 plane_flow &
+pair_long &
 wait
 
 passed=0

@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+if [ $# -gt 1 ]; then
+    echo "usage: $0 [CASE_DIR]" >&2
+    exit 2
+fi
+case_dir=${1:-}
+out=build/pair_long
+logs=$out/runs${case_dir:+-$(basename "$case_dir")}
+mkdir -p "$out" "$logs"
+
+fail() {
+    echo "pair-long: FAIL $1"
+    exit 1
+}
+
+# RUNS
+# Time limit in seconds, then plusargs
+runs=(
+    "300 +test=pair_lap +seed=5"
+    "30 +test=pair_outage +seed=1"
+)
+
+# TOOLS AND FILES
+for tool in verilator python3 timeout make g++; do
+    command -v "$tool" >/dev/null || fail "$tool is not installed"
+done
+extra=()
+if [ -n "$case_dir" ]; then
+    [ -f "$case_dir/plusargs" ] || fail "$case_dir has no plusargs file"
+    read -r -a extra <"$case_dir/plusargs"
+fi
+
+# The design's RTL, the first clock's period and the pair bench of the sign-off configuration
+python3 - >"$out/sources.txt" <<'EOF' || fail "cannot read designs/llr_top.json or signoff/llr_top.toml"
+import json
+import tomllib
+
+design = json.load(open("designs/llr_top.json"))
+with open("signoff/llr_top.toml", "rb") as file:
+    config = tomllib.load(file)
+benches = [bench for bench in config.get("extra_bench", []) if bench.get("top") == "tb_llr_pair"]
+if len(benches) != 1 or not benches[0].get("files"):
+    raise SystemExit("signoff/llr_top.toml has no single [[extra_bench]] with top tb_llr_pair")
+print(f"period {design['clocks'][0]['period_ns']:g}")
+for name in design["files"] + benches[0]["files"]:
+    print(f"file {name}")
+EOF
+period=$(sed -n 's/^period //p' "$out/sources.txt")
+mapfile -t sources < <(sed -n 's/^file //p' "$out/sources.txt")
+[ -n "$period" ] || fail "designs/llr_top.json gives no period for its first clock"
+models=(tb/models/*.sv)
+for file in "${sources[@]}" "${models[@]}"; do
+    [ -f "$file" ] || fail "$file does not exist"
+done
+
+# BUILD
+# Verilator skips its work when no source has changed, so the bad case reuses the build.
+start=$SECONDS
+verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal \
+    --top-module tb_llr_pair --Mdir "$out/obj" -o tb_llr_pair "${models[@]}" "${sources[@]}" \
+    >"$out/build.log" 2>&1 || {
+    tail -n 20 "$out/build.log"
+    fail "the pair bench does not build; see $out/build.log"
+}
+bench=$out/obj/tb_llr_pair
+[ -x "$bench" ] || fail "the build left no $bench"
+echo "pair-long: built in $((SECONDS - start)) s"
+
+# SIMULATION
+failed=0
+for entry in "${runs[@]}"; do
+    read -r limit plusargs <<<"$entry"
+    read -r -a words <<<"$plusargs"
+    name=$(sed 's/^+//; s/ +/,/g' <<<"$plusargs")
+    log=$logs/${name//[^A-Za-z0-9_.,=-]/_}.log
+    start=$SECONDS
+    status=0
+    timeout "$limit" "$bench" "${words[@]}" "${extra[@]}" "+period_ns=$period" >"$log" 2>&1 || status=$?
+    seconds=$((SECONDS - start))
+
+    # Verilator's own lines after $finish are left out of the last line.
+    last=$(grep -v -E '^\s*$|^- (Verilator|S i m u l a t i o n|.*: Verilog \$finish)' "$log" | tail -n 1 || true)
+    reason=""
+    if [ "$status" -eq 124 ]; then
+        reason="no verdict within $limit s"
+    elif grep -q "BENCH FAIL" "$log"; then
+        reason=$(grep -m 1 "BENCH FAIL" "$log")
+    elif grep -q -E '%(Error|Fatal)|Assertion failed' "$log"; then
+        reason=$(grep -m 1 -E '%(Error|Fatal)|Assertion failed' "$log")
+    elif [ "$status" -ne 0 ]; then
+        reason="the bench exited with $status"
+    elif [ "$last" != "BENCH PASS" ]; then
+        reason="the last line is '$last', not BENCH PASS"
+    fi
+
+    if [ -z "$reason" ]; then
+        echo "pair-long: PASS $name in $seconds s"
+    else
+        echo "pair-long: FAIL $name in $seconds s, ${reason:0:240}; see $log"
+        failed=$((failed + 1))
+    fi
+done
+
+echo "pair-long: ${#runs[@]} runs, $failed failed"
+[ "$failed" -eq 0 ]

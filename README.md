@@ -127,9 +127,9 @@ Test command (this is what CI runs):
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the plane through global
-placement with its floorplan check, the bad cases of the project's own checks, and `signoff run --early` on
-the plane's placed database and the top's synthesized netlist.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the pair bench's long runs
+with their bad case, the plane through global placement with its floorplan check, the bad cases of the
+project's own checks, and `signoff run --early` on the plane's placed database and the top's synthesized netlist.
 
 Other targets:
 
@@ -150,6 +150,7 @@ Other targets:
 | `make check-floorplan-LEVEL` | holds a placed database to the floorplan and scan targets |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | sign-off's lock, design and bench checks at both levels |
+| `make pair-long` | the pair bench's `pair_lap` and `pair_outage` runs, too long for sign-off, on the RTL with the SRAM and clock-gate models of `tb/models` (`make pair-long-bad-case` must see them fail on `tests/cases/pair_long_bad`) |
 
 `build/` holds every result. A stage reruns when the content of its inputs changes. A miss of a project
 check stands in `signoff/pending` under a key without a colon; the command's own misses stand there under
@@ -160,7 +161,7 @@ check stands in `signoff/pending` under a key without a colon; the command's own
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, wrappers), `plane/`, `top/` |
-| `tb/` | the top-level bench, the two-block bench and the four-state bench |
+| `tb/` | the top-level bench, the two-block bench, the four-state bench and the simulation models of the SRAM macros and the clock gate (`models/`) |
 | `model/` | protocol models and the reference model |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library, per-level settings and scripts, stage scripts, the lane pin-order file |
