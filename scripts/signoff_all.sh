@@ -32,6 +32,10 @@ step() {
 # BUILD
 step clean make clean
 step views_plane make gds-llr_plane abstract-llr_plane THREADS="$THREADS"
+if grep -q '^FAIL views_plane' "$results"; then
+    echo "the plane was not built, nothing else runs"
+    exit 1
+fi
 
 # PLANE, beside the top's build
 # OPEN passes here, with its items on the pending list; only PASS is signed off.
