@@ -741,6 +741,12 @@ once, in tag order, with its payload, kind, tag and CRC intact, and the end of e
 frames came back. Each lane channel also checks that no init frame with a good CRC carries an ack or a
 nack. Every run has a watchdog.
 
+The bench also keeps its own count of held frames for each tag quarter, from the ports alone. A data frame
+counts from the time it leaves on a lane with a good CRC until a good frame that acknowledges it reaches the
+receive pins of the same plane, or until its drained copy leaves on another plane. The block holds each of
+these frames at least as long, so in every run no tag of quarter ``q`` may be taken while the count has a
+frame of quarter ``q + 1``.
+
 .. list-table::
    :header-rows: 1
 
@@ -782,9 +788,13 @@ nack. Every run has a watchdog.
        every offset to the drain grants; every good data frame on a lane must carry its own payload
    * - ``lap``
      - the lap bound. A plane whose lanes are cut keeps frames that the host already has through its
-       handshake, while the other planes carry the tags three quarters of a lap on. No tag of the next
-       quarter may be taken while the plane still drains, and the host must keep its rate in the quarters
-       before. Every plane is first failed and drained once.
+       handshake, while the other planes carry the tags three quarters of a lap on. Once the top recalls the
+       plane, it is re-enabled at every configuration round and must fail again each time until its frames of
+       the lapped quarter have drained. The next plane loses its acknowledgements meanwhile (one bit of every
+       frame flipped), so it is the last to free its share of the drained copies. The first tag of the next
+       quarter must be taken within 32 core cycles after the bench's count of held frames of the lapped
+       quarter falls to zero, and the host must keep its rate in the quarters before. Every plane is first
+       failed and drained once.
 
 A second bench links two blocks plane to plane (``dut`` and ``peer``), for the cases between two ends that
 a loopback cannot show. Its sign-off runs are ``pair_traffic`` (both directions at load), ``pair_handshake``

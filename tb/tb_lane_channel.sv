@@ -36,8 +36,12 @@ module tb_lane_channel
   output logic [1:0]  tx_kind,
   output logic [7:0]  tx_seq,          // sequence number of the last data frame sent
   output longint      tx_data_frames,
+  output longint      tx_frames,       // whole frames sent, counted at beat 3
+  output logic [511:0] tx_frame,       // the last of them as the plane sent it
   output int          rx0_beat,
-  output int          rx1_beat
+  output int          rx1_beat,
+  output longint      rx_frames,       // frames with a good CRC whole at the receive pins
+  output logic [63:0] rx_header        // beat 0, lane 0 of the last of them
 );
 
   localparam int DEPTH = 64;
@@ -51,6 +55,12 @@ module tb_lane_channel
   logic [511:0] replacement = '0;
   logic [63:0] credit_mask = '0;
   logic [511:0] sent_frame = '0;
+  logic [63:0] pin0_words [DEPTH];
+  logic [63:0] pin1_words [DEPTH];
+  longint      pin0_index [DEPTH];
+  longint      pin1_index [DEPTH];
+  longint      pin0_last = -1;
+  longint      pin1_last = -1;
 
   initial begin
     inject_done = 0;
@@ -58,6 +68,10 @@ module tb_lane_channel
     tx_kind = 2'd0;
     tx_seq = 8'd0;
     tx_data_frames = 0;
+    tx_frames = 0;
+    tx_frame = '0;
+    rx_frames = 0;
+    rx_header = '0;
     rx0_data = '0;
     rx1_data = '0;
     rx0_beat = -1;
@@ -66,6 +80,8 @@ module tb_lane_channel
       lane0_words[i] = '0;
       lane1_words[i] = '0;
       word_beat[i] = -1;
+      pin0_index[i] = -1;
+      pin1_index[i] = -1;
     end
   end
 
@@ -118,6 +134,10 @@ module tb_lane_channel
     // A frame cut short by a failure leaves with its CRC inverted, so only frames with a good CRC are checked
     if (beat >= 0 && beat < 4) begin
       sent_frame[128*beat +: 128] = {word1, word0};
+      if (beat == 3) begin
+        tx_frame = sent_frame;
+        tx_frames = tx_frames + 1;
+      end
       if (beat == 3 && check_payload && sent_frame[1:0] == KIND_DATA && sent_frame[511:480] == frame_crc(sent_frame)) begin
         check_sent_frame(sent_frame);
       end
@@ -182,17 +202,57 @@ module tb_lane_channel
   // RECEIVE SIDE
   // Lane clocks lag tx_clk by less than half a period, so each falling edge sees a settled queue.
   always @(negedge rx0_clk) begin
+    longint index;
     if (written > longint'(delay0)) begin
-      rx0_data <= cut ? 64'h0 : lane0_words[(written - 1 - delay0) % DEPTH];
-      rx0_beat <= word_beat[(written - 1 - delay0) % DEPTH];
+      index = written - 1 - delay0;
+      rx0_data <= cut ? 64'h0 : lane0_words[index % DEPTH];
+      rx0_beat <= word_beat[index % DEPTH];
+      pin0_words[index % DEPTH] = cut ? 64'h0 : lane0_words[index % DEPTH];
+      pin0_index[index % DEPTH] = index;
+      pin0_last = index;
+      if (word_beat[index % DEPTH] == 3) begin
+        frame_at_pins(index);
+      end
     end
   end
 
   always @(negedge rx1_clk) begin
+    longint index;
     if (written > longint'(delay1)) begin
-      rx1_data <= cut ? 64'h0 : lane1_words[(written - 1 - delay1) % DEPTH];
-      rx1_beat <= word_beat[(written - 1 - delay1) % DEPTH];
+      index = written - 1 - delay1;
+      rx1_data <= cut ? 64'h0 : lane1_words[index % DEPTH];
+      rx1_beat <= word_beat[index % DEPTH];
+      pin1_words[index % DEPTH] = cut ? 64'h0 : lane1_words[index % DEPTH];
+      pin1_index[index % DEPTH] = index;
+      pin1_last = index;
+      if (word_beat[index % DEPTH] == 3) begin
+        frame_at_pins(index);
+      end
     end
   end
+
+  // FRAMES AT THE RECEIVE PINS
+  // A frame is whole once both lanes have shown its last word, and it is taken as the words were at the pins.
+  // A lane clock that was stopped skips words, so each of the eight must carry its own index.
+  task automatic frame_at_pins(input longint last);
+    logic [511:0] frame;
+    bit whole;
+    if (pin0_last < last || pin1_last < last || last < 3) begin
+      return;
+    end
+    whole = 1'b1;
+    for (int beat = 0; beat < 4; beat++) begin
+      longint index;
+      index = last - 3 + beat;
+      if (pin0_index[index % DEPTH] != index || pin1_index[index % DEPTH] != index) begin
+        whole = 1'b0;
+      end
+      frame[128*beat +: 128] = {pin1_words[index % DEPTH], pin0_words[index % DEPTH]};
+    end
+    if (whole && frame[511:480] == frame_crc(frame)) begin
+      rx_header = frame[63:0];
+      rx_frames = rx_frames + 1;
+    end
+  endtask
 
 endmodule

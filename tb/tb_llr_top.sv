@@ -77,6 +77,10 @@ module tb_llr_top;
   logic [1:0]  tx_kind [4];
   logic [7:0]  tx_seq [4];
   longint      tx_data_frames [4];
+  longint      tx_frames [4];
+  logic [511:0] tx_frame [4];
+  longint      rx_frames [4];
+  logic [63:0] rx_header [4];
   int          rx_beat [8];
   int          rx_beat_last [8];
   longint      lane_markers [8] = '{0, 0, 0, 0, 0, 0, 0, 0};  // marker words seen at each receive port
@@ -165,8 +169,12 @@ module tb_llr_top;
       .tx_kind       (tx_kind[p]),
       .tx_seq        (tx_seq[p]),
       .tx_data_frames(tx_data_frames[p]),
+      .tx_frames     (tx_frames[p]),
+      .tx_frame      (tx_frame[p]),
       .rx0_beat      (rx_beat[2*p]),
-      .rx1_beat      (rx_beat[2*p+1])
+      .rx1_beat      (rx_beat[2*p+1]),
+      .rx_frames     (rx_frames[p]),
+      .rx_header     (rx_header[p])
     );
   end
 
@@ -177,6 +185,136 @@ module tb_llr_top;
         lane_markers[n] <= lane_markers[n] + 1;
       end
       rx_beat_last[n] <= rx_beat[n];
+    end
+  end
+
+  // HELD FRAMES
+  // The bench keeps its own count of held frames for each tag quarter. A data frame counts from the time it
+  // leaves on a lane with a good CRC until an acknowledgement that covers it reaches the receive pins of that
+  // plane, or until its drained copy leaves on another plane. The block holds each of them at least as long,
+  // so no tag of quarter q may be taken while a frame of quarter q + 1 is counted here.
+  int          tag_plane [65536];      // plane that sent the tag last, -1 once freed
+  logic [7:0]  tag_seq [65536];
+  logic [15:0] seq_tag [4][256];
+  bit          seq_held [4][256];
+  logic [7:0]  oldest_seq [4];
+  int          plane_held [4];
+  int          quarter_held [4];
+  longint      quarter_freed [4];      // core cycle at which the quarter's count last fell to 0
+  longint      tx_frames_seen [4];
+  longint      rx_frames_seen [4];
+  bit          held_reset = 1'b0;
+
+  function automatic void free_seq(input int plane, input logic [7:0] seq);
+    logic [15:0] tag;
+    if (seq_held[plane][seq]) begin
+      tag = seq_tag[plane][seq];
+      seq_held[plane][seq] = 1'b0;
+      plane_held[plane]--;
+      if (tag_plane[tag] == plane && tag_seq[tag] == seq) begin
+        tag_plane[tag] = -1;
+        quarter_held[tag[15:14]]--;
+        if (quarter_held[tag[15:14]] == 0) begin
+          quarter_freed[tag[15:14]] = cycles;
+        end
+      end
+    end
+  endfunction
+
+  // A frame sent again on its own plane is a replay. Sent on another plane, it is a drained copy, and the
+  // first plane no longer holds it.
+  function automatic void note_sent(input int plane, input logic [511:0] frame);
+    logic [15:0] tag;
+    logic [7:0] seq;
+    logic [7:0] behind;
+    tag = frame[47:32];
+    seq = frame[15:8];
+    if (tag_plane[tag] == plane && tag_seq[tag] == seq) begin
+      return;
+    end
+    free_seq(plane, seq);
+    if (tag_plane[tag] >= 0) begin
+      seq_held[tag_plane[tag]][tag_seq[tag]] = 1'b0;
+      plane_held[tag_plane[tag]]--;
+    end else begin
+      quarter_held[tag[15:14]]++;
+    end
+    behind = oldest_seq[plane] - seq;
+    if (plane_held[plane] == 0 || (behind != 0 && !behind[7])) begin
+      oldest_seq[plane] = seq;
+    end
+    tag_plane[tag] = plane;
+    tag_seq[tag] = seq;
+    seq_tag[plane][seq] = tag;
+    seq_held[plane][seq] = 1'b1;
+    plane_held[plane]++;
+  endfunction
+
+  // An ack of n, a nack of n + 1 and an init acknowledge of n + 1 all deliver every frame up to n.
+  function automatic void note_received(input int plane, input logic [63:0] header);
+    logic [7:0] covered;
+    logic [7:0] span;
+    case (header[17:16])
+      ACK_ACK: covered = header[31:24];
+      ACK_NACK, ACK_INIT: covered = header[31:24] - 8'd1;
+      default: return;
+    endcase
+    span = covered - oldest_seq[plane];
+    if (plane_held[plane] == 0 || span[7]) begin
+      return;
+    end
+    for (int n = 0; n <= int'(span); n++) begin
+      free_seq(plane, oldest_seq[plane] + 8'(n));
+    end
+    oldest_seq[plane] = covered + 8'd1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [15:0] tag;
+    logic [1:0] lapped;
+    if (!core_rst_n) begin
+      if (!held_reset) begin
+        for (int t = 0; t < 65536; t++) begin
+          tag_plane[t] = -1;
+        end
+        for (int p = 0; p < 4; p++) begin
+          seq_held[p] = '{default: 1'b0};
+          plane_held[p] = 0;
+          oldest_seq[p] = 8'd0;
+          quarter_held[p] = 0;
+          quarter_freed[p] = cycles;
+          tx_frames_seen[p] = tx_frames[p];
+          rx_frames_seen[p] = rx_frames[p];
+        end
+      end
+      held_reset = 1'b1;
+    end else begin
+      held_reset = 1'b0;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (tx_frames[p] != tx_frames_seen[p]) begin
+        if (core_rst_n && tx_frame[p][1:0] == KIND_DATA && tx_frame[p][511:480] == frame_crc(tx_frame[p])) begin
+          note_sent(p, tx_frame[p]);
+        end
+        tx_frames_seen[p] = tx_frames[p];
+      end
+      if (rx_frames[p] != rx_frames_seen[p]) begin
+        if (core_rst_n) begin
+          note_received(p, rx_header[p]);
+        end
+        rx_frames_seen[p] = rx_frames[p];
+      end
+    end
+
+    // The frame before the one taken now has left the host register with its tag
+    if (core_rst_n && host_tx_valid && host_tx_ready && taken > epoch_base) begin
+      tag = 16'(taken - epoch_base - 1);
+      lapped = tag[15:14] + 2'd1;
+      if (quarter_held[lapped] != 0) begin
+        $error("lap bound: tag %04h taken while %0d frames of quarter %0d are held", tag, quarter_held[lapped],
+               lapped);
+      end
     end
   end
 
@@ -1528,14 +1666,18 @@ module tb_llr_top;
   // A plane's lanes are cut once the host has every frame, and the plane is failed and re-enabled at once, so
   // it keeps through its handshake the frames whose acknowledgements were lost, while three planes carry
   // traffic. Its lanes are made longer so that more acknowledgements are on the way. When the next tag
-  // reaches the quarter before theirs (LAP_QUARTER), the top must hold the host back and fail the plane, and
-  // no tag of that quarter may be taken while the plane still drains. Every plane is first failed and drained
-  // once, and the host rate is checked in each quarter, so a wrong count of freed frames shows as a stall
-  // that does not end or as one in normal traffic.
+  // reaches the quarter before theirs (LAP_QUARTER), the top must hold the host back and recall the plane.
+  // Every plane is first failed and drained once, and the host rate is checked in each quarter, so a wrong
+  // count of freed frames shows as a stall that does not end or as one in normal traffic. A count that is a
+  // few frames off shows only in where the stall ends, so that edge is checked against the bench's own count
+  // of held frames, with the recalled plane re-enabled throughout its drain and the next plane the last to
+  // free its drained copies.
   localparam int LAP_LOCK_TIMEOUT = 65535;
   localparam longint LAP_HOLD = 16200;        // frames taken before the plane holds, late in the first quarter
   localparam longint LAP_QUARTER = 49152;
   localparam longint LAP_SLACK = 64;          // tags that a status snapshot two rounds old can lag by
+  localparam int LAP_SPOIL_AFTER = 300;       // core cycles that the next plane stays spoiled after the recall
+  localparam int LAP_REOPEN = 32;             // core cycles from the last held frame freed at the pins to a tag
 
   task automatic lap_reach(input longint frames, input int limit, input string what);
     longint start;
@@ -1552,14 +1694,19 @@ module tb_llr_top;
 
   task automatic run_lap();
     int plane;
+    int next_plane;
+    int reenables;
+    int handshake_reads;
+    logic [1:0] lapped;
     logic [3:0] mask;
     logic [31:0] status;
-    longint frames;
     longint start;
     string what;
     watchdog_ns = 100000.0;
     plane = int'(seed % 4);
+    next_plane = (plane + 1) % 4;
     mask = 4'(1 << plane);
+    lapped = 2'((LAP_QUARTER >> 14) + 1);
     lane_delay[2 * plane] = lane_delay[2 * plane] + 48;
     lane_delay[2 * plane + 1] = lane_delay[2 * plane + 1] + 48;
     bring_up(512, 4, LAP_LOCK_TIMEOUT);
@@ -1591,25 +1738,43 @@ module tb_llr_top;
     lap_reach(LAP_QUARTER - LAP_SLACK, LAP_LOCK_TIMEOUT - 2000, "lap: second and third quarters");
 
     // Stall and recall
+    // The plane is re-enabled at every configuration round while it drains, and it must fail again each time
+    // until it holds no frame of the lapped quarter. The next plane loses its acknowledgements meanwhile, so
+    // it is the last to free its share of the drained copies.
     what = "lap: recall";
+    wait_failed(mask, 3000, what);
+    if (quarter_held[lapped] == 0) begin
+      $error("%s: the bench sees no frame of quarter %0d held by plane %0d", what, lapped, plane);
+    end
+    spoil[next_plane] = 1'b1;
     start = cycles;
-    forever begin
-      frames = taken - epoch_base;
+    reenables = 0;
+    handshake_reads = 0;
+    while (handshake_reads < 2) begin
+      reenable(mask);
+      reenables++;
       reg_read(status_addr(plane), status);
-      if (status[2] && frames > LAP_QUARTER + LAP_SLACK) begin
-        $error("%s: the host took %0d frames while plane %0d still drained, the quarter starts at %0d", what, frames,
-               plane, LAP_QUARTER);
-        break;
-      end
-      if (status[1] && !status[2]) break;
-      if (cycles - start > 3000) begin
-        $error("%s: plane %0d status %08h 3000 core cycles after tag %0d, expected failed and drained", what, plane,
-               status, LAP_QUARTER - LAP_SLACK);
+      handshake_reads = status[1] ? 0 : handshake_reads + 1;
+      if (cycles - start > 4000) begin
+        $error("%s: plane %0d still failed 4000 core cycles after its recall (status %08h)", what, plane, status);
         break;
       end
     end
-    $display("%s: plane %0d failed and drained by core cycle %0d, %0d frames taken", what, plane, cycles,
-             taken - epoch_base);
+    $display("%s: plane %0d re-enabled %0d times, in its handshake by core cycle %0d, %0d frames of quarter %0d held",
+             what, plane, reenables, cycles, quarter_held[lapped], lapped);
+    wait_cycles(LAP_SPOIL_AFTER);
+    spoil[next_plane] = 1'b0;
+
+    // Host window
+    // The take of the first tag of the next quarter shows as the host frame after it being taken.
+    what = "lap: window";
+    lap_reach(LAP_QUARTER + 2, 3000, what);
+    $display("%s: tag %04h taken %0d core cycles after the last frame of quarter %0d was freed at the pins", what,
+             16'(LAP_QUARTER), cycles - quarter_freed[lapped], lapped);
+    if (cycles - quarter_freed[lapped] > LAP_REOPEN) begin
+      $error("%s: tag %04h taken %0d core cycles after the last frame of quarter %0d was freed, %0d at most", what,
+             16'(LAP_QUARTER), cycles - quarter_freed[lapped], lapped, LAP_REOPEN);
+    end
     lap_reach(LAP_QUARTER + 2000, 6000, "lap: fourth quarter");
 
     // Plane back
