@@ -859,7 +859,7 @@ Rumur outside CI. Each model must finish within five minutes, and says at its to
 Results of ``make model`` at 2 threads, with the model's own fixes: the message model reached 3.77 million states
 in 132 s and the merge model 4.36 million in 185 s, with no violation. At one thread the merge model does not
 end within the five minutes. Each model fails with one of its rules turned off (``make -C model mutants``,
-122 s at most at one thread).
+122 s at most at one thread), except for variant ``stale_replay`` since the lap bound (see below).
 
 The message model found three faults, now rules of section Start, failure and re-enable and rows 16 to 18 of
 the design review. For two of them the RTL takes another fix than the model first did. The model follows the
@@ -877,21 +877,78 @@ repeats the earlier result (3.77 million states).
 With the RTL's rules the message model reaches 3.61 million states in 205 s on one thread with no violation.
 Its three host frames never reach the bound, so that run does not exercise the timeout.
 
-``make -C model lap`` runs the message model with 8 tags, a reorder buffer of two and eight host frames, and it
-fails: the merge takes a stale frame as new data. A plane fails while it holds a frame that the far host has
-already taken, and it is re-enabled before that frame drains. The other plane carries four frames, the
-handshake times out, and two frames already in the far reorder buffer pass the head before the drained copy
-arrives. In the RTL the same sequence moves the head by at most 1 + 38,000 + 512 tags, well inside the 65,024
-of a lap, but a tag space of four reorder buffers cannot show that margin, and a run with 12 tags does not end
-within five minutes. The miss stays listed.
+``make -C model lap`` runs the message model with 8 tags, a reorder buffer of two, eight host frames and no
+lane faults, so that the head can lap the tag space. A frame beyond the reorder buffer is dropped there, as in
+the RTL. The model takes the RTL's lap bound at this scale, and ``LAP_BOUND`` set false leaves it out.
 
-The handshake bound does not cover an old frame that sits through several timed-out handshakes, when
-software re-enables the plane before each drain. The RTL bounds that case by tag distance instead (section
-Lap bound), which the message model does not include, so the lap run above still fails. The pair bench's
-``pair_lap`` run drives two such handshakes at the largest ``lock_timeout`` and tries to park the dut host
-with the far head 64 tags short of a lap of the oldest held tag. The RTL passes it. When the next tag
-reaches the quarter before that of the held frames, the top stalls the host and recalls the plane, and its
-frames drain and are dropped by the far end as duplicates. The run is one of the pair bench's long runs
+- The quarters split the model's tag space (two tags each in the lap run). The quarter of a frame follows from
+  its tag, the host frames issued and the tags outstanding, so the bound adds no state.
+- A host frame takes a tag only while no frame of the next quarter is in a queue entry, a plane's FIFO or its
+  replay memory. The model has no drain buffer, because a drained frame goes straight to a queue entry.
+- While another plane is live, a plane that is not live and holds such a frame is recalled, which fails it.
+  A re-enable is not taken during a recall, since the plane would fail again in the next cycle. A recall
+  that lands after the plane has come up is left out. It acts as a second forced failure, which the model
+  does not allow.
+
+With the bound both runs end with no violation. In ``make model`` the bound never acts, because three host
+frames stay in the first quarter of 16 tags, and the message model reaches the same 3.61 million states as
+without it. In the lap run a held frame stays at most five tags behind a tag given out, so the head passes
+it by at most six, exactly a lap less the reorder buffer. The run therefore checks the rule at the edge of its
+margin. It takes up to 242 s at 2 threads, close to the five minutes.
+
+Without the bound the lap run finds the stale frame again. Plane 0 fails while it holds a frame that the far
+host already has, software re-enables it before the frame drains, the handshake times out once the far host
+has taken four frames, and the drained copy reaches the far merge after the head has lapped its tag. We also
+ran the lap configuration with ``FIX_STALE_REPLAY`` set false and the lap bound kept. It ends with no
+violation, because the stall comes before the old tag does. ``make -C model mutants`` therefore has a new
+variant that drops the bound itself (``lap_bound``), and its variant ``stale_replay`` now survives, so the target
+fails on it. That variant is kept as a listed miss: in the lap run the handshake bound is no longer needed
+once the lap bound is in place.
+
+.. list-table:: Model runs with the lap bound, Rumur at 2 threads
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - ``make model``, message model
+     - no violation
+     - 3,613,334
+     - 17,755,134
+     - 124 s
+   * - ``make model``, merge model
+     - no violation
+     - 4,356,760
+     - 31,635,243
+     - 183 s
+   * - ``make -C model lap``
+     - no violation
+     - 9,271,340
+     - 38,295,332
+     - 231 s
+   * - lap run, ``LAP_BOUND`` false (variant ``lap_bound``)
+     - stale frame taken as new data
+     - 3,649,356
+     - 14,356,260
+     - 48 s
+   * - lap run, ``FIX_STALE_REPLAY`` false
+     - no violation
+     - 6,387,202
+     - 26,245,530
+     - 162 s
+
+Before the bound the lap run stopped on the stale frame after 1.02 million states (13 s), and the message model
+of ``make model`` reached the same 3,613,334 states in 133 s.
+
+The handshake bound does not cover an old frame that sits through several timed-out handshakes, when software
+re-enables the plane before each drain. The lap bound covers it in the RTL and in the model, whose two
+re-enables allow at most two such handshakes. The pair bench's ``pair_lap`` run drives two such handshakes at
+the largest ``lock_timeout`` and tries to park the dut host with the far head 64 tags short of a lap of the
+oldest held tag. The RTL passes it. When the next tag reaches the quarter before that of the held frames, the
+top stalls the host and recalls the plane, and its frames drain and are dropped by the far end as duplicates.
+The run is one of the pair bench's long runs
 (section Verification plan), outside the sign-off runs.
 
 Where the specification was silent the model decides as follows:

@@ -61,7 +61,7 @@ ref:
 # MUTANTS
 
 # Each variant drops one rule and must fail, which shows the checks can fail.
-MUTANTS := init_restart first_data stale_replay head_first bad_crc
+MUTANTS := init_restart first_data stale_replay lap_bound head_first bad_crc
 
 mutants: $(MUTANTS:%=$(BUILD)/mutant_%.fail)
 
@@ -73,10 +73,15 @@ $(BUILD)/mutant_first_data.m: llr_link.m
 	@mkdir -p $(BUILD)
 	sed "s/^  FIX_FIRST_DATA: true;/  FIX_FIRST_DATA: false;/" $< > $@
 
-# the alias needs the head to lap the tag space
+# The alias needs the head to lap the tag space. With the lap bound in place
+# the stall stops the same alias, so this variant survives and the target fails.
 $(BUILD)/mutant_stale_replay.m: llr_link.m
 	@mkdir -p $(BUILD)
 	sed -e "s/^  FIX_STALE_REPLAY: true;/  FIX_STALE_REPLAY: false;/" $(LAP) $< > $@
+
+$(BUILD)/mutant_lap_bound.m: llr_link.m
+	@mkdir -p $(BUILD)
+	sed -e "s/^  LAP_BOUND: true;/  LAP_BOUND: false;/" $(LAP) $< > $@
 
 $(BUILD)/mutant_head_first.m: llr_merge.m
 	@mkdir -p $(BUILD)

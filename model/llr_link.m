@@ -12,7 +12,8 @@
 -- Left out: beats, markers and lock (a lock timeout is a forced failure),
 -- timer values, retry limits above 1, runs longer than three host frames, a
 -- second lane fault or forced failure, a third re-enable, faults on plane 1,
--- a handshake timeout of a far plane (a forced failure) or before the bound.
+-- a handshake timeout of a far plane (a forced failure) or before the bound,
+-- a late recall after the plane has come up (a second forced failure).
 
 const
   PLANES: 2;
@@ -45,6 +46,11 @@ const
   -- issued while a re-enabled plane with frames is in its handshake.
   RTL_INIT_FAIL: true;
   RTL_HANDSHAKE_TIMEOUT: true;
+
+  -- The RTL's lap bound, false for the model without it. It also stops the
+  -- stale replay, whose counterexample now needs both rules set false.
+  LAP_BOUND: true;
+  QUARTER: TAGS / 4;
 
   -- Far host frames within lock_timeout. The RTL carries at most about 38,000
   -- frames in 65,535 cycles against the 65,024 tags of a lap, and the bound
@@ -151,6 +157,7 @@ var
   retry_failed: boolean;
   init_failed: boolean;
   handshake_failed: boolean;
+  recall_failed: boolean;
 
 -- FUNCTIONS
 
@@ -272,6 +279,50 @@ begin
   return exists p: plane_t do
     !near[p].failed & !near_up(p) & near[p].count > 0
   end;
+end;
+
+-- LAP BOUND
+
+-- Tags count from the merge head, and the head is the number of host frames
+-- issued less the tags outstanding, so the quarter needs no state of its own.
+function quarter(t: tag_t): 0..3;
+begin
+  return ((issued + TAGS - next_tag + t) % TAGS) / QUARTER;
+end;
+
+-- the quarter that the next host tag would lap
+function lapped(): 0..3;
+begin
+  return (quarter(next_tag) + 1) % 4;
+end;
+
+-- a frame of quarter q in the plane's FIFO or replay memory
+function plane_holds(p: plane_t; q: 0..3): boolean;
+begin
+  if near[p].fifo_valid & quarter(near[p].fifo.tag) = q then
+    return true;
+  endif;
+  for k: 0..WINDOW-1 do
+    if k < near[p].count then
+      if quarter(near[p].replay[seq_add(near[p].base, k) % WINDOW].tag) = q then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function held(q: 0..3): boolean;
+begin
+  return exists p: plane_t do
+    queue_valid[p] & quarter(queue[p].tag) = q | plane_holds(p, q)
+  end;
+end;
+
+function recalled(p: plane_t): boolean;
+begin
+  return LAP_BOUND & !live[p] & (exists r: plane_t do live[r] end)
+    & plane_holds(p, lapped());
 end;
 
 -- frames sent at least once; the started frame has no lane copy yet
@@ -809,6 +860,7 @@ begin
   retry_failed := false;
   init_failed := false;
   handshake_failed := false;
+  recall_failed := false;
 end;
 
 -- NEAR TOP
@@ -816,6 +868,7 @@ end;
 rule "host frame tagged and striped"
   issued < HOST_FRAMES & tag_diff(next_tag, credit) < REORDER & !drain_pending() & !stranded()
   & (!FIX_STALE_REPLAY | RTL_HANDSHAKE_TIMEOUT | !stale_plane())
+  & (!LAP_BOUND | !held(lapped()))
   & target(PLANES) < PLANES & !queue_valid[target(PLANES)]
 ==>
 var q: plane_t;
@@ -884,6 +937,14 @@ ruleset p: plane_t do
     queue_valid[p] := false;
     undefine queue[p];
     rr := (q + 1) % PLANES;
+  end;
+
+  rule "plane recalled"
+    !near[p].failed & recalled(p)
+  ==>
+  begin
+    recall_failed := true;
+    near_fail(p);
   end;
 
 -- NEAR PLANE TRANSMIT
@@ -1092,9 +1153,11 @@ ruleset p: plane_t do
     far_fail(p);
   end;
 
-  -- software acts long after the lanes have emptied
+  -- Software acts long after the lanes have emptied. A re-enable during a
+  -- recall is left out, because the plane fails again in the next cycle.
   rule "near plane re-enabled"
     near[p].failed & reenables < REENABLES & fwd[p].n = 0 & rev[p].n = 0
+    & !recalled(p)
   ==>
   begin
     reenables := reenables + 1;
@@ -1143,10 +1206,10 @@ invariant "reorder buffer holds only outstanding fresh frames"
   end;
 
 invariant "a single error is recovered"
-  retry_failed -> (faults >= 2 | forces > 0 | handshake_failed);
+  retry_failed -> (faults >= 2 | forces > 0 | handshake_failed | recall_failed);
 
 invariant "an init fails a plane only after a failure"
-  init_failed -> (forces > 0 | retry_failed | handshake_failed);
+  init_failed -> (forces > 0 | retry_failed | handshake_failed | recall_failed);
 
 -- software re-enables a failed end while its budget lasts
 function stuck(): boolean;
