@@ -9,17 +9,6 @@ module fakeram_256x64 (
   output logic [63:0] rd_out
 );
 
-  logic [63:0] memory [256];
-
-  // A write replaces the word, and the read in the same cycle returns the old one. Without a chip
-  // enable the output goes unknown, as in the kit's model.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) memory[addr_in] <= wd_in;
-      rd_out <= memory[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  sram_model #(.BITS(64)) u_memory (.*);
 
 endmodule
