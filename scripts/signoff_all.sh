@@ -38,9 +38,10 @@ if grep -q '^FAIL views_plane' "$results"; then
 fi
 
 # PLANE, beside the top's build
-# OPEN passes here, with its items on the pending list; only PASS is signed off.
+# OPEN passes here, with its items on the pending list; only PASS is signed off. Each level's
+# figures go to runs/signoff.csv.
 plane_checks() {
-    step signoff_plane signoff run signoff/llr_plane.toml -j "$PLANE_CORES"
+    step signoff_plane signoff run signoff/llr_plane.toml -j "$PLANE_CORES" --record
     step scan_plane make scan-sim-llr_plane
     step cell_mix_plane make cell-mix-llr_plane
     step clocks_plane make clock-report-plane THREADS="$PLANE_CORES"
@@ -52,7 +53,7 @@ step views make views THREADS="$THREADS"
 wait "$plane_job"
 
 # TOP
-step signoff_top signoff run signoff/llr_top.toml -j "$SIGNOFF_CORES"
+step signoff_top signoff run signoff/llr_top.toml -j "$SIGNOFF_CORES" --record
 grep -h 'SIGNOFF' "$log"/signoff_*.log | tail -n 2
 
 # PROJECT CHECKS
