@@ -298,6 +298,46 @@ One row for each run that decided something; the record beside it gives the caus
      - 0
      - 61,116 placed
      - ``f2e367c``
+   * - 13-lap-bound-rebuild (first attempt)
+     - ``llr_plane``
+     - ``make signoff``, stopped in the plane's global route (overflow 1)
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - ``a2b788c``
+   * - 13-lap-bound-rebuild (plane)
+     - ``llr_plane``
+     - ``make signoff`` to the plane's views, whole sign-off run (27 passed, slack failed)
+     - -1.0
+     - -1.0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 33,562 placed
+     - ``5194ffa``
+   * - 13-lap-bound-rebuild (plane ECO)
+     - ``llr_plane``
+     - ECO on that route, SIGNOFF PASS (28 passed)
+     - +2.6
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 33,562 placed
+     - ``3d17cde``
+   * - 13-lap-bound-rebuild (top)
+     - ``llr_top``
+     - ``make signoff``, stopped in the top's global route (overflow 8)
+     - -38.1
+     - -116.0
+     - -0.6 (FF)
+     - 8
+     - not run
+     - 
+     - ``5194ffa``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

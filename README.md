@@ -11,110 +11,103 @@ kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% 
 
 The picture is the instance map of the top's final database of runs/12 (routed with no violation; made by
 `scripts/layout_picture.py`): grey, the four planes along the south edge and the eight reorder SRAMs;
-colours, the top's own units; hatched, the northeast notch kept for the management controller.
+colours, the top's own units; hatched, the northeast notch kept for the management controller. That top is of
+the RTL before the lap bound.
 
-**Status: both levels end in SIGNOFF PASS, but the block is not ready for hand-off: an RTL test fails and the
-flat clock skew misses.** The plane is signed off: its whole `signoff run` on the files of `790c6ce` ends in
-SIGNOFF PASS (27 checks, runs/08), and the plane that the current flow builds from a clean clone, with the ECO
-of `42f6b9f`, ends in SIGNOFF PASS too (28 checks, runs/12). The top reads runs/08's plane views. It was routed
-from the RTL of `3311b01`, given the ECO of `ba22048` (runs/11) and then the ECO of `f2e367c` on that database
-(runs/12), and streamed to GDS. Its whole `signoff run` ends in SIGNOFF PASS (29 checks, runs/12): setup +14.7 ps at SS, hold +5.8 ps at FF, no
-pin over the slew limit. Flat timing of both levels meets setup and hold, but the flat `core_clk` skew misses (106.6 ps
-against 100). The pair bench's `pair_lap` run fails on the RTL: a plane that
-holds frames through two timed-out handshakes delivers an old frame to the far host as new data (see Open
-below). `make signoff` has not run end to end.
+**Status: the RTL now carries the lap bound, and the plane built from it is signed off, but the top has not
+been routed with it, so the block is not ready for hand-off.** The lap bound (`4065262`) mends the failing
+`pair_lap` run: both long pair runs pass (`make pair-long`, in CI), the message model's lap configuration
+passes with the same rule, and coverage stays at 100% at both levels. A `make signoff` from a clean clone of
+`5194ffa` (runs/13) built the plane from this RTL. Its sign-off run missed setup by 1.0 ps on one input path,
+and with the ECO setting of `3d17cde` on the same route the plane ends in SIGNOFF PASS (28 checks). The top of
+that run stopped in global route with an overflow of 8 and setup at -38.1 ps. The last routed top, of the RTL
+before the lap bound (runs/12), ended in SIGNOFF PASS (29 checks) with the flat `core_clk` skew 6.6 ps over its
+limit. `make signoff` has not yet run to its end.
 
 ## Targets and results
 
-Plane figures are from the whole `signoff run` on the files of commit `790c6ce`, repeated with the same figures
-after commit `3311b01` ([runs/08](runs/08-top-pin-access.rst)); top figures from the whole `signoff run` on the top
-routed from the RTL of `3311b01` and the flow of `a3c079e`, with the ECO of `ba22048` and then the ECO of `f2e367c`
-([runs/12](runs/12-top-slew-eco.rst)), and from the project's reports on that database; function figures from CI
-on commit `5d4eac1`.
+Plane figures are from runs/13: the plane that `make signoff` built from `5194ffa`, with the ECO of `3d17cde`
+run again on its route and its whole `signoff run` (the project's plane checks ran on the run's own plane,
+whose ECO differs only in 8 Vt swaps). Top and flat figures are from runs/12: the top routed from the RTL of
+`3311b01`, before the lap bound, with the ECOs of `ba22048` and `f2e367c`, and the project's reports on that
+database with runs/08's plane. Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
+on commit `92085ca`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
-| Setup / hold, plane, func and scan | met at SS / FF | +1.3 ps / +3.3 ps (sign-off, extracted) | runs/08 |
-| Setup / hold, top | met at SS / FF | +14.7 ps / +5.8 ps (sign-off, both modes) | runs/12 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 69.0 ps; top registers 94.0 ps; flat 106.6 ps at FF, 102.8 ps at SS (miss) | runs/08, runs/12 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 318.6 ps; top registers 559.7 ps, plane pins 238 to 247 ps (share 255); flat 568.6 ps | runs/08, runs/12 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 157.9 / 17.5 ps (lane), 83.5 / 1.7 ps (tx); flat: 177.3 / 17.5 ps (lane), 103.8 / 1.7 ps (tx) | runs/08, runs/12 |
+| Setup / hold, plane, func and scan | met at SS / FF | +2.6 ps / +5.9 ps (sign-off, extracted) | runs/13 |
+| Setup / hold, top | met at SS / FF | +14.7 ps / +5.8 ps (sign-off, both modes); the top of the current RTL is not routed | runs/12 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 39.6 ps; top registers 94.0 ps; flat 106.6 ps at FF, 102.8 ps at SS (miss) | runs/13, runs/12 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 311.8 ps; top registers 559.7 ps, plane pins 238 to 247 ps (share 255); flat 568.6 ps | runs/13, runs/12 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 158.3 / 19.8 ps (lane), 84.9 / 2.3 ps (tx); flat: 177.3 / 17.5 ps (lane), 103.8 / 1.7 ps (tx) | runs/13, runs/12 |
 | Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16: at most 9.4 ps / 87.8 ps | runs/12 |
-| SLVT share | at most 32% of cells | plane 3.80%, utilization 62.0%; top 3.29% of its own cells and 3.64% with the four planes, utilization 61.0% of its own region above the planes (`make cell-mix-llr_top` on the final database) | runs/08, runs/12 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.70% / 0.63%; top 1.34% / 1.66%; sum 2.04% / 2.29% (VDD / VSS) | runs/08, runs/12 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 48.5 ps; top 53.2 ps | runs/08, runs/12 |
-| Slew limit (sign-off) | 320 ps | met at both levels | runs/08, runs/12 |
+| SLVT share | at most 32% of cells | plane 3.94%, utilization 62.2%; top 3.29% of its own cells and 3.64% with the four planes, utilization 61.0% of its own region above the planes | runs/13, runs/12 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.90%; top 1.34% / 1.66% (VDD / VSS); sum 2.04% / 2.29% with runs/08's plane | runs/13, runs/12 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 53.2 ps | runs/13, runs/12 |
+| Slew limit (sign-off) | 320 ps | met at both levels | runs/13, runs/12 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +1.3 ps flat against +3.1 ps, hold +3.0 ps against +3.3 ps; reset maximum delay +7.6 ps | runs/12 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels | CI |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | CI |
-| Cells | about 112,000 planned | plane 33,276; top 61,116 standard cells in the final database, 194,220 with four planes (taps, fill and decap left out) | runs/08, runs/12 |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels | `92085ca` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | `92085ca` |
+| Cells | about 112,000 planned | plane 33,562; top 61,116 standard cells in runs/12's final database, 194,220 with four planes (taps, fill and decap left out) | runs/13, runs/12 |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- Specification, interface, design review and integration notes; full-size RTL; the top-level bench, the
-  two-block bench and the protocol models, with 100% line and branch coverage at both levels in CI.
+- Specification, interface, design review and integration notes; full-size RTL with the lap bound; the
+  top-level bench, the two-block bench with its long runs, and the protocol models, with 100% line and branch
+  coverage at both levels in CI.
+- The lap bound (RTL `4065262`): host tags stall by quarter while a frame of the next quarter is held anywhere
+  in the block, and a plane that is not live and holds such a frame is recalled. `pair_lap` and `pair_outage`
+  pass (`make pair-long`, CI), the top bench's `lap` run checks the stall against its own count of held frames
+  per quarter, and `make -C model lap` passes with the same rule in the message model.
 - Scan chains at both levels with the shift simulation; the four-state reset simulation (RTL and both
-  netlists pass).
-- The plane to GDS: SLVT clock trees with a buffer at each clock pin and wide leaves split, detailed route
-  with no violation, a Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views written
-  one corner a session from an SDC without drivers. Its whole sign-off run ends in SIGNOFF PASS (runs/08).
-- The top to GDS (runs/09 to runs/12): floorplan with every macro pin on a routing track (checked at both
-  levels, with a bad case in CI) and a routing band along the notch; an M8/M9 mesh of 2 um straps every 8 um
-  per rail under the 40 um bump grid; host port buffers held under their pins in global placement; a buffer
-  for each plane's share of a net that feeds several planes; clock leaves wider than 45 um split; slew repaired
-  again after the last incremental global route; its clock tree and global route with no overflow; detailed
-  route with no violation; and an ECO on the routed database that ends with no route violation and no antenna
-  net. The ECO swaps Vt for hold and setup margins, inserts hold buffers, places constant outputs beside their
-  pins, repairs the nets near their slew or capacitance limit on the extraction (alone, on the placement
-  estimate, with a buffer at the pin where a plane drives the net) and routes the nets named in violations
-  again. Its whole sign-off run (runs/12) ends in SIGNOFF PASS: DRC, LVS,
-  IR drop, clocks (clock-pin slew 53.2 ps, port skew 46.0 ps against 47.1), electrical, routing, equivalence,
-  gate-level simulation, crossings, power, structure and slack (setup +14.7 ps at SS, hold +5.8 ps at FF, both
-  modes).
+  netlists of runs/12 pass).
+- The plane of the current RTL to GDS (runs/13): its whole sign-off run ends in SIGNOFF PASS with the ECO of
+  `3d17cde`. Its flow has SLVT clock trees with a buffer at each clock pin and wide leaves split, detailed
+  route with no violation, a Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views
+  written one corner a session from an SDC without drivers.
+- The top of the RTL before the lap bound to GDS (runs/09 to runs/12), with its whole sign-off run in SIGNOFF
+  PASS: floorplan with every macro pin on a routing track and a routing band along the notch, the M8/M9 mesh
+  under the bump grid, host port buffers held under their pins, a buffer for each plane's share of a shared
+  net, clock leaves wider than 45 um split, detailed route with no violation, and the ECO on the routed
+  database (Vt swaps, hold buffers, slew repair of the nets near their limits, a buffer at each plane pin that
+  drives such a net, routing of the nets in violation).
 - Project scripts for flat timing, Gray buses, clock reports, SLVT share and utilization, and the IR sum, each
-  seen to fail on its bad case, and run on the routed top of runs/12: flat timing (setup, hold and the reset
-  bound), the Gray buses, the IR sum, the SLVT share and the top's clock report pass; the flat clock skew is a
-  miss.
-- Hand-off views of both levels collected in `build/views` from the top of runs/12 and the plane of runs/08:
-  GDS, LEF, Liberty a corner (each written in a session of its own), netlist, SPEF, SDC, pin order.
-- The message model follows the RTL's rules for its two differing fixes and passes with them.
+  seen to fail on its bad case, and run on runs/12's top. `make signoff` now runs the plane's sign-off and
+  checks beside the top's build and stops when the plane's views fail.
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The pair bench's `pair_lap` run (`+test=pair_lap +seed=5`) fails on the RTL. A plane is forced down while
-  it holds frames that the far host already took, and software re-enables it before its drain, twice. Both
-  handshakes time out at the largest `lock_timeout`, the other planes carry about 76,000 frames, more than a
-  lap of the tag space, and the peer host takes a held frame as new data (tag 0159 in place of frame 65,881).
-  The run is not among the sign-off runs, since it fails. A candidate RTL change (a re-enable waits while the
-  drain takes frames already held through a handshake) is on branch `rtl-lap-fix` (`0b0f2dd`). With it
-  `pair_lap` and every other run pass, coverage stays at 100% and the mutant figures are unchanged, but it is
-  not merged, because a block whose every plane has failed while holding such frames (an outage longer than
-  `lock_timeout` with software re-enabling) could then recover only by a core reset of both ends. A rule that
-  bounds the tags passed rather than the handshakes is still to be found, and the message model has neither.
-- Flat core_clk skew 106.6 ps at FF and 102.8 ps at SS against 100 ps, between the top's host port registers and
-  plane 1's registers (runs/12).
+- The top of the current RTL is not routed (`top_route_lap_bound`). In runs/13 its global route left an
+  overflow of 8: three cells at the inner corner of the notch, where plane 2's drain outputs and plane 3's
+  receive nets turn north, and five M7 cells of no capacity just inside plane 2's north edge. Setup was
+  -38.1 ps at SS (reorder SRAM write data behind two hold buffers, and `scan_in[25]` into plane 2 over a net
+  with 867 ps of slew), hold -0.6 ps at FF. No fix has been tried. Until it is routed, the top's figures,
+  views and flat reports are those of the RTL before the lap bound.
+- Flat `core_clk` skew 106.6 ps at FF and 102.8 ps at SS against 100 ps (runs/12), between the top's host
+  port registers and plane 1's registers: routing left the top's registers 19.5 ps before the planes' at SS
+  and 41 ps at FF. `5194ffa` aims the top's registers 23 ps after the planes' at the clock tree stage, which
+  is untested past global route.
 - The 600 ps reset bound is split between the levels in the top's flow only (400 ps to the plane pins); the
-  plane's own SDC still allows it the whole 600 ps, and the plane takes 243 ps of it (runs/09). Not in pending.
-- `make signoff` and `make views` have not run end to end as single commands. A run from a clean clone of
-  `e2a6f4e` built and signed the plane (runs/12) and was stopped in the top's global route, since two top
-  detailed routes do not fit in memory beside each other. The top's database of runs/12 is runs/10's route
-  with two ECO passes (`ba22048`, then `f2e367c`); a make run routes once and runs the ECO once. Its stages
-  ran at 8 threads, the first ECO at 14 and the second at 7, so a rebuild will not repeat it exactly. The
-  top's stamps in the build are stale. Not in pending.
-- The message model's lap configuration (`make -C model lap`) finds a stale frame taken as new data with the
-  RTL's handshake bound, which the specification, section Protocol models, puts down to the model's small tag
-  space. Not in pending.
+  plane's own SDC still allows it the whole 600 ps. Not in pending.
+- `make signoff` and `make views` have not run to their end as single commands. The run of runs/13 built and
+  signed the plane and stopped in the top's global route. Not in pending.
+- `make -C model mutants` fails on its variant `stale_replay`: with the lap bound in place the lap run no
+  longer needs the handshake bound, so that variant survives (see the specification, section Protocol
+  models). Not in pending.
+- The hand-off views in `build/views` are runs/12's top and runs/08's plane, of the RTL before the lap bound.
 
 ## RTL freeze
 
 The RTL was frozen at commit `54c56ed`. A later RTL change needs a reason from a report, a review or a failing
 test, written in its commit. Changes since: the output stage's load enables (`f0d24ff`, for the 62 ps setup
 miss of runs/07) then its ring of entries with a registered read select (`45915dc`, for the 172 ps miss
-of the load enables, runs/08), and a copy of the read select for each 32-bit port slice (`3311b01`, for the
-34.6 ps miss of the single select, runs/09).
+of the load enables, runs/08), a copy of the read select for each 32-bit port slice (`3311b01`, for the
+34.6 ps miss of the single select, runs/09), and the lap bound (`4065262`, for the failing pair bench run
+`pair_lap`, in which the peer host took a frame held through two timed-out handshakes as new data). The lap
+bound adds the top unit `llr_lap_guard` and the plane output `sts_ack_count[7:0]`.
 
 ## Using the repository
 
