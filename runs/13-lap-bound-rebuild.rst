@@ -109,6 +109,13 @@ buffers (121 ps and 161 ps), and from ``scan_in[25]`` to plane 2's ``scan_in[0]`
 867 ps of slew at the plane pin. The run was stopped there. The congestion map was not drawn, and no fix was
 tried.
 
+The nets listed in the overflow cells were read from the saved database. Two of them are plane 3's
+``txq_data[37]`` and ``txq_data[43]``, driven from x 134 to 138 um, y 209 to 214 um, 100 um west of their pins
+at x 240 um on plane 3's north edge. The frame registers of all four transmit queues (``entry_frame``) sit
+together west of the notch's corner, at a mean of (144, 220) um in this run against (155, 232) um in runs/10,
+since frames move between the queues. Plane 3's queue data therefore turns the corner and runs east through
+the 20 um strip above plane 3, and in this run the registers sit 12 um nearer the band above the planes.
+
 Not run or unchecked
 --------------------
 

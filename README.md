@@ -84,7 +84,8 @@ Open (each stands in `signoff/pending` unless said otherwise):
   overflow of 8: three cells at the inner corner of the notch, where plane 2's drain outputs and plane 3's
   receive nets turn north, and five M7 cells of no capacity just inside plane 2's north edge. Setup was
   -38.1 ps at SS (reorder SRAM write data behind two hold buffers, and `scan_in[25]` into plane 2 over a net
-  with 867 ps of slew), hold -0.6 ps at FF. No fix has been tried. Until it is routed, the top's figures,
+  with 867 ps of slew), hold -0.6 ps at FF. The four transmit queues' frame registers sit together west of
+  the notch's corner, so plane 3's queue data turns the corner to reach its pins. No fix has been tried. Until it is routed, the top's figures,
   views and flat reports are those of the RTL before the lap bound.
 - Flat `core_clk` skew 106.6 ps at FF and 102.8 ps at SS against 100 ps (runs/12), between the top's host
   port registers and plane 1's registers: routing left the top's registers 19.5 ps before the planes' at SS
