@@ -52,19 +52,14 @@ module llr_lap_guard (
   // QUARTERS HELD BY EACH PLANE
   // A quarter stays held until the newest of its frames sent to the plane is freed. A plane holds at most
   // 68 frames, so the 8-bit distance cannot wrap.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      freed[p] = acked[p] + drained[p];
-      for (int q = 0; q < 4; q++) begin
-        sent_now[p][q] = start[p] && (entry_quarter[p] == 2'(q));
-        distance[p][q] = freed[p] - newest[p][q];
-      end
-    end
-  end
+  for (genvar p = 0; p < 4; p++) begin : g_plane
+    assign freed[p] = acked[p] + drained[p];
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      for (int q = 0; q < 4; q++) begin
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign sent_now[p][q] = start[p] && (entry_quarter[p] == 2'(q));
+      assign distance[p][q] = freed[p] - newest[p][q];
+
+      always_ff @(posedge clk) begin
         if (reset) begin
           holds[p][q] <= 1'b0;
         end else if (sent_now[p][q]) begin
@@ -80,13 +75,14 @@ module llr_lap_guard (
   end
 
   // QUARTERS HELD IN THE BLOCK
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      held[q] = drain_full && (drain_quarter == 2'(q));
-      for (int p = 0; p < 4; p++) begin
-        held[q] = held[q] | holds[p][q] | (waiting[p] && (entry_quarter[p] == 2'(q)));
-      end
+  for (genvar q = 0; q < 4; q++) begin : g_held
+    logic [3:0] in_plane;           // held by each plane or waiting in its queue entry
+
+    for (genvar p = 0; p < 4; p++) begin : g_plane
+      assign in_plane[p] = holds[p][q] | (waiting[p] && (entry_quarter[p] == 2'(q)));
     end
+
+    assign held[q] = (drain_full && (drain_quarter == 2'(q))) | (|in_plane);
   end
 
   // LAP STALL AND RECALL
@@ -99,10 +95,16 @@ module llr_lap_guard (
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= 1'b0;
-      recall <= '0;
     end else begin
       open <= !held[lapped] && !held[lapped_after];
-      for (int p = 0; p < 4; p++) begin
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_recall
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        recall[p] <= 1'b0;
+      end else begin
         recall[p] <= (|live) && !live[p] && (holds[p][lapped] || holds[p][lapped_after]);
       end
     end
