@@ -31,7 +31,7 @@ run again on its route and its whole `signoff run` (the project's plane checks r
 whose ECO differs only in 8 Vt swaps). Top and flat figures are from runs/12: the top routed from the RTL of
 `3311b01`, before the lap bound, with the ECOs of `ba22048` and `f2e367c`, and the project's reports on that
 database with runs/08's plane. Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `92085ca`.
+on commit `92085ca` for the plane and `f5b8fe0` for the top.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -47,8 +47,8 @@ on commit `92085ca`.
 | Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 53.2 ps | runs/13, runs/12 |
 | Slew limit (sign-off) | 320 ps | met at both levels | runs/13, runs/12 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +1.3 ps flat against +3.1 ps, hold +3.0 ps against +3.3 ps; reset maximum delay +7.6 ps | runs/12 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels | `92085ca` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | `92085ca` |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels | `92085ca`, `f5b8fe0` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | `92085ca`, `f5b8fe0` |
 | Cells | about 112,000 planned | plane 33,562; top 61,116 standard cells in runs/12's final database, 194,220 with four planes (taps, fill and decap left out) | runs/13, runs/12 |
 
 ## What is closed and what is open
@@ -108,7 +108,9 @@ miss of runs/07) then its ring of entries with a registered read select (`45915d
 of the load enables, runs/08), a copy of the read select for each 32-bit port slice (`3311b01`, for the
 34.6 ps miss of the single select, runs/09), and the lap bound (`4065262`, for the failing pair bench run
 `pair_lap`, in which the peer host took a frame held through two timed-out handshakes as new data). The lap
-bound adds the top unit `llr_lap_guard` and the plane output `sts_ack_count[7:0]`.
+bound adds the top unit `llr_lap_guard` and the plane output `sts_ack_count[7:0]`. The unit was then recast in
+generate loops (`f5b8fe0`), since the four-state simulation's Icarus could not elaborate its loop indices; a
+Yosys equivalence proof holds it to the earlier form.
 
 ## Using the repository
 
