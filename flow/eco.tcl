@@ -54,6 +54,23 @@ if {$::env(ECO_STEP) eq "resume"} {
   exit
 }
 
+# FALLBACK
+# A buffer ECO whose route stays dirty through the clean-up rounds below is dropped: the stage
+# ends on the routed database with the Vt swaps alone, which change no wire, and the misses
+# that the buffer ECO was to mend stand for sign-off to read. Its failed database stays for a
+# resume.
+if {$::env(ECO_STEP) eq "fallback"} {
+  eco_settings
+  load_stage 5_3_eco_swapped SS
+  set handle [open $::flow(reports)/5_3_eco_buffers.txt a]
+  puts $handle "buffer ECO dropped: the stage ends on the Vt swaps alone"
+  close $handle
+  puts "FLOW buffer ECO dropped: the stage ends on the Vt swaps alone"
+  save_stage 5_3_eco
+  flow_end
+  exit
+}
+
 set eco [eco_settings]
 load_stage_corners 5_2_route $corners
 foreach corner $corners {
@@ -250,8 +267,20 @@ proc place_constant_port_drivers {} {
     if {$source eq "NULL" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
       continue
     }
-    # A tie of its own already, from an earlier ECO
+    # A tie of its own already, from synthesis or an earlier ECO, moves with its buffer when the
+    # buffer stands more than 10 um from the pin: apb_prdata[31]'s had its own tie from
+    # synthesis and stood 225 um from its pin, with 423 ps of slew at SS (runs/14).
     if {[llength [$input getITerms]] == 2} {
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      lassign [$buffer getLocation] x y
+      set distance [expr {(abs($x - [$pin xMin]) + abs($y - [$pin yMin])) / double([$block getDbUnitsPerMicron])}]
+      if {$distance <= 10.0} {
+        continue
+      }
+      set tie [$source getInst]
+      place_beside_pin $buffer $bterm
+      place_beside_pin $tie $bterm
+      lappend moved $buffer $tie
       continue
     }
     set name [$bterm getName]
@@ -347,11 +376,15 @@ proc repair_limit_nets {nets margin length} {
 }
 
 lassign [eco_misses $corners] slew_misses cap_misses hold_misses
-puts "FLOW before the buffer ECO: $slew_misses slew, $cap_misses capacitance and $hold_misses hold misses"
+set setup_misses [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0]]
+puts "FLOW before the buffer ECO: $slew_misses slew, $cap_misses capacitance, $hold_misses hold and $setup_misses setup misses"
 set handle [open $::flow(reports)/5_3_eco_buffers.txt w]
-puts $handle "before: $slew_misses slew, $cap_misses capacitance, $hold_misses hold misses"
+puts $handle "before: $slew_misses slew, $cap_misses capacitance, $hold_misses hold, $setup_misses setup misses"
 
-if {$slew_misses + $cap_misses + $hold_misses > 0} {
+if {$slew_misses + $cap_misses + $hold_misses + $setup_misses > 0} {
+  # The swaps alone, for the fallback
+  save_stage 5_3_eco_swapped
   set_routing_layers -signal M2-$::flow(max_layer) -clock M4-$::flow(max_layer)
   foreach {layer adjustment} $::flow(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -364,6 +397,24 @@ if {$slew_misses + $cap_misses + $hold_misses > 0} {
   set net_pins [eco_net_pins $block]
 
   global_route -start_incremental
+  # SETUP BY SIZING
+  # A setup miss that the Vt swaps leave has no cell on its path left to swap. On the top of
+  # runs/14, host_tx_ready kept -25.4 ps with every cell on its path SLVT: its register's clock
+  # leaf arrives 71 ps after the register that the port budget refers to, and a BUFx4 with a
+  # fanout of five gave the next gate a 95 ps edge. While any endpoint misses, the cells on the
+  # paths below the swaps' target are sized up, on the extracted parasitics, and nothing else:
+  # no buffer, clone, pin swap or Vt change. The new sizes are legalized and their nets routed
+  # again below, with the buffer ECO's cells.
+  if {$setup_misses > 0} {
+    repair_timing -setup -setup_margin [dict get $eco swap_setup] -repair_tns 100 -skip_buffering \
+      -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
+      -skip_size_down -skip_last_gasp
+    set sized [llength [lmap inst [$block getInsts] {
+      expr {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName] ? 1 : [continue]}
+    }]]
+    puts "FLOW setup sizing: $sized cells sized up"
+    puts $handle "setup sizing: $sized cells sized up"
+  }
   # Constant outputs: synthesis gives the whole design one tie cell of each kind, with a buffer
   # for each output port that it drives, and placement left those buffers beside the tie, at
   # the top 150 um from their pins (apb_prdata, 489 ps of slew at SS in runs/10).

@@ -70,10 +70,15 @@ route-%: groute-%
 	$(call flow_stage,$*,build/$*/5_2_route.odb,build/$*/5_1_groute.odb flow/detail_route.tcl flow/lib/route.tcl $(call flow_common,$*),\
 	  $(call flow_openroad,$*,5_2_route,flow/detail_route.tcl))
 
+# A buffer ECO whose route stays dirty is dropped, and the stage ends on the Vt swaps alone
+# (ECO_STEP=fallback in flow/eco.tcl); its failed database stays for a resume.
 eco-%: route-%
 	$(call flow_stage,$*,build/$*/5_3_eco.odb,build/$*/5_2_route.odb flow/eco.tcl flow/lib/clock.tcl flow/lib/route.tcl $(call flow_common,$*),\
 	  ECO_STEP=extract $(call flow_openroad,$*,5_3_eco_extract,flow/eco.tcl) && \
-	  ECO_STEP=swap $(call flow_openroad,$*,5_3_eco,flow/eco.tcl))
+	  { ECO_STEP=swap $(call flow_openroad,$*,5_3_eco,flow/eco.tcl) || \
+	    { grep -q "FLOW the buffer ECO left" build/$*/logs/5_3_eco.log && \
+	      echo "$*: route of the buffer ECO stayed dirty so the stage ends on the Vt swaps alone" && \
+	      ECO_STEP=fallback $(call flow_openroad,$*,5_3_eco_fallback,flow/eco.tcl); }; })
 
 final-%: eco-%
 	$(call flow_stage,$*,build/$*/6_final.odb,build/$*/5_3_eco.odb flow/final.tcl flow/lib/clock.tcl $(call flow_common,$*),\

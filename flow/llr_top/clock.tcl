@@ -79,6 +79,114 @@ proc clone_clock_gates {limit} {
   puts "FLOW $clones clock gate clones"
 }
 
+# BRANCH SPLITS
+# The leaf splits of the plane's tree keep each register group within reach of its buffer,
+# but the tree builder's upper levels can still run far: on the top of runs/14, one BUFx12
+# above the beat-2 channel drove three leaves 40 um west and three more 35 um down the channel
+# between planes 1 and 2, some 90 um of routed wire, so those leaves saw a 160 ps edge, took
+# 100 ps more than their neighbours and set the 625 ps insertion and the 69.8 ps port skew.
+# Each net that drives leaf buffers only and whose sinks span more than max_span um is cut at
+# the widest gap along its longer side, and the part away from its buffer gets a buffer of its
+# own at its centre, fed from the same net as the first, so that both keep their depth. Higher
+# nets are left alone: split there, a lone far sink only moves its wire one level up, and a
+# trial on the placed top of runs/14 that split every level carried the wires up to the port,
+# which put the plane pins 82 ps later and the registers 125 ps later before any delay buffer.
+# Returns the count of new buffers.
+proc tree_depths {} {
+  set block [flow_block]
+  set depths {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "CLOCK"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set depth 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf)_} [$inst getName]]
+            || [dict exists $depths [$inst getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        dict set depths [$inst getName] $depth
+        lappend next $output
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return $depths
+}
+
+proc split_wide_branches {master max_span} {
+  set block [flow_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set order [lsort -integer -decreasing -stride 2 -index 1 [tree_depths]]
+  foreach {name depth} $order {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    if {[drives_registers $output]} {
+      continue
+    }
+    set sinks {}
+    set leaves 1
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set sink_output [[$iterm getInst] findITerm Y]
+        if {$sink_output eq "NULL" || [$sink_output getNet] eq "NULL" || ![drives_registers [$sink_output getNet]]} {
+          set leaves 0
+        }
+      }
+    }
+    if {[llength $sinks] < 2 || !$leaves} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= $max_span} {
+      continue
+    }
+    set axis [expr {$dy > $dx ? 2 : 1}]
+    set sorted [lsort -real -index $axis $sinks]
+    set cut 1
+    set widest -1.0
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+      set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $k
+      }
+    }
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    lassign [$inst getLocation] inst_x inst_y
+    set position [expr {($axis == 1 ? $inst_x : $inst_y) / double($dbu)}]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
+    set moved [expr {abs($position - $low_mean) > abs($position - $high_mean) ? $low : $high}]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / [llength $moved]}]
+    set split "${name}_branch$added"
+    insert_clock_buffer [[$inst findITerm A] getNet] [lmap sink $moved {lindex $sink 0}] $master $split $x $y
+    puts [format "FLOW branch %s spans %.1f by %.1f um: %d of %d sinks to %s at %.1f %.1f" \
+      $name $dx $dy [llength $moved] [llength $sinks] $split $x $y]
+    incr added
+  }
+  return $added
+}
+
 # CLOCK TREES
 if {$::env(CTS_STEP) eq "tree"} {
   flow_begin 4_1_cts
@@ -116,6 +224,7 @@ if {$::env(CTS_STEP) eq "tree"} {
   # registers 82.6 ps of clock-pin slew at TT against 60 (runs/09). Leaves wider than 45 um are
   # split as in the plane.
   split_wide_leaves $buffer 45.0
+  puts "FLOW [split_wide_branches $buffer 40.0] branch buffers"
   attach_macro_clocks $srams $buffer 2
   buffer_clock_ports $buffer
   set root [[[$block findInst clkbuf_port_core_clk] findITerm Y] getNet]
@@ -181,7 +290,11 @@ if {$::env(CTS_STEP) eq "tree"} {
       }
     }
     incr delays
-    insert_clock_buffer $root $loads $delay_master clkbuf_delay_$delays $port_x [expr {$port_y - 1.0}]
+    # The first delay buffer ends up last in the chain and drives the tree roots, 50 to 90 um
+    # from the port: as a BUFx2 it gave them a 129 ps edge and the roots' own inputs 164 ps at
+    # SS (runs/14), so it is a BUFx12 like the tree's.
+    set master [expr {$delays == 1 ? $buffer : $delay_master}]
+    insert_clock_buffer $root $loads $master clkbuf_delay_$delays $port_x [expr {$port_y - 1.0}]
     detailed_placement
   }
 

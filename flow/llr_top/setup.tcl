@@ -94,5 +94,10 @@ set ::flow(max_delay_buffers) 24
 # From this estimate to the routed block, the top's registers fell 28 ps behind the planes' at
 # SS and 22 ps at FF (runs/12), and at this stage FF already sits 27 ps lower than SS. With the
 # spread of each level's registers, the flat skew stays within 100 ps for a routed offset of
-# -17 to +8 ps at SS, so the registers are aimed 23 ps after the planes' here.
-set ::flow(register_offset) 23.0        ;# ps
+# -17 to +8 ps at SS, so the registers were aimed 23 ps after the planes' here. On the routed
+# top of runs/14 they ended 25.3 ps after them at SS instead (548.3 ps against 229.4 at the
+# plane pins plus the plane's 293.6), 2.3 ps later than aimed, and their slowest leaves set
+# the 625 ps insertion against 595. Between the two runs the drift from here to the routed
+# block went from -28 to +2 ps; the aim of 8 ps puts the routed offset inside the window for
+# any drift between -25 and 0 ps, and the insertion some 15 ps lower.
+set ::flow(register_offset) 8.0         ;# ps
