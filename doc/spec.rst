@@ -859,7 +859,8 @@ Rumur outside CI. Each model must finish within five minutes, and says at its to
 Results of ``make model`` at 2 threads, with the model's own fixes: the message model reached 3.77 million states
 in 132 s and the merge model 4.36 million in 185 s, with no violation. At one thread the merge model does not
 end within the five minutes. Each model fails with one of its rules turned off (``make -C model mutants``,
-122 s at most at one thread), except for variant ``stale_replay`` since the lap bound (see below).
+154 s for the whole target at 2 threads). Variant ``stale_replay`` runs in a configuration of its own (see
+below).
 
 The message model found three faults, now rules of section Start, failure and re-enable and rows 16 to 18 of
 the design review. For two of them the RTL takes another fix than the model first did. The model follows the
@@ -898,12 +899,70 @@ margin. It takes up to 242 s at 2 threads, close to the five minutes.
 
 Without the bound the lap run finds the stale frame again. Plane 0 fails while it holds a frame that the far
 host already has, software re-enables it before the frame drains, the handshake times out once the far host
-has taken four frames, and the drained copy reaches the far merge after the head has lapped its tag. We also
-ran the lap configuration with ``FIX_STALE_REPLAY`` set false and the lap bound kept. It ends with no
-violation, because the stall comes before the old tag does. ``make -C model mutants`` therefore has a new
-variant that drops the bound itself (``lap_bound``), and its variant ``stale_replay`` now survives, so the target
-fails on it. That variant is kept as a listed miss: in the lap run the handshake bound is no longer needed
-once the lap bound is in place.
+has taken four frames, and the drained copy reaches the far merge after the head has lapped its tag.
+``make -C model mutants`` has a variant that drops the bound itself (``lap_bound``).
+
+With the lap bound kept and ``FIX_STALE_REPLAY`` set false, the lap run ends with no violation. The bound
+gives out no tag more than ``TAGS - QUARTER - 1`` past a held frame, so the head passes that frame by at most
+``TAGS - QUARTER``. A stale copy is merged only when the head has passed it by more than ``TAGS - REORDER``.
+While the reorder buffer is no larger than a quarter, the lap bound alone keeps every stale copy out, and the
+handshake timeout with its limit on far host frames guards nothing else in the model. The lap run (two slots,
+quarters of two tags) and the RTL (512 slots, quarters of 16,384 tags) both meet this, so we expect the
+variant to survive there at any frame count. This follows from the rules. No run checks it beyond the lap run.
+
+``make -C model stale`` therefore runs the message model with four slots in 12 tags (quarters of three),
+where the lap bound falls one tag short and the handshake bound has to hold the head back. Variant
+``stale_replay`` runs in the same configuration.
+
+.. list-table:: Configurations of the message model
+   :header-rows: 1
+
+   * - Constant
+     - ``make model``
+     - Lap run
+     - Stale run
+   * - ``TAGS``, ``REORDER``
+     - 16, 4
+     - 8, 2
+     - 12, 4
+   * - ``WINDOW``, ``LANE_DEPTH``
+     - 2, 2
+     - 2, 2
+     - 1, 1
+   * - ``HOST_FRAMES``
+     - 3
+     - 8
+     - 9
+   * - ``FAULTS``, ``REENABLES``
+     - 1, 2
+     - 0, 2
+     - 0, 1
+   * - ``HANDSHAKE_STEPS``
+     - 8 (derived)
+     - 4 (derived)
+     - 2 (5 derived)
+   * - frame beyond the reorder buffer
+     - error
+     - dropped
+     - dropped
+
+- Without ``FIX_STALE_REPLAY`` the stale run takes the stale frame as new data. Plane 0 sends tag 0, the far
+  plane accepts it, and plane 0 is forced to fail before the acknowledgement comes back. Software re-enables it
+  before the frame drains. The far host takes five frames during the handshake, and when tag 9 is next the
+  top stalls the host and recalls plane 0. The copy of tag 0 drains to plane 1 and reaches the far merge after
+  the far host has taken four more frames. Nine tags behind the head, it falls three slots ahead of the head,
+  inside the reorder buffer.
+- With the fix the far host takes at most two frames during that handshake. The tags stop short of the
+  recall, and a copy that drains after the timeout lies at least four slots ahead of the head, where it is
+  dropped.
+
+The fixed model passes only with these narrow settings. Two frames for the handshake bound stand for a
+shorter ``lock_timeout`` than the largest. With three the fixed model also takes the stale frame. With two
+frames per lane and ten host frames it did not end within the five minutes (16.45 million states), although
+the variant failed there in 198 s. The lap run with three slots fails with and without the fix (119 s and
+91 s), because the recall lets the far host take the frames given out during the handshake. The variant is
+therefore killed only where the lap bound is weaker than in the RTL. The stale run checks that the
+handshake bound closes a one-tag gap after a single re-enable, not a case that the RTL reaches.
 
 .. list-table:: Model runs with the lap bound, Rumur at 2 threads
    :header-rows: 1
@@ -938,6 +997,21 @@ once the lap bound is in place.
      - 6,387,202
      - 26,245,530
      - 162 s
+   * - ``make -C model stale``
+     - no violation
+     - 6,226,970
+     - 28,295,467
+     - 142 s
+   * - stale run, ``FIX_STALE_REPLAY`` false (variant ``stale_replay``)
+     - stale frame taken as new data
+     - 2,640,103
+     - 11,391,483
+     - 45 s
+   * - stale run, ``HANDSHAKE_STEPS`` 3
+     - stale frame taken as new data
+     - 6,049,807
+     - 26,960,629
+     - 106 s
 
 Before the bound the lap run stopped on the stale frame after 1.02 million states (13 s), and the message model
 of ``make model`` reached the same 3,613,334 states in 133 s.

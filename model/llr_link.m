@@ -48,7 +48,7 @@ const
   RTL_HANDSHAKE_TIMEOUT: true;
 
   -- The RTL's lap bound, false for the model without it. It also stops the
-  -- stale replay, whose counterexample now needs both rules set false.
+  -- stale replay while REORDER is at most QUARTER.
   LAP_BOUND: true;
   QUARTER: TAGS / 4;
 
