@@ -406,6 +406,9 @@ if {$slew_misses + $cap_misses + $hold_misses + $setup_misses > 0} {
   # no buffer, clone, pin swap or Vt change. The new sizes are legalized and their nets routed
   # again below, with the buffer ECO's cells.
   if {$setup_misses > 0} {
+    # The repair asks for wire resistance even without buffering (RSZ-0089). Setting it leaves
+    # the extracted parasitics in place.
+    set_wire_model
     repair_timing -setup -setup_margin [dict get $eco swap_setup] -repair_tns 100 -skip_buffering \
       -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
       -skip_size_down -skip_last_gasp
