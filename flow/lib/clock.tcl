@@ -335,7 +335,6 @@ proc pin_clock_latency {pin clock corner} {
 # that drive registers, below clock gates too. Returns the count of new buffers.
 proc split_wide_leaves {master max_span} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set added 0
   set leaves {}
   foreach inst [$block getInsts] {
@@ -346,51 +345,69 @@ proc split_wide_leaves {master max_span} {
   while {[llength $leaves]} {
     set leaf [lindex $leaves 0]
     set leaves [lrange $leaves 1 end]
-    set output [[$leaf findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      }
-    }
-    if {[llength $sinks] < 2} {
-      continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($dx, $dy) <= $max_span} {
-      continue
-    }
-    set axis [expr {$dy > $dx ? 2 : 1}]
-    set sorted [lsort -real -index $axis $sinks]
-    set cut 1
-    set widest -1.0
-    for {set k 1} {$k < [llength $sorted]} {incr k} {
-      set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
-      if {$gap > $widest} {
-        set widest $gap
-        set cut $k
-      }
-    }
-    set low [lrange $sorted 0 [expr {$cut - 1}]]
-    set high [lrange $sorted $cut end]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set leaf_position [expr {($axis == 1 ? $leaf_x : $leaf_y) / double($dbu)}]
-    set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
-    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
-    set moved [expr {abs($leaf_position - $low_mean) > abs($leaf_position - $high_mean) ? $low : $high}]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / [llength $moved]}]
     set name "[$leaf getName]_split$added"
-    insert_clock_buffer [[$leaf findITerm A] getNet] [lmap sink $moved {lindex $sink 0}] $master $name $x $y
+    set split [split_clock_net $leaf [clock_net_sinks $leaf] $master $max_span $name]
+    if {![llength $split]} {
+      continue
+    }
     puts [format "FLOW leaf %s spans %.1f by %.1f um: %d of %d registers to %s at %.1f %.1f" \
-      [$leaf getName] $dx $dy [llength $moved] [llength $sinks] $name $x $y]
+      [$leaf getName] {*}$split]
     incr added
     # Both halves are looked at again, since either may still be too wide.
     lappend leaves $leaf [$block findInst $name]
   }
   return $added
+}
+
+# Input pins on a buffer's output net, each with its x and y in um
+proc clock_net_sinks {buffer} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sinks {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  return $sinks
+}
+
+# The cut of one net: a buffer's sinks spanning more than max_span um are cut at the widest gap
+# along the longer side, and the part away from the buffer moves to a new buffer of the given
+# name at its centre, fed from the buffer's input. Returns the span in x and y, the moved and
+# total sink counts, the new buffer's name and place, or nothing where the net is not cut.
+proc split_clock_net {buffer sinks master max_span name} {
+  if {[llength $sinks] < 2} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) <= $max_span} {
+    return {}
+  }
+  set axis [expr {$dy > $dx ? 2 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set cut 1
+  set widest -1.0
+  for {set k 1} {$k < [llength $sorted]} {incr k} {
+    set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $k
+    }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set position [expr {($axis == 1 ? $buffer_x : $buffer_y) / double($dbu)}]
+  set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
+  set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
+  set moved [expr {abs($position - $low_mean) > abs($position - $high_mean) ? $low : $high}]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / [llength $moved]}]
+  insert_clock_buffer [[$buffer findITerm A] getNet] [lmap sink $moved {lindex $sink 0}] $master $name $x $y
+  return [list $dx $dy [llength $moved] [llength $sinks] $name $x $y]
 }

@@ -127,61 +127,25 @@ proc tree_depths {} {
 
 proc split_wide_branches {master max_span} {
   set block [flow_block]
-  set dbu [$block getDbUnitsPerMicron]
   set added 0
-  set order [lsort -integer -decreasing -stride 2 -index 1 [tree_depths]]
-  foreach {name depth} $order {
+  foreach {name depth} [lsort -integer -decreasing -stride 2 -index 1 [tree_depths]] {
     set inst [$block findInst $name]
-    set output [[$inst findITerm Y] getNet]
-    if {[drives_registers $output]} {
+    if {[drives_registers [[$inst findITerm Y] getNet]]} {
       continue
     }
-    set sinks {}
-    set leaves 1
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set sink_output [[$iterm getInst] findITerm Y]
-        if {$sink_output eq "NULL" || [$sink_output getNet] eq "NULL" || ![drives_registers [$sink_output getNet]]} {
-          set leaves 0
-        }
-      }
-    }
-    if {[llength $sinks] < 2 || !$leaves} {
+    set sinks [clock_net_sinks $inst]
+    set leaves [lmap sink $sinks {
+      set output [[[lindex $sink 0] getInst] findITerm Y]
+      expr {$output ne "NULL" && [$output getNet] ne "NULL" && [drives_registers [$output getNet]]}
+    }]
+    if {0 in $leaves} {
       continue
     }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($dx, $dy) <= $max_span} {
+    set split [split_clock_net $inst $sinks $master $max_span "${name}_branch$added"]
+    if {![llength $split]} {
       continue
     }
-    set axis [expr {$dy > $dx ? 2 : 1}]
-    set sorted [lsort -real -index $axis $sinks]
-    set cut 1
-    set widest -1.0
-    for {set k 1} {$k < [llength $sorted]} {incr k} {
-      set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
-      if {$gap > $widest} {
-        set widest $gap
-        set cut $k
-      }
-    }
-    set low [lrange $sorted 0 [expr {$cut - 1}]]
-    set high [lrange $sorted $cut end]
-    lassign [$inst getLocation] inst_x inst_y
-    set position [expr {($axis == 1 ? $inst_x : $inst_y) / double($dbu)}]
-    set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
-    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
-    set moved [expr {abs($position - $low_mean) > abs($position - $high_mean) ? $low : $high}]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / [llength $moved]}]
-    set split "${name}_branch$added"
-    insert_clock_buffer [[$inst findITerm A] getNet] [lmap sink $moved {lindex $sink 0}] $master $split $x $y
-    puts [format "FLOW branch %s spans %.1f by %.1f um: %d of %d sinks to %s at %.1f %.1f" \
-      $name $dx $dy [llength $moved] [llength $sinks] $split $x $y]
+    puts [format "FLOW branch %s spans %.1f by %.1f um: %d of %d sinks to %s at %.1f %.1f" $name {*}$split]
     incr added
   }
   return $added
