@@ -360,6 +360,17 @@ One row for each run that decided something; the record beside it gives the caus
      - 183 (ECO route)
      - 64,870 placed
      - ``8608adf``
+   * - 15-clock-branches
+     - ``llr_top``
+     - steps of ``make signoff`` on runs/14's plane: global, detailed and ECO route clean, views, sign-off
+       recorded (FAIL: slack and electrical open, two stale pending rows); every project check passes
+     - -13.0
+     - -13.0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 64,748 placed
+     - ``63e2a39``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

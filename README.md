@@ -7,50 +7,49 @@ global tag, stripes frames over the live planes, restores tag order through a 51
 eight SRAMs, and moves a failed plane's unacknowledged frames onto the survivors. The target is the ASAP7
 kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% OCV and hold at the fast one.
 
-![llr_top after detailed route](runs/llr_top_routed.png)
+![llr_top after detailed route](runs/llr_top_r15.png)
 
-The picture is the instance map of the top's final database of runs/12 (routed with no violation; made by
+The picture is the instance map of the top's final database of runs/15 (routed with no violation; made by
 `scripts/layout_picture.py`): grey, the four planes along the south edge and the eight reorder SRAMs;
-colours, the top's own units; hatched, the northeast notch kept for the management controller. That top is of
-the RTL before the lap bound. The top of the current RTL, routed in runs/14 but rejected by its own ECO stage,
-is drawn in the same way in runs/llr_top_r14.png.
+colours, the top's own units; hatched, the northeast notch kept for the management controller. Earlier tops
+are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
+runs/llr_top_r14.png.
 
-**Status: the RTL carries the lap bound and the plane built from it is signed off; the top of the same RTL
-is routed but not signed off, so the block is not ready for hand-off.** A `make signoff` from a clean clone of
-`8608adf` (runs/14), with the top's die raised to 356 um, built and recorded the plane (SIGNOFF PASS, 27
-checks). The top then went through global route with no overflow and detailed route with no violation, but its
-ECO stage left 183 route violations in the logic channel of beat 2 between the reorder SRAMs, so `make views`
-stopped there. Finished by hand from the ECO's saved database, the top's sign-off run fails on `host_tx_ready`
-(-26.1 ps at SS), on the port register skew and clock-pin slew, and on one slew pin; the project's flat reports
-miss `core_clk` insertion (625.0 ps against 595) and flat skew (123.4 ps against 100). Most of these misses come
-from one slow branch of the top's register clock tree. The last top signed off (SIGNOFF PASS, 29 checks) is
-runs/12's, of the RTL before the lap bound.
+**Status: the plane is signed off; the top of the same RTL is routed clean and misses sign-off on one setup
+endpoint and one slew pin, so the block is not ready for hand-off.** runs/15 ran the steps of `make signoff`
+on `e748a32` and `63e2a39`, with the plane's build of runs/14 (SIGNOFF PASS, 27 checks, recorded). The top
+went through global route with no overflow, detailed route with no violation and its ECO with no route
+violation, and `make views` wrote the hand-off views of both levels. The top's whole sign-off run is recorded
+and ends in SIGNOFF FAIL: open on `host_tx_ready` (-13.0 ps at SS) and on 391.5 ps of slew at one ECO buffer's
+input at SS, and failed on two pending rows that no longer fail. Every project check passes on this top,
+flat timing and the flat clock report included. The last top signed off (SIGNOFF PASS, 29 checks) is runs/12's,
+of the RTL before the lap bound.
 
 ## Targets and results
 
-Plane figures are from runs/14: the plane that `make signoff` built from `8608adf`, its whole `signoff run`
-(recorded) and the project's plane checks. Top and flat figures marked runs/14 are of the current RTL, from the
-top of that run finished by hand on its ECO's database, which still holds 183 route violations; those marked
-runs/12 are of the top routed from the RTL of `3311b01`, before the lap bound, with runs/08's plane. Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
+Plane figures are from runs/14 (the plane that `make signoff` built from `8608adf`, which runs/15 reused), its
+whole `signoff run` (recorded) and the project's plane checks. Top and flat figures are from runs/15: the top
+built from `e748a32` with the ECO fix of `c06925b` (flow of `63e2a39`), its whole `signoff run` (recorded) and
+the project's checks in the same run. Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
 on commit `92085ca` for the plane and `f5b8fe0` for the top.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
 | Setup / hold, plane, func and scan | met at SS / FF | +2.6 ps / +5.9 ps (sign-off, extracted) | runs/14 |
-| Setup / hold, top | met at SS / FF | current RTL: -26.1 ps (miss, `host_tx_ready`) / +6.1 ps; RTL before the lap bound: +14.7 ps / +5.8 ps | runs/14, runs/12 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 39.6 ps; top registers 107.7 ps at SS; flat 123.4 ps at SS (miss), 90.8 ps at FF; port registers 69.8 ps from their mean against 47.1 (miss) | runs/14 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 311.8 ps; top registers 625.0 ps (miss), plane pins 228.8 to 246.2 ps (share 255); flat 625.0 ps (miss) | runs/14 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 158.3 / 19.8 ps (lane), 84.9 / 2.3 ps (tx); flat: 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/14 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16 pass | runs/14 |
-| SLVT share | at most 32% of cells | plane 3.96%, utilization 62.2%; top 3.63% of its own cells and 3.85% with the four planes, utilization 58.7% of its own region above the planes | runs/14 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.90% / 0.46%; top 1.34% / 1.20% (VDD / VSS); sum 2.24% / 1.66% | runs/14 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 64.0 ps on 2 pins (miss) | runs/14 |
-| Slew limit (sign-off) | 320 ps | plane met; top 423 ps on one pin (miss, `apb_prdata[31]`) | runs/14 |
-| Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup -37.7 ps flat against -25.5 ps (miss), hold +6.0 ps against +5.9 ps; reset maximum delay +143.1 ps | runs/14 |
+| Setup / hold, top | met at SS / FF | -13.0 ps (miss, `host_tx_ready`) / +5.9 ps; scan +221.7 ps | runs/15 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 39.6 ps; top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/14, runs/15 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 311.8 ps; top registers 556.9 ps; plane pins 231.1 to 271.4 ps (share 255); flat 585.0 ps | runs/14, runs/15 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 158.3 / 19.8 ps (lane), 84.9 / 2.3 ps (tx); flat: 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/14, runs/15 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16 pass | runs/15 |
+| SLVT share | at most 32% of cells | plane 3.96%, utilization 62.2%; top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/14, runs/15 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.90% / 0.46%; top 1.34% / 1.20% (VDD / VSS); sum 2.24% / 1.66% | runs/15 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 59.2 ps | runs/14, runs/15 |
+| Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
+| Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
 | Coverage, lines / branches | 90% | 100% / 100% at both levels | `92085ca`, `f5b8fe0` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | `92085ca`, `f5b8fe0` |
-| Cells | about 112,000 planned | plane 33,562 placed; top 64,870 placed, 137,093 with the four planes (sign-off's counts) | runs/14 |
+| Cells | about 112,000 planned | plane 33,562 placed; top 64,748 placed | runs/14, runs/15 |
 
 ## What is closed and what is open
 
@@ -63,49 +62,43 @@ Closed at this commit:
   in the block, and a plane that is not live and holds such a frame is recalled. `pair_lap` and `pair_outage`
   pass (`make pair-long`, CI), the top bench's `lap` run checks the stall against its own count of held frames
   per quarter, and `make -C model lap` passes with the same rule in the message model.
+- `make -C model mutants` passes again: variant `stale_replay` now runs in a configuration of its own
+  (`make -C model stale`), where the lap bound falls one tag short (see the specification, section Protocol
+  models). In the lap run the variant survives, and by the model's rules it would at the RTL's sizes too,
+  since the lap bound alone keeps the stale frame out while the reorder buffer is at most a quarter of the
+  tag space. No run covers the RTL's sizes.
 - Scan chains at both levels with the shift simulation; the four-state reset simulation (RTL and both
   netlists of runs/12 pass).
 - The plane of the current RTL to GDS by `make signoff` (runs/14): its whole sign-off run ends in SIGNOFF PASS
   and is recorded in runs/signoff.csv. Its flow has SLVT clock trees with a buffer at each clock pin and wide leaves split, detailed
   route with no violation, a Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views
   written one corner a session from an SDC without drivers.
-- The top of the RTL before the lap bound to GDS (runs/09 to runs/12), with its whole sign-off run in SIGNOFF
-  PASS: floorplan with every macro pin on a routing track and a routing band along the notch, the M8/M9 mesh
-  under the bump grid, host port buffers held under their pins, a buffer for each plane's share of a shared
-  net, clock leaves wider than 45 um split, detailed route with no violation, and the ECO on the routed
-  database (Vt swaps, hold buffers, slew repair of the nets near their limits, a buffer at each plane pin that
-  drives such a net, routing of the nets in violation).
-- The top of the current RTL through global route with no overflow (die raised to 356 um, `8608adf`) and
-  detailed route with no violation (runs/14).
+- The top of the current RTL to GDS and views (runs/15): die 356 um high, global route with no overflow,
+  detailed route and ECO route with no violation, the top's register tree with its wide leaf parents split
+  and a BUFx12 as the delay chain's last buffer, and the ECO with Vt swaps, a sizing step for setup, slew
+  repair, constant port drivers beside their pins, and a fallback to the swaps alone if its route stays dirty.
+  Its whole sign-off run is recorded in runs/signoff.csv.
 - Project scripts for flat timing, Gray buses, clock reports, SLVT share and utilization, and the IR sum, each
-  seen to fail on its bad case, and run on runs/14's hand-finished top; Gray buses, SLVT share, IR sum,
-  four-state and scan shift pass there. `make signoff` now runs the plane's sign-off and
-  checks beside the top's build and stops when the plane's views fail.
+  seen to fail on its bad case. All of them, with scan shift and four-state, pass on runs/15's top.
+  `make signoff` runs the plane's sign-off and checks beside the top's build and stops when the plane's views fail.
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The top's ECO on the route of runs/14 left 183 route violations (`top_eco_route`), 150 of them in the
-  logic channel of beat 2 between the reorder SRAMs, on nets of the ECO's own long-wire buffers. `make views`
-  and so `make signoff` stop there. The top's current figures come from that ECO database finished by hand;
-  the sign-off's routing check and its sampled DRC passed on it, but the router's own report lists the 183.
-- Top sign-off misses on that database (`llr_top:slack`, `llr_top:clocks`, `llr_top:electrical`): setup
-  -26.1 ps on `host_tx_ready`; two transmit-queue port registers 70 ps after the port registers' mean
-  (limit 47.1); clock-pin slew 64.0 ps at TT on 2 pins; 423 ps of slew on `apb_prdata[31]`, whose driver
-  with its own tie cell was placed 225 um from its pin. The first three come from one branch of the register
-  tree, whose leaves see a 160 ps edge and take 100 ps. `llr_top:record`: runs/signoff.csv still holds
-  runs/12's top figures.
-- Flat reports (`clock_insertion_core_clk_top`, `clock_insertion_core_clk_flat`, `clock_skew_core_clk_flat`,
-  `flat_timing_SS_setup`): insertion 625.0 ps against 595 and flat skew 123.4 ps against 100 at SS, from the
-  same slow branch and the 23 ps register offset of `5194ffa`; flat setup -37.7 ps on `host_tx_ready`.
+- Top setup at SS (`llr_top:slack`): -13.0 ps on `host_tx_ready` from `g_txq[1].u_txq.sending`, whose clock
+  arrives about 20 ps after the register mean that the port budget refers to. Every cell on the path is SLVT,
+  and the ECO's sizing step sized two of them. Flat timing, which takes the mean of every `core_clk` register,
+  planes' included, passes it at +3.0 ps.
+- Top slew at SS (`llr_top:electrical`): 391.5 ps at `wire15426/A` on `entry_frame[519]`, ahead of a buffer
+  that the ECO's wire-length repair added on the placement estimate.
+- The sign-off run also fails on the pending rows `llr_top:clocks` and `llr_top:record`, which it found no
+  longer failing. They are removed at this commit, so the next run will not fail on them.
+- Flat `core_clk` skew passes by 0.4 ps at FF (99.6 ps against 100). The last trunk buffer drives both plane
+  branch buffers, about 75 um each way, and `clkbuf_planes_0` sees a 181 ps edge at SS, so planes 0 and 1 get
+  the clock 40 ps after planes 2 and 3 (271 against 231 ps, share 255). Not in pending.
 - The 600 ps reset bound is split between the levels in the top's flow only (`reset_bound_split`); the
-  plane's own SDC still allows 600 ps, where its path takes about 195 ps. Flat, the bound is met by 143.1 ps.
-- `make signoff` and `make views` have not run to their end as single commands (runs/14 stopped in the top's
-  ECO). Not in pending.
-- `make -C model mutants` fails on its variant `stale_replay`: with the lap bound in place the lap run no
-  longer needs the handshake bound, so that variant survives (see the specification, section Protocol
-  models). Not in pending.
-- The hand-off views in `build/views` are runs/12's top and runs/08's plane, of the RTL before the lap bound.
-  Not in pending.
+  plane's own SDC still allows 600 ps, where its path takes about 195 ps. Flat, the bound is met by 128.4 ps.
+- `make signoff` has not run as one command on the current flow: runs/15 ran its steps without the clean
+  step and reused runs/14's plane, and its top ECO ran twice (the first stopped on RSZ-0089). Not in pending.
 
 ## RTL freeze
 
