@@ -36,3 +36,7 @@ name = "*"
 modes = ["scan"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+[[goal]]
+figure = "die_area_um2"
+max = 11648

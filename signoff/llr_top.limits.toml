@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.0
@@ -92,3 +92,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_release_interval"
 max = 1.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 106800
