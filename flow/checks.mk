@@ -6,7 +6,9 @@ OPENROAD ?= openroad
 CELL_MIX_STAGE ?= 6_final
 CHECKS_OUT := build/checks
 
-.PHONY: four-state four-state-netlist ir-sum checks-bad-cases cell-mix-%
+STA ?= sta
+
+.PHONY: four-state four-state-netlist ir-sum checks-bad-cases cell-mix-% output-stages output-stages-bad-case
 
 # $(call expect_failure,finding,command)
 expect_failure = output=$$($(2) 2>&1); status=$$?; echo "$$output"; \
@@ -37,7 +39,16 @@ cell-mix-%:
 ir-sum:
 	python3 scripts/ir_sum.py build/signoff/llr_plane/report.json build/signoff/llr_top/report.json
 
+# Register and cells behind each host and APB output of the synthesized top
+output-stages: synth-llr_top
+	$(if $(OUTPUT_STAGES_EDIT),OUTPUT_STAGES_EDIT=$(OUTPUT_STAGES_EDIT)) $(STA) -no_init -no_splash -exit scripts/output_stages.tcl
+
 # BAD CASES
+# The output-stage case needs the top's netlist, so it stands apart from checks-bad-cases.
+output-stages-bad-case: synth-llr_top
+	$(call expect_failure,FAIL no timed path ends at host_tx_ready,\
+	  env OUTPUT_STAGES_EDIT=tests/cases/output_stages_no_driver/edit.tcl $(STA) -no_init -no_splash -exit scripts/output_stages.tcl)
+
 # The SLVT case edits the plane's placed database in memory, so it needs no final one.
 checks-bad-cases:
 	@mkdir -p $(CHECKS_OUT)/cell_mix

@@ -63,6 +63,8 @@ plane_flow() {
 # TOP SYNTHESIS
 top_synth() {
     step top_synth make synth-llr_top
+    step top_output_stages make output-stages
+    step top_output_stages_bad_case make output-stages-bad-case
     step top_early signoff run signoff/llr_top.toml -j 2 --early build/llr_top/1_synth.v --out build/ci/top_early
 }
 
