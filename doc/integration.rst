@@ -88,7 +88,9 @@ synchronizer inside the block.
   otherwise it takes the new init frames as an error, reports an interrupt and fails that plane.
 - APB registers keep their values over a core reset and are sent to the core again.
 - No port accepts a transfer while the logic behind it is in reset. ``host_tx_ready`` and ``host_rx_valid``
-  are low during a core reset, and ``apb_pready`` is low during an APB reset.
+  are low during a core reset, and ``apb_pready`` is low during an APB reset. ``host_tx_ready`` is a
+  register and falls at the first ``core_clk`` edge after ``core_rst_n`` is asserted, so a frame handed
+  over at that edge is lost with the reset (Eltanin-LLR specification, section Resets).
 
 Pins and floorplan
 ------------------

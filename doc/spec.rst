@@ -228,11 +228,29 @@ logic.
 Top transmit
 ------------
 
-The host transmit register takes a frame when ``host_tx_ready`` is high. The top gives it the next tag ``t``,
-but only while ``t - C`` is below 512 (modulo 2^16), where ``C`` is the newest credit received from any live
-plane. Credits compare modulo 2^16: a credit replaces ``C`` when it is ahead of it by less than 32768. Every
-frame in flight then has a free slot in the far reorder buffer. After a core reset the next tag, ``C`` and the
-merge head are 0.
+Host frames enter through two 512-bit entries, the host transmit register and a skid register behind it.
+A frame is taken at the port in a cycle with ``host_tx_valid`` and ``host_tx_ready`` high. It goes into the
+host transmit register when that register is empty or is striped in the same cycle, and otherwise into the
+skid register. The host transmit register takes the skid register's frame first, so frames leave in the
+order the host gave them.
+
+``host_tx_ready`` is a register at the pin, and the striper's take reaches only its input. It is low in a
+cycle when the next frame would have no entry:
+
+- the skid register holds a frame, or
+- the host transmit register holds a frame and ``t - C`` (below) is 510 or more, so the window has no room
+  for a second untagged frame.
+
+Ready therefore falls in the cycle after a frame is left in the skid register, or after the window closes
+to within two tags, and rises in the cycle after the striper takes the waiting frame. At line rate the
+striper takes a frame in every cycle that one waits, the skid register stays empty and the port takes one
+frame per cycle. With the window closed the block holds one untagged frame, as it would with one entry.
+
+The striper gives the frame that it takes from the host transmit register the next tag ``t``, but only while
+``t - C`` is below 512 (modulo 2^16), where ``C`` is the newest credit received from any live plane. Credits
+compare modulo 2^16: a credit replaces ``C`` when it is ahead of it by less than 32768. Every frame in flight
+then has a free slot in the far reorder buffer. After a core reset the next tag, ``C`` and the merge head
+are 0.
 
 Frames are striped in strict round-robin over the live planes. Each plane has one 512-bit queue entry that
 feeds ``txq``. Drained frames take the queue entries ahead of host frames. When a plane fails, a frame in its
@@ -381,7 +399,9 @@ domain. Logic behind the synchronizer uses synchronous resets.
        the next round.
 
 While a domain is in reset, its ports accept nothing: ``host_tx_ready`` and ``host_rx_valid`` are low during a
-core reset, and ``apb_pready`` is low during an APB reset.
+core reset, and ``apb_pready`` is low during an APB reset. ``host_tx_ready`` is cleared by the synchronized
+reset at the first ``core_clk`` edge after ``core_rst_n`` falls, and it rises one cycle after the release. A
+frame handed over at that first edge is lost with the other frames that the reset clears.
 
 Memories
 --------

@@ -443,7 +443,6 @@ module llr_top (
   llr_tx_host u_tx_host (
     .clk          (core_clk),
     .reset        (core_reset),
-    .port_enable  (core_rst_sync_n),
     .scan_en      (scan_en),
     .host_tx_valid(host_tx_valid),
     .host_tx_ready(host_tx_ready),
