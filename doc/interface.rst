@@ -26,7 +26,8 @@ Top ports
      - in, out, in
      - 1, 1, 512
      - core_clk
-     - host transmit frames; a frame is taken in a cycle with both valid and ready high
+     - host transmit frames; a frame is taken in a cycle with both valid and ready high, and
+       ``host_tx_ready`` is registered
    * - ``host_rx_valid``, ``host_rx_ready``, ``host_rx_data``
      - out, in, out
      - 1, 1, 512
@@ -73,6 +74,56 @@ Top ports
      - 
      - scan shift; chains 0 to 7 are the top's ``core_clk`` flops, chain 8 its ``apb_clk`` flops, and chains
        9+8P to 16+8P are plane P's chains 0 to 7
+
+Output registers
+----------------
+
+Each host and APB output comes from a register of the top. The table gives the register that starts the
+worst path to the port in the synthesized netlist and the number of cells between that register and the
+pin. A bus is given by its worst bit. The figures come from ``make output-stages`` on the netlist of
+``make synth-llr_top``. An output with logic after its register has the reason in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Cells
+     - Reason for logic after the register
+   * - ``host_tx_ready``
+     - ``u_tx_host.ready``
+     - 1
+     - none, the cell is the register's output inverter
+   * - ``host_rx_valid``
+     - ``core_rst_sync_n`` (``u_core_reset``), and ``u_out_stage.held``
+     - 2
+     - The valid flag is gated by the core reset synchronizer's output, so that it falls as soon as
+       ``core_rst_n`` is asserted and not at the next clock edge.
+   * - ``host_rx_data[511:0]``
+     - ``u_out_stage.slice_select``, the read select copy of the bit's slice
+     - 4
+     - Two buffers of the select copy, which drives 32 bits, and the output stage's read multiplexer over
+       its three entries. A register after the multiplexer would
+       add a cycle to the six-cycle merge latency (Eltanin-LLR specification, section Merge latency).
+   * - ``apb_prdata[31:0]``
+     - ``u_apb_regs.apb_prdata``
+     - 2
+     - An inverter and a buffer. Bits 18 and 19 read the same value in every register, so synthesis keeps
+       one register for both and buffers it to the second pin. Ten bits are constant 0.
+   * - ``apb_pready``
+     - ``apb_rst_sync_n`` (``u_apb_reset``), and ``u_apb_regs.ready``
+     - 1
+     - As for ``host_rx_valid``, the APB reset synchronizer's output holds ready low from the assertion of
+       ``apb_rst_n``.
+   * - ``apb_pslverr``
+     - ``u_apb_regs.apb_pslverr``
+     - 1
+     - none, the cell is the register's output inverter
+   * - ``apb_irq``
+     - ``u_apb_regs.irq_status`` and ``u_apb_regs.irq_enable``
+     - 3
+     - The level interrupt is the OR of ``IRQ_STATUS & IRQ_ENABLE``, formed after both registers so that a
+       write to either shows on the pin in the next cycle. At synthesis the path has 1.7 ns of slack.
 
 Plane ports
 -----------

@@ -87,7 +87,8 @@ Open (each stands in `signoff/pending` unless said otherwise):
 - Top setup at SS (`llr_top:slack`): -13.0 ps on `host_tx_ready` from `g_txq[1].u_txq.sending`, whose clock
   arrives about 20 ps after the register mean that the port budget refers to. Every cell on the path is SLVT,
   and the ECO's sizing step sized two of them. Flat timing, which takes the mean of every `core_clk` register,
-  planes' included, passes it at +3.0 ps.
+  planes' included, passes it at +3.0 ps. The RTL of `5692b93` drives the port from a register and its
+  output inverter; it has been synthesized but not yet placed or routed.
 - Top slew at SS (`llr_top:electrical`): 391.5 ps at `wire15426/A` on `entry_frame[519]`, ahead of a buffer
   that the ECO's wire-length repair added on the placement estimate.
 - The sign-off run also fails on the pending rows `llr_top:clocks` and `llr_top:record`, which it found no
@@ -110,7 +111,8 @@ of the load enables, runs/08), a copy of the read select for each 32-bit port sl
 `pair_lap`, in which the peer host took a frame held through two timed-out handshakes as new data). The lap
 bound adds the top unit `llr_lap_guard` and the plane output `sts_ack_count[7:0]`. The unit was then recast in
 generate loops (`f5b8fe0`), since the four-state simulation's Icarus could not elaborate its loop indices; a
-Yosys equivalence proof holds it to the earlier form.
+Yosys equivalence proof holds it to the earlier form. The host transmit path then took a registered
+`host_tx_ready` and a skid register (`5692b93`, for the 13.0 ps setup miss of `host_tx_ready` at SS, runs/15).
 
 ## Using the repository
 
@@ -144,6 +146,7 @@ Other targets:
 | `make clock-report-plane`, `-top`, `-flat` | insertion, skew and clock-tree slew per clock |
 | `make checks-bad-cases`, `make timing-cases` | each project check on its bad input under `tests/cases`, which must fail |
 | `make check-floorplan-LEVEL` | holds a placed database to the floorplan and scan targets |
+| `make output-stages` | the register and the cells behind each host and APB output of the top's synthesized netlist (`make output-stages-bad-case` must see it fail on `tests/cases/output_stages_no_driver`) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | sign-off's lock, design and bench checks at both levels |
 | `make pair-long` | the pair bench's `pair_lap` and `pair_outage` runs, too long for sign-off, on the RTL with the SRAM and clock-gate models of `tb/models` (`make pair-long-bad-case` must see them fail on `tests/cases/pair_long_bad`) |
