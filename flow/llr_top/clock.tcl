@@ -196,7 +196,9 @@ if {$::env(CTS_STEP) eq "tree"} {
   # PLANE TRUNK
   # A chain of buffers from the port to a split above the middle of the planes, and one
   # branch buffer for each pair of planes. The planes' own trees give their registers the
-  # rest of the insertion.
+  # rest of the insertion. The last trunk buffer drove both branches, some 240 um of routed
+  # wire, so planes 0 and 1 saw a 181 ps edge and their pins 40 ps after planes 2 and 3
+  # (runs/15). Each branch now has its own chain from the split, a buffer every trunk step.
   set port_buffer [$block findInst clkbuf_port_core_clk]
   lassign [$port_buffer getLocation] port_x port_y
   set dbu [$block getDbUnitsPerMicron]
@@ -208,7 +210,7 @@ if {$::env(CTS_STEP) eq "tree"} {
     list $iterm [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}] [expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}]
   }]]
   set net $root
-  for {set step 1} {$step <= $steps} {incr step} {
+  for {set step 1} {$step < $steps} {incr step} {
     set x [expr {$port_x + ($split_x - $port_x) * $step / $steps}]
     set y [expr {$port_y + ($split_y - $port_y) * $step / $steps}]
     set net [insert_clock_buffer $net {} $buffer clkbuf_trunk_$step $x $y]
@@ -217,7 +219,14 @@ if {$::env(CTS_STEP) eq "tree"} {
   foreach {west east} $pins_by_x {
     set x [expr {([lindex $west 1] + [lindex $east 1]) / 2}]
     set y [expr {max([lindex $west 2], [lindex $east 2]) + 3.0}]
-    insert_clock_buffer $net [list [lindex $west 0] [lindex $east 0]] $buffer clkbuf_planes_$branch $x $y
+    set reach [expr {int(ceil(hypot($x - $split_x, $y - $split_y) / $::flow(trunk_step)))}]
+    set branch_net $net
+    for {set step 1} {$step <= $reach} {incr step} {
+      set branch_x [expr {$split_x + ($x - $split_x) * ($step - 1) / $reach}]
+      set branch_y [expr {$split_y + ($y - $split_y) * ($step - 1) / $reach}]
+      set branch_net [insert_clock_buffer $branch_net {} $buffer clkbuf_branch_${branch}_$step $branch_x $branch_y]
+    }
+    insert_clock_buffer $branch_net [list [lindex $west 0] [lindex $east 0]] $buffer clkbuf_planes_$branch $x $y
     incr branch
   }
   detailed_placement
