@@ -1,10 +1,11 @@
 # RESETS
 # Reset ports reach only reset synchronizers, which retime the release in their own domains.
-# Each port is referred to its own clock, and the bound keeps it within half a lane cycle of
-# every stage that it reaches.
+# Each port is referred to its own clock. The block keeps every reset within 600 ps of every
+# stage that it reaches, half a lane cycle. The plane's share is 230 ps from its pins, and the
+# top keeps the rest to the plane pins.
 foreach {port clock} {core_rst_n core_clk rx0_rst_n rx0_clk rx1_rst_n rx1_clk tx_rst_n tx_clk} {
   set_input_delay 0 -clock $clock [get_ports $port]
-  set_max_delay -ignore_clock_latency 600 -from [get_ports $port]
+  set_max_delay -ignore_clock_latency 230 -from [get_ports $port]
   set_false_path -hold -from [get_ports $port]
 }
 

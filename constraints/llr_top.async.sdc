@@ -1,7 +1,9 @@
 # RESETS
 # Each reset port reaches only reset synchronizers, its own at the top or the plane's, whose
 # release is retimed in the port's domain. The port is referred to that clock, and the bound
-# keeps it within half a lane cycle of both stages.
+# keeps it within half a lane cycle of every stage. The planes keep 230 ps of it from their
+# pins, so the top keeps 370 ps to the plane pins. The plane's view adds its own setup arc to
+# that check (up to 68 ps on tx_clk, runs/15), which the top's share must absorb.
 set resets {core_rst_n core_clk apb_rst_n apb_clk}
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend resets lane${lane}_rx_rst_n lane${lane}_rx_clk
@@ -14,12 +16,8 @@ foreach {port clock} $resets {
   set_max_delay -ignore_clock_latency 600 -from [get_ports $port]
   set_false_path -hold -from [get_ports $port]
 }
-# FLOW: core_rst_n crosses the whole top to the planes, whose own paths from their pin take up
-# to 243 ps (flat timing, runs/09), and flat timing then missed the 600 ps bound by 50 ps. The
-# flow gives the top's part 400 ps, of which the planes' views take up to 71 ps at their pins.
-if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
-  set_max_delay -ignore_clock_latency 400 -from [get_ports core_rst_n]
-}
+set_max_delay -ignore_clock_latency 370 -from [get_ports {core_rst_n lane*_rx_rst_n plane*_tx_rst_n}] \
+  -to [get_pins {u_plane*/core_rst_n u_plane*/rx*_rst_n u_plane*/tx_rst_n}]
 
 # CONFIGURATION HANDSHAKE
 # The request and acknowledge toggles must reach their first synchronizer stage within 600 ps,
