@@ -6,13 +6,15 @@ set corners {SS FF}
 # PARASITICS
 # Extraction drops the router's patches from the wires, so it runs in a session of its own,
 # and the ECO session reads its SPEF. The kit's rules have one corner, read back for each
-# timing corner, so that hold at FF sees them too.
-if {$::env(ECO_STEP) eq "extract"} {
-  flow_begin 5_3_eco_extract
-  load_stage 5_2_route SS
+# timing corner, so that hold at FF sees them too. The second extraction reads the ECO's own
+# routed database, for the repair round after it.
+if {$::env(ECO_STEP) in {extract extract_again}} {
+  set again [expr {$::env(ECO_STEP) eq "extract_again"}]
+  flow_begin [expr {$again ? "5_3_eco_extract_again" : "5_3_eco_extract"}]
+  load_stage [expr {$again ? "5_3_eco" : "5_2_route"}] SS
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::kit(platform)/rcx_patterns.rules
-  write_spef $::flow(out)/5_3_eco.spef
+  write_spef $::flow(out)/[expr {$again ? "5_3_eco_again" : "5_3_eco"}].spef
   flow_end
   exit
 }
@@ -21,10 +23,11 @@ if {$::env(ECO_STEP) eq "extract"} {
 # The level's ECO margins, in ps for slack and percent for slew and capacitance: the Vt swaps
 # mend paths below their targets, the buffer ECO pins below the slew and capacitance margins
 # and endpoints below the hold margin. The level may leave clock leaves alone (leaf_span 0).
-# With estimate placement, the buffer ECO picks the nets with a pin within the slew or
-# capacitance margin on the extracted parasitics and repairs those nets alone, on the placement
-# estimate, to the estimate margin (percent) and wire_length (um); with none, it repairs every
-# net on the resizer's wire-load view. route_passes bounds each detailed route's passes.
+# With estimate placement or extracted, the buffer ECO picks the nets with a pin within the
+# slew or capacitance margin on the extracted parasitics and repairs those nets alone, on the
+# placement estimate or on the extracted parasitics, to the estimate margin (percent) and
+# wire_length (um); with none, it repairs every net on the resizer's wire-load view.
+# route_passes bounds each detailed route's passes.
 proc eco_settings {} {
   flow_begin 5_3_eco
   set eco [dict merge {swap_hold 0.0 swap_setup 0.0 slew 15 cap 20 hold 4 leaf_span 45.0 \
@@ -71,10 +74,18 @@ if {$::env(ECO_STEP) eq "fallback"} {
   exit
 }
 
+# SECOND ROUND
+# The buffer ECO's new nets were sized on the first extraction and the placement estimate, so
+# its route can still leave a pin over a limit: at the top of runs/15, a wire-length buffer
+# that it added on entry_frame[519] saw 391.5 ps of slew at SS after the route, against 320.
+# ECO_STEP=again reads the ECO's routed database and its own extraction, and repairs any pin
+# still over the slew or capacitance limit on those parasitics, with no swap. With none, the
+# database stays as it is; a route that stays dirty keeps the first round's database.
+set again [expr {$::env(ECO_STEP) eq "again"}]
 set eco [eco_settings]
-load_stage_corners 5_2_route $corners
+load_stage_corners [expr {$again ? "5_3_eco" : "5_2_route"}] $corners
 foreach corner $corners {
-  read_spef -corner $corner $::flow(out)/5_3_eco.spef
+  read_spef -corner $corner $::flow(out)/[expr {$again ? "5_3_eco_again" : "5_3_eco"}].spef
 }
 set ::flow_scan_en_free 1
 set ::clock_tree_built 1
@@ -106,7 +117,7 @@ proc setup_slack_through {pin} {
 
 set swaps {}
 set setup_keep 30.0
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= ($again ? 0 : 5)} {incr round} {
   # Paths are read into names first, since every later query or swap frees them.
   set failing {}
   foreach corner $corners {
@@ -165,7 +176,7 @@ proc hold_slack_through {pin} {
 
 set faster {R L L SL}
 set hold_keep 10.0
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= ($again ? 0 : 5)} {incr round} {
   set failing {}
   foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max [dict get $eco swap_setup]] {
@@ -206,12 +217,14 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 
-set handle [open $::flow(reports)/5_3_eco_swaps.txt w]
-dict for {inst master} $swaps {
-  puts $handle "$inst $master"
+if {!$again} {
+  set handle [open $::flow(reports)/5_3_eco_swaps.txt w]
+  dict for {inst master} $swaps {
+    puts $handle "$inst $master"
+  }
+  close $handle
+  puts "FLOW [dict size $swaps] cells swapped"
 }
-close $handle
-puts "FLOW [dict size $swaps] cells swapped"
 
 # Slack after the swaps. The buffer ECO's new wires are extracted only at the final stage,
 # whose report gives the slack after it.
@@ -342,8 +355,9 @@ proc limit_nets {check margin} {
 }
 
 # Repair of the given nets alone: every other signal net is held (do-not-touch) while the
-# repair runs on the placement estimate, to the margin (percent) and the wire length (um).
-proc repair_limit_nets {nets margin length} {
+# repair runs on the placement estimate or the parasitics read, to the margin (percent) and the
+# wire length (um). New nets are estimated from placement either way.
+proc repair_limit_nets {nets margin length parasitics} {
   set held {}
   foreach net [[flow_block] getNets] {
     if {![$net isDoNotTouch] && ![dict exists $nets [$net getName]]} {
@@ -352,7 +366,9 @@ proc repair_limit_nets {nets margin length} {
     }
   }
   set_wire_model
-  estimate_parasitics -placement
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
   repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $length
   foreach net $held {
     $net setDoNotTouch 0
@@ -379,12 +395,26 @@ lassign [eco_misses $corners] slew_misses cap_misses hold_misses
 set setup_misses [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
   -endpoint_path_count 1 -slack_max 0]]
 puts "FLOW before the buffer ECO: $slew_misses slew, $cap_misses capacitance, $hold_misses hold and $setup_misses setup misses"
-set handle [open $::flow(reports)/5_3_eco_buffers.txt w]
+set handle [open $::flow(reports)/[expr {$again ? "5_3_eco_again" : "5_3_eco_buffers"}].txt w]
 puts $handle "before: $slew_misses slew, $cap_misses capacitance, $hold_misses hold, $setup_misses setup misses"
+if {$again} {
+  # The second round mends limits only; hold and setup stand as the first round left them.
+  set hold_misses 0
+  set setup_misses 0
+  if {$slew_misses + $cap_misses == 0} {
+    puts "FLOW second round: no slew or capacitance miss, the database stays"
+    puts $handle "no slew or capacitance miss, the database stays"
+    close $handle
+    flow_end
+    exit
+  }
+}
 
 if {$slew_misses + $cap_misses + $hold_misses + $setup_misses > 0} {
   # The swaps alone, for the fallback
-  save_stage 5_3_eco_swapped
+  if {!$again} {
+    save_stage 5_3_eco_swapped
+  }
   set_routing_layers -signal M2-$::flow(max_layer) -clock M4-$::flow(max_layer)
   foreach {layer adjustment} $::flow(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -431,17 +461,21 @@ if {$slew_misses + $cap_misses + $hold_misses + $setup_misses > 0} {
   }
   if {[dict get $eco estimate] eq "none"} {
     repair_design -slew_margin [dict get $eco slew] -cap_margin [dict get $eco cap]
-    allow_delay_cells
-    repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
+    if {!$again} {
+      allow_delay_cells
+      repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
+    }
   } else {
     # Hold first, on the extracted parasitics; then the nets picked on them are repaired alone
     # on the placement estimate, and split where longer than wire_length (um).
     set limited [dict merge [limit_nets slew [dict get $eco slew]] [limit_nets capacitance [dict get $eco cap]]]
     puts "FLOW [dict size $limited] nets with a pin within the slew or capacitance margin"
     puts $handle "[dict size $limited] nets within the slew or capacitance margin: [lsort [dict keys $limited]]"
-    allow_delay_cells
-    repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
-    repair_limit_nets $limited [dict get $eco estimate_margin] [dict get $eco wire_length]
+    if {!$again} {
+      allow_delay_cells
+      repair_timing -hold -setup_margin 10 -hold_margin [dict get $eco hold]
+    }
+    repair_limit_nets $limited [dict get $eco estimate_margin] [dict get $eco wire_length] [dict get $eco estimate]
   }
 
   # Cells in place keep their spot; new cells and cells of a new size are legalized.

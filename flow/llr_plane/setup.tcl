@@ -35,11 +35,11 @@ set ::flow(max_layer) M6
 
 # ECO
 # The nets with a pin within 15% of the slew or 20% of the capacitance limit on the extraction
-# are repaired alone on the placement estimate, to 25% and 50 um: the ECO's repair on wire-load
+# are repaired alone on the extracted parasitics, to 25% and 50 um: the ECO's repair on wire-load
 # models left one pin at 329 ps against 320 at sign-off in the plane that this flow built from
 # a clean clone. Setup swaps aim at 3 ps: aimed at 0, they left an input port path at +0.1 ps on
 # the ECO's extraction and -1.0 ps at sign-off (cfg_lock_timeout[5], behind two hold buffers).
-set ::flow(eco) {swap_setup 3.0 estimate placement estimate_margin 25 wire_length 50}
+set ::flow(eco) {swap_setup 3.0 estimate extracted estimate_margin 25 wire_length 50}
 
 # FLOORPLAN CHECK
 set ::flow(utilization_band) {0.50 0.60}    ;# cells, taps and macros over the level's own region

@@ -62,12 +62,13 @@ set ::flow(slew_margin) 30              ;# percent
 # on cfg_force_fail (runs/11). Hold buffers below 6 ps. The clock leaves stay as they are: the
 # host port registers' skew had 0.6 ps to spare at sign-off.
 # Slew and capacitance: the nets with a pin within 5% of a limit on the extraction are repaired
-# alone, to 25% on the placement estimate, which reads the plane outputs' nets 6% under the
-# extraction, and split every 50 um, since the estimate reads the 150 um reset net, routed
-# largely on M2, at 193 ps against 572 ps extracted. With wire-load models the repair had left
-# 30 pins over the limit (runs/11). Each ECO route stops at 20 passes and the clean-up rounds
-# follow.
-set ::flow(eco) {swap_hold 6.0 swap_setup 14.0 slew 5 cap 5 hold 6 leaf_span 0 estimate placement
+# alone on the extracted parasitics, to 25%, and split every 50 um. Repaired on the placement
+# estimate, which reads the 150 um reset net, routed largely on M2, at 193 ps against 572 ps
+# extracted, a wire-length buffer on entry_frame[519] still saw 391.5 ps at SS after the route
+# (runs/15). A second round on the ECO's own extraction mends what its route leaves. With
+# wire-load models the repair had left 30 pins over the limit (runs/11). Each ECO route stops
+# at 20 passes and the clean-up rounds follow.
+set ::flow(eco) {swap_hold 6.0 swap_setup 14.0 slew 5 cap 5 hold 6 leaf_span 0 estimate extracted
   estimate_margin 25 wire_length 50 block_hold {core_clk 28} route_passes 20}
 
 # PLACEMENT
