@@ -25,3 +25,11 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks rx1_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks rx1_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1204 -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+
+# OVERRUN ACKNOWLEDGE
+# The acknowledge level into each lane's two-stage synchronizer is the only core-to-lane crossing,
+# so one lane period bounds it.
+set_max_delay -ignore_clock_latency 1204 -from [get_clocks core_clk] -to [get_clocks rx0_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx0_clk]
+set_max_delay -ignore_clock_latency 1204 -from [get_clocks core_clk] -to [get_clocks rx1_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx1_clk]

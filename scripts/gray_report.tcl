@@ -72,10 +72,8 @@ set pending [pending_file $options]
 set corners {SS FF}
 set role [expr {[dict get $options top] eq "" ? "plane" : "flat"}]
 
-# Each plane has four Gray buses: the write pointers of both lane buffers and both pointers of
-# the transmit buffer. A lane buffer's writer never stalls, so its full flag is left open and
-# synthesis removes the read pointer's synchronizer with it.
-set expected [expr {$role eq "flat" ? 4 * [llength $::runs(instances)] : 4}]
+# Each plane has six Gray buses: both pointers of each of its three elastic buffers.
+set expected [expr {$role eq "flat" ? 6 * [llength $::runs(instances)] : 6}]
 
 # SESSIONS
 set stitched {}

@@ -81,8 +81,13 @@ reason = "scan chains are stitched in the flow after placement"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx.u_lane0.u_eb.u_wr_gray_sync.d", "u_rx.u_lane1.u_eb.u_wr_gray_sync.d", "u_tx_eb.rd_gray", "u_tx_eb.u_wr_gray_sync.d"]
+from = ["u_rx.u_lane0.u_eb.u_wr_gray_sync.d", "u_rx.u_lane1.u_eb.u_wr_gray_sync.d", "u_rx.u_lane0.u_eb.rd_gray", "u_rx.u_lane1.u_eb.rd_gray", "u_tx_eb.rd_gray", "u_tx_eb.u_wr_gray_sync.d"]
 reason = "Gray-coded pointers of the elastic buffers, one bit changing at a time, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.u_lane0.request", "u_rx.u_lane1.request", "u_rx.u_lane0.acknowledge", "u_rx.u_lane1.acknowledge"]
+reason = "overrun request and acknowledge levels of each receive lane, a four-phase handshake whose levels change only after the other side has answered, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -40,11 +40,6 @@ reason = "scan chains are stitched in the flow after placement"
 # PORTS THAT CARRY NOTHING
 # From the interface document, section Registers, and the specification's frame format.
 [[allow]]
-what = "constant_output"
-names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
-reason = "these read-data bits are 0 in every register: only ID (0x4C4C5201) has bits above 15, and it has none of these set"
-
-[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are decoded on whole words, so the byte offset is ignored"

@@ -8,6 +8,9 @@ module llr_eb #(
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_room,          // current view below DEPTH
+  output logic [$clog2(DEPTH):0] wr_used,    // words the write side counts as unread
+  output logic [$clog2(DEPTH):0] wr_read_count,
   input  logic             rd_clk,
   input  logic             rd_reset,
   input  logic             rd_pop,
@@ -61,14 +64,20 @@ module llr_eb #(
 
   // WRITE SIDE
   // A write is taken whenever wr_valid is high, so the writer must hold off while wr_full is set.
-  // The full flag sees the read pointer late, and a writer that never stalls because its reader
-  // is faster can ignore it.
+  // The registered full flag sees the read pointer one write cycle after wr_room does. A writer
+  // that cannot wait uses wr_room instead, and drops the words that find no room.
   logic [PTR_BITS-1:0] rd_count_sync;
   logic [PTR_BITS-1:0] full_count;
 
   assign wr_count_next = wr_valid ? next_count(wr_count) : wr_count;
   assign rd_count_sync = from_gray(rd_gray_sync);
   assign full_count = (rd_count_sync >= PTR_DEPTH) ? rd_count_sync - PTR_DEPTH : rd_count_sync + PTR_DEPTH;
+
+  // Write-side view
+  assign wr_used = (wr_count >= rd_count_sync) ? wr_count - rd_count_sync
+                                               : wr_count + PTR_BITS'(2 * DEPTH) - rd_count_sync;
+  assign wr_room = (wr_used < PTR_DEPTH);
+  assign wr_read_count = rd_count_sync;
 
   always_ff @(posedge wr_clk) begin
     if (wr_reset) begin

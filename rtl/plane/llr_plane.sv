@@ -1,6 +1,6 @@
 // One switch plane: go-back-N link over two lanes with replay, drain and the receive path.
 module llr_plane #(
-  parameter int EB_DEPTH = 6,
+  parameter int EB_DEPTH = 10,
   parameter int TX_EB_DEPTH = 10
 ) (
   input  logic         rx0_clk,
@@ -48,6 +48,8 @@ module llr_plane #(
   output logic         sts_seq_error,
   output logic         sts_replay,
   output logic         sts_timeout,
+  output logic [1:0]   sts_overrun,
+  output logic [1:0]   sts_overflow,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,            // chains are stitched in the flow
@@ -145,6 +147,8 @@ module llr_plane #(
   logic [7:0]  ack_seq;
   logic        rx_crc_error;
   logic        rx_seq_error;
+  logic [1:0]  rx_overrun;
+  logic [1:0]  rx_overrun_event;
 
   /* verilator lint_off PINCONNECTEMPTY */
   llr_rx #(
@@ -184,7 +188,9 @@ module llr_plane #(
     .ack_kind       (ack_kind),
     .ack_seq        (ack_seq),
     .sts_crc_error  (rx_crc_error),
-    .sts_seq_error  (rx_seq_error)
+    .sts_seq_error  (rx_seq_error),
+    .overrun        (rx_overrun),
+    .overrun_event  (rx_overrun_event)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -421,22 +427,27 @@ module llr_plane #(
   // The pipeline holds while the buffer is full or its write side is in reset.
   assign advance = !eb_full && !eb_write_reset;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   llr_eb #(
     .WIDTH(128),
     .DEPTH(TX_EB_DEPTH)
   ) u_tx_eb (
-    .wr_clk  (core_clk),
-    .wr_reset(eb_write_reset),
-    .wr_valid(out_valid && advance),
-    .wr_data (out_data),
-    .wr_full (eb_full),
-    .rd_clk  (tx_clk),
-    .rd_reset(tx_reset),
-    .rd_pop  (eb_pop),
-    .rd_valid(eb_valid),
-    .rd_data (eb_data),
-    .scan_en (scan_en)
+    .wr_clk       (core_clk),
+    .wr_reset     (eb_write_reset),
+    .wr_valid     (out_valid && advance),
+    .wr_data      (out_data),
+    .wr_full      (eb_full),
+    .wr_room      (),
+    .wr_used      (),
+    .wr_read_count(),
+    .rd_clk       (tx_clk),
+    .rd_reset     (tx_reset),
+    .rd_pop       (eb_pop),
+    .rd_valid     (eb_valid),
+    .rd_data      (eb_data),
+    .scan_en      (scan_en)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // LANE OUTPUT
   llr_tx_lane u_tx_lane (
@@ -501,6 +512,8 @@ module llr_plane #(
       sts_seq_error <= 1'b0;
       sts_replay <= 1'b0;
       sts_timeout <= 1'b0;
+      sts_overrun <= '0;
+      sts_overflow <= '0;
     end else begin
       txq_credit <= fifo_pop;
       drain_valid <= drain_out_valid;
@@ -517,6 +530,8 @@ module llr_plane #(
       sts_seq_error <= rx_seq_error;
       sts_replay <= rewind;
       sts_timeout <= rewind && rewind_by_timeout;
+      sts_overrun <= rx_overrun;
+      sts_overflow <= rx_overrun_event;
     end
   end
 

@@ -1,6 +1,6 @@
 // Receive path of a plane from the lane pins to the received frame port.
 module llr_rx #(
-  parameter int EB_DEPTH = 6
+  parameter int EB_DEPTH = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -36,7 +36,9 @@ module llr_rx #(
   output logic [1:0]   ack_kind,
   output logic [7:0]   ack_seq,
   output logic         sts_crc_error,
-  output logic         sts_seq_error
+  output logic         sts_seq_error,
+  output logic [1:0]   overrun,
+  output logic [1:0]   overrun_event
 );
 
   // LANES
@@ -48,32 +50,38 @@ module llr_rx #(
   llr_rx_lane #(
     .EB_DEPTH(EB_DEPTH)
   ) u_lane0 (
-    .lane_clk  (rx0_clk),
-    .lane_rst_n(rx0_rst_n),
-    .lane_data (rx0_data),
-    .core_clk  (core_clk),
-    .core_rst_n(core_rst_n),
-    .scan_en   (scan_en),
-    .word_valid(word_valid[0]),
-    .word_data (word0_data),
-    .lane_reset(lane_reset[0])
+    .lane_clk     (rx0_clk),
+    .lane_rst_n   (rx0_rst_n),
+    .lane_data    (rx0_data),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .word_valid   (word_valid[0]),
+    .word_data    (word0_data),
+    .lane_reset   (lane_reset[0]),
+    .overrun      (overrun[0]),
+    .overrun_event(overrun_event[0])
   );
 
   llr_rx_lane #(
     .EB_DEPTH(EB_DEPTH)
   ) u_lane1 (
-    .lane_clk  (rx1_clk),
-    .lane_rst_n(rx1_rst_n),
-    .lane_data (rx1_data),
-    .core_clk  (core_clk),
-    .core_rst_n(core_rst_n),
-    .scan_en   (scan_en),
-    .word_valid(word_valid[1]),
-    .word_data (word1_data),
-    .lane_reset(lane_reset[1])
+    .lane_clk     (rx1_clk),
+    .lane_rst_n   (rx1_rst_n),
+    .lane_data    (rx1_data),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .word_valid   (word_valid[1]),
+    .word_data    (word1_data),
+    .lane_reset   (lane_reset[1]),
+    .overrun      (overrun[1]),
+    .overrun_event(overrun_event[1])
   );
 
   // MARKER LOCK
+  // An overrun holds the lane's lock clear as its reset does, for as long as it is reported.
+  logic [1:0]  lock_clear;
   logic [1:0]  locked_valid;
   logic [1:0]  locked_marker;
   logic [63:0] locked0_data;
@@ -81,12 +89,14 @@ module llr_rx #(
   logic [1:0]  locked;
   logic        skew_error;
 
+  assign lock_clear = lane_reset | overrun;
+
   llr_rx_lock u_lock0 (
     .clk       (core_clk),
     .reset     (core_reset),
-    .lane_reset(lane_reset[0]),
+    .lane_reset(lock_clear[0]),
     .restart   (skew_error),
-    .word_valid(word_valid[0]),
+    .word_valid   (word_valid[0]),
     .word_data (word0_data),
     .out_valid (locked_valid[0]),
     .out_marker(locked_marker[0]),
@@ -97,9 +107,9 @@ module llr_rx #(
   llr_rx_lock u_lock1 (
     .clk       (core_clk),
     .reset     (core_reset),
-    .lane_reset(lane_reset[1]),
+    .lane_reset(lock_clear[1]),
     .restart   (skew_error),
-    .word_valid(word_valid[1]),
+    .word_valid   (word_valid[1]),
     .word_data (word1_data),
     .out_valid (locked_valid[1]),
     .out_marker(locked_marker[1]),

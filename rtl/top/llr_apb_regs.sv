@@ -14,8 +14,8 @@ module llr_apb_regs (
   output logic              apb_irq,
   output logic              request,          // toggles to start a round
   input  logic              acknowledge,      // core side toggle, not yet synchronized
-  output logic [59:0]       command,          // held for the core while a round runs
-  input  logic [315:0]      snapshot          // held by the core between rounds
+  output logic [63:0]       command,          // held for the core while a round runs
+  input  logic [455:0]      snapshot          // held by the core between rounds
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4C4C_5201;
@@ -23,13 +23,13 @@ module llr_apb_regs (
   logic [15:0]       replay_timeout;
   logic [3:0]        retry_limit;
   logic [15:0]       lock_timeout;
-  logic [7:0]        irq_status;
-  logic [7:0]        irq_enable;
+  logic [11:0]       irq_status;
+  logic [11:0]       irq_enable;
   logic [3:0]        force_pending;
   logic [3:0]        reenable_pending;
-  logic [15:0]       clear_pending;
-  logic [3:0][12:0]  plane_status;
-  logic [15:0][15:0] counter;
+  logic [19:0]       clear_pending;    // 16 error counters, then OVERFLOWS of plane P
+  logic [3:0][14:0]  plane_status;
+  logic [23:0][15:0] counter;          // 4P + K error counters, 16 + 2P + L overruns
   logic              acknowledge_sync;
   logic              launch;
   logic              round_done;
@@ -38,15 +38,16 @@ module llr_apb_regs (
   logic              capture;
   logic [9:0]        word;
   logic              counter_word;
+  logic              overflow_word;
   logic [31:0]       read_value;
   logic              read_error;
   logic [3:0]        force_after;
   logic [3:0]        reenable_after;
-  logic [15:0]       clear_after;
+  logic [19:0]       clear_after;
   logic [3:0]        force_write;
   logic [3:0]        reenable_write;
-  logic [15:0]       clear_write;
-  logic [7:0]        irq_clear;
+  logic [19:0]       clear_write;
+  logic [11:0]       irq_clear;
 
   // HANDSHAKE
   // A finished round delivers the snapshot and loads the next command. The request toggles one cycle
@@ -73,14 +74,14 @@ module llr_apb_regs (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      command <= {16'd0, 4'd0, 4'd0, 16'd4096, 4'd4, 16'd1024};
+      command <= {20'd0, 4'd0, 4'd0, 16'd4096, 4'd4, 16'd1024};
       plane_status <= '0;
       counter <= '0;
     end else if (round_done) begin
       command <= {clear_pending, reenable_pending & ~force_pending, force_pending, lock_timeout, retry_limit,
                   replay_timeout};
-      plane_status <= snapshot[51:0];
-      counter <= snapshot[307:52];
+      plane_status <= snapshot[59:0];
+      counter <= snapshot[443:60];
     end
   end
 
@@ -88,6 +89,7 @@ module llr_apb_regs (
   // Registers are decoded on whole words, so apb_paddr[1:0] is ignored.
   assign word = apb_paddr[11:2];
   assign counter_word = (word[9:4] == 6'd1);
+  assign overflow_word = (word[9:2] == 8'h08);
 
   // Hold pready low for one cycle after the reset release. A transfer that waited through the reset then
   // captures its read data once with the registers out of reset before it completes.
@@ -112,15 +114,17 @@ module llr_apb_regs (
       10'h002: read_value = {16'd0, replay_timeout};
       10'h003: read_value = {28'd0, retry_limit};
       10'h004: read_value = {16'd0, lock_timeout};
-      10'h005: read_value = {24'd0, irq_status};
-      10'h006: read_value = {24'd0, irq_enable};
-      10'h008: read_value = {16'd0, plane_status[0][12:5], 3'd0, plane_status[0][4:0]};
-      10'h009: read_value = {16'd0, plane_status[1][12:5], 3'd0, plane_status[1][4:0]};
-      10'h00A: read_value = {16'd0, plane_status[2][12:5], 3'd0, plane_status[2][4:0]};
-      10'h00B: read_value = {16'd0, plane_status[3][12:5], 3'd0, plane_status[3][4:0]};
+      10'h005: read_value = {20'd0, irq_status};
+      10'h006: read_value = {20'd0, irq_enable};
+      10'h008: read_value = {16'd0, plane_status[0][14:7], 1'b0, plane_status[0][6:0]};
+      10'h009: read_value = {16'd0, plane_status[1][14:7], 1'b0, plane_status[1][6:0]};
+      10'h00A: read_value = {16'd0, plane_status[2][14:7], 1'b0, plane_status[2][6:0]};
+      10'h00B: read_value = {16'd0, plane_status[3][14:7], 1'b0, plane_status[3][6:0]};
       default: begin
         if (counter_word) begin
           read_value = {16'd0, counter[word[3:0]]};
+        end else if (overflow_word) begin
+          read_value = {counter[{2'b10, word[1:0], 1'b1}], counter[{2'b10, word[1:0], 1'b0}]};
         end else begin
           read_error = 1'b1;
         end
@@ -150,10 +154,13 @@ module llr_apb_regs (
         reenable_write = apb_pwdata[11:8];
       end
       if (word == 10'h005) begin
-        irq_clear = apb_pwdata[7:0];
+        irq_clear = apb_pwdata[11:0];
       end
       if (counter_word) begin
-        clear_write[word[3:0]] = 1'b1;
+        clear_write[{1'b0, word[3:0]}] = 1'b1;
+      end
+      if (overflow_word) begin
+        clear_write[{3'b100, word[1:0]}] = 1'b1;
       end
     end
   end
@@ -163,7 +170,7 @@ module llr_apb_regs (
   always_comb begin
     force_after = round_done ? 4'd0 : force_pending;
     reenable_after = round_done ? (reenable_pending & force_pending) : reenable_pending;
-    clear_after = round_done ? 16'd0 : clear_pending;
+    clear_after = round_done ? 20'd0 : clear_pending;
   end
 
   always_ff @(posedge clk) begin
@@ -182,7 +189,7 @@ module llr_apb_regs (
           10'h002: replay_timeout <= apb_pwdata[15:0];
           10'h003: retry_limit <= apb_pwdata[3:0];
           10'h004: lock_timeout <= apb_pwdata[15:0];
-          10'h006: irq_enable <= apb_pwdata[7:0];
+          10'h006: irq_enable <= apb_pwdata[11:0];
           default: ;
         endcase
       end
@@ -190,7 +197,7 @@ module llr_apb_regs (
       reenable_pending <= (reenable_after & ~(force_write & ~reenable_write)) | reenable_write;
       clear_pending <= clear_after | clear_write;
       // A new event wins over a clear in the same cycle.
-      irq_status <= (irq_status & ~irq_clear) | ({8{round_done}} & snapshot[315:308]);
+      irq_status <= (irq_status & ~irq_clear) | ({12{round_done}} & snapshot[455:444]);
     end
   end
 

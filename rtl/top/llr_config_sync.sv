@@ -4,8 +4,8 @@ module llr_config_sync (
   input  logic              reset,
   input  logic              request,          // APB side toggle, not yet synchronized
   output logic              acknowledge,
-  input  logic [59:0]       command,
-  output logic [315:0]      snapshot,
+  input  logic [63:0]       command,
+  output logic [455:0]      snapshot,
   input  logic [3:0]        sts_up,           // plane pins
   input  logic [3:0]        sts_failed,
   input  logic [3:0]        sts_draining,
@@ -17,6 +17,8 @@ module llr_config_sync (
   input  logic [3:0]        sts_seq_error,
   input  logic [3:0]        sts_replay,
   input  logic [3:0]        sts_timeout,
+  input  logic [3:0][1:0]   sts_overrun,
+  input  logic [3:0][1:0]   sts_overflow,
   input  logic [3:0]        recall,           // the lap guard fails these planes
   output logic [3:0]        live,
   output logic [3:0]        live_next,
@@ -34,15 +36,17 @@ module llr_config_sync (
   logic [3:0]        up;
   logic [3:0][1:0]   lock;
   logic [3:0][7:0]   next_seq;
+  logic [3:0][1:0]   overrun;
   logic [3:0]        fail_event;
   logic [3:0]        init_error;
-  logic [15:0]       count_event;     // index 4P + K: CRC, sequence, replay, timeout
-  logic [15:0][15:0] counter;
-  logic [7:0]        events;
+  logic [3:0]        overrun_event;
+  logic [23:0]       count_event;     // 4P + K: CRC, sequence, replay, timeout; 16 + 2P + L: overruns
+  logic [23:0][15:0] counter;
+  logic [11:0]       events;
   logic [15:0]       command_replay_timeout;
   logic [3:0]        command_retry_limit;
   logic [15:0]       command_lock_timeout;
-  logic [15:0]       clear;
+  logic [23:0]       clear;
 
   // STATUS INPUTS
   always_ff @(posedge clk) begin
@@ -52,6 +56,7 @@ module llr_config_sync (
       draining <= '0;
       fail_event <= '0;
       init_error <= '0;
+      overrun_event <= '0;
       count_event <= '0;
     end else begin
       up <= sts_up;
@@ -64,10 +69,13 @@ module llr_config_sync (
         count_event[4*p+1] <= sts_seq_error[p];
         count_event[4*p+2] <= sts_replay[p];
         count_event[4*p+3] <= sts_timeout[p];
+        count_event[16+2*p +: 2] <= sts_overflow[p];
+        overrun_event[p] <= |sts_overflow[p];
       end
     end
     lock <= sts_lock;
     next_seq <= sts_next_seq;
+    overrun <= sts_overrun;
   end
 
   assign live = up & ~failed;
@@ -83,8 +91,10 @@ module llr_config_sync (
     .q  (request_sync)
   );
 
+  // A plane's overrun clear covers both of its lanes.
   assign serve = (request_sync != acknowledge);
-  assign clear = {16{serve}} & command[59:44];
+  assign clear = {24{serve}} & {{2{command[63]}}, {2{command[62]}}, {2{command[61]}}, {2{command[60]}},
+                                command[59:44]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -121,7 +131,7 @@ module llr_config_sync (
   // ERROR COUNTERS
   // A clear acts before an event of the same cycle, so that event is counted.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 24; i++) begin
       if (reset) begin
         counter[i] <= '0;
       end else if (clear[i]) begin
@@ -139,13 +149,13 @@ module llr_config_sync (
       snapshot <= '0;
     end else if (serve) begin
       events <= '0;
-      snapshot[315:308] <= events | {init_error, fail_event};
-      snapshot[307:52] <= counter;
+      snapshot[455:444] <= events | {overrun_event, init_error, fail_event};
+      snapshot[443:60] <= counter;
       for (int p = 0; p < 4; p++) begin
-        snapshot[13*p +: 13] <= {next_seq[p], lock[p], draining[p], failed[p], up[p]};
+        snapshot[15*p +: 15] <= {next_seq[p], overrun[p], lock[p], draining[p], failed[p], up[p]};
       end
     end else begin
-      events <= events | {init_error, fail_event};
+      events <= events | {overrun_event, init_error, fail_event};
     end
   end
 

@@ -97,6 +97,8 @@ module llr_top (
   logic [3:0]             sts_seq_error;
   logic [3:0]             sts_replay;
   logic [3:0]             sts_timeout;
+  logic [3:0][1:0]        sts_overrun;
+  logic [3:0][1:0]        sts_overflow;
   logic [3:0][7:0]        plane_scan_out;
 
   logic [15:0]            cfg_replay_timeout;
@@ -110,8 +112,8 @@ module llr_top (
   logic [3:0]             draining;
   logic                   request;
   logic                   acknowledge;
-  logic [59:0]            command;
-  logic [315:0]           snapshot;
+  logic [63:0]            command;
+  logic [455:0]           snapshot;
 
   logic [15:0]            credit;
   logic                   host_full;
@@ -218,6 +220,8 @@ module llr_top (
     .sts_seq_error     (sts_seq_error[0]),
     .sts_replay        (sts_replay[0]),
     .sts_timeout       (sts_timeout[0]),
+    .sts_overrun       (sts_overrun[0]),
+    .sts_overflow      (sts_overflow[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[16:9]),
     .scan_out          (plane_scan_out[0])
@@ -269,6 +273,8 @@ module llr_top (
     .sts_seq_error     (sts_seq_error[1]),
     .sts_replay        (sts_replay[1]),
     .sts_timeout       (sts_timeout[1]),
+    .sts_overrun       (sts_overrun[1]),
+    .sts_overflow      (sts_overflow[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[24:17]),
     .scan_out          (plane_scan_out[1])
@@ -320,6 +326,8 @@ module llr_top (
     .sts_seq_error     (sts_seq_error[2]),
     .sts_replay        (sts_replay[2]),
     .sts_timeout       (sts_timeout[2]),
+    .sts_overrun       (sts_overrun[2]),
+    .sts_overflow      (sts_overflow[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[32:25]),
     .scan_out          (plane_scan_out[2])
@@ -371,6 +379,8 @@ module llr_top (
     .sts_seq_error     (sts_seq_error[3]),
     .sts_replay        (sts_replay[3]),
     .sts_timeout       (sts_timeout[3]),
+    .sts_overrun       (sts_overrun[3]),
+    .sts_overflow      (sts_overflow[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[40:33]),
     .scan_out          (plane_scan_out[3])
@@ -418,6 +428,8 @@ module llr_top (
     .sts_seq_error     (sts_seq_error),
     .sts_replay        (sts_replay),
     .sts_timeout       (sts_timeout),
+    .sts_overrun       (sts_overrun),
+    .sts_overflow      (sts_overflow),
     .recall            (recall),
     .live              (live),
     .live_next         (live_next),
