@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 LEVELS := llr_plane llr_top
 
-.PHONY: all ci bench pair-long pair-long-bad-case model signoff views clean
+.PHONY: all ci bench pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case model signoff views clean
 
 all: place-llr_plane place-llr_top
 
@@ -24,6 +24,14 @@ pair-long:
 pair-long-bad-case:
 	$(call expect_failure,pair-long: FAIL test=pair_lap.seed=5 in .*watchdog: pair_lap still running,\
 	  bash scripts/pair_long.sh tests/cases/pair_long_bad)
+
+# Receive overrun of one lane, with and without synchronizer jitter; depth 6 must fail
+lane-overrun:
+	bash scripts/lane_overrun.sh 10 jitter
+	bash scripts/lane_overrun.sh 10 nojitter
+
+lane-overrun-bad-case:
+	$(call expect_failure,lane-overrun: FAIL depth 6 jitter,bash scripts/lane_overrun.sh 6 jitter)
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -201,3 +201,117 @@ small to show a lap. It is now settled by a rule of the specification.
        drain instead would leave a block whose planes have all failed unable to recover without a core reset
        (section Lap bound).
      - ``lap``, ``pair_lap``, ``pair_outage``
+
+A review of the receive elastic buffers found that a lane writer overruns its reader while ``core_clk`` is
+stopped or slow, with no report. Words were lost or repeated inside a locked lane, and software could not tell
+an overrun from line errors. The fix first proposed, a flag at a full view with the row overwritten and a
+one-cycle lock clear, failed on the cases below. Each is now settled by a rule of the specification (sections
+Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and Resets).
+
+.. list-table:: Receive overrun
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Rule
+     - Covered by
+   * - 20
+     - At ``EB_DEPTH`` 6 the lane side's view reaches 6 with one late synchronizer stage or with a Gray bus at
+       its 600 ps bound, and 7 with both. A flag at a view of 6 fires in normal traffic and drops lock on both
+       lanes of every plane. The registered ``wr_full`` sees the read pointer one lane cycle later still.
+     - serious
+     - ``EB_DEPTH`` is 10, which leaves 2 words below the first drop at the worst view of 7. The lane side
+       decides on the current synchronized read pointer, not on ``wr_full``.
+     - ``workload`` and ``deskew`` with ``OVERFLOWS`` at 0 and ``LLR_SYNC_JITTER``, ``lane-overrun`` and
+       its bad case at depth 6
+   * - 21
+     - ``core_clk`` stops and the writer keeps overwriting rows. After a lap the pointers alias, the reader
+       pops rows that now hold later words and then repeats words, and a row can change while the core
+       samples it. These words reach a locked lane before any report.
+     - serious
+     - The lane side writes only while its view is below ``EB_DEPTH`` and drops the word otherwise, so no
+       unread row is overwritten. After a restart the core reads the stored words in order. Every gap reaches
+       the core while the lane's lock is held clear, or within ``EB_DEPTH`` words after, while the marker
+       search is still far from a new lock. With the rows overwritten, the lane-level bench reads words out
+       of order and gaps thousands of words after the last hold.
+     - ``overrun`` (stops of 1 to 10,000 lane cycles), ``lane-overrun``
+   * - 22
+     - With overwrite and a view taken modulo twice the depth, the flag returns once per lap while the writer
+       is ahead. A core at 700 MHz counts about 10 million events per second, and a stop counts 1 or 2
+       depending on its length.
+     - serious
+     - A four-phase level handshake with hysteresis. The request rises on the first drop and falls once the
+       acknowledge is high and the view is at most ``EB_DEPTH - 3``. It rises again only after the
+       acknowledge has fallen. The core counts the rising edge of the synchronized request. The end was
+       first set at ``EB_DEPTH - 2``, but one late sample takes a slow core's view from ``EB_DEPTH`` to that
+       level, and a 2 us slowdown to 0.9 of the lane rate then counted 82 episodes in the lane-level bench
+       with ``LLR_SYNC_JITTER``.
+     - ``overrun`` (exact counts for each stop and slowdown), ``lane-overrun``
+   * - 23
+     - A one-cycle lock clear with a core only slightly slow lets the lane find two markers between drops and
+       lock on a stream with holes. Every relock clears the lock timeout, so the plane flaps with CRC errors
+       and never fails.
+     - serious
+     - The core side holds the lane's lock clear while the synchronized request is high. A core that stays
+       slow keeps the lane out of lock, and the plane fails after ``lock_timeout``.
+     - ``overrun`` (core 0.1% below the lane rate)
+   * - 24
+     - Recovery after an overrun. Only the lane that overran loses lock, and the open frame closes as bad.
+       A nack already spent on the expected number leaves the recovery to the replay timeout.
+     - minor
+     - The lock clear stays per lane. A held clear counts toward ``lock_timeout``, and relock needs at most
+       658 core cycles, below its minimum of 1024.
+     - ``overrun``, ``errors``
+   * - 25
+     - A handshake half on the plane's ``core_reset`` is cleared by a core reset but not by a lane reset, which
+       counts an event at release. A core reset released while ``core_clk`` is stopped lets the writer fill
+       and drop, and counts an overrun at every cold start.
+     - minor
+     - Every handshake flop sits in the lane on its two synchronized resets (``capture_reset`` and
+       ``lane_reset``). After a reset the lane side counts nothing until it has seen ``EB_DEPTH`` reads.
+       Counting from the first read still drops and counts a word after a late start (53 of 200 cold starts
+       in the lane-level bench with ``LLR_SYNC_JITTER``), because the view stays at full until the filled
+       rows are seen read.
+     - ``resets`` (each reset alone, all together, ``core_clk`` held off for 1 us at release),
+       ``lane-overrun``
+   * - 26
+     - The read-pointer buses of the receive buffers become real crossings, and the acknowledge is the first
+       single-bit crossing from ``core_clk`` to a lane clock, which the constraints did not bound.
+     - minor
+     - 24 Gray buses in the block, all under the 600 ps rule. Both read-pointer sources and the request and
+       acknowledge flops are listed as synchronizer crossings, and a core-to-lane bound of one lane period
+       with hold false is added.
+     - sign-off crossing check, Gray-bus report
+   * - 27
+     - Scan shift with the new flops.
+     - minor
+     - None beyond row 25. Each new flop joins the chain of its own clock, and a functional reset follows
+       every shift.
+     - netlist runs from random and all-ones state
+   * - 28
+     - ``OVERFLOWS`` takes 0x080, which the ``apb`` run probes as an unmapped address.
+     - minor
+     - ``OVERFLOWS`` at 0x080 + 4P, lane 0 in [15:0] and lane 1 in [31:16], each saturating. A write clears
+       both, and the clear acts first. The bench must move its probe off 0x080.
+     - ``apb``
+   * - 29
+     - The counters show an overrun only when software polls.
+     - minor
+     - ``IRQ_STATUS[11:8]`` reports a receive overrun of plane P, enabled by ``IRQ_ENABLE[11:8]``.
+       ``PLANE_STATUS[6:5]`` shows the level per lane.
+     - ``apb``, ``overrun``
+   * - 30
+     - The specification gave a receive depth of 8 where the plane uses 6, a wander margin of depth - 3, and a
+       core side that simply finds the buffer empty more often.
+     - minor
+     - The sections named above give the lane side's margin of ``EB_DEPTH - 8`` and the overrun rule.
+     - none, documents only
+
+The ``overrun`` run and the additions to ``workload``, ``deskew``, ``resets`` and ``apb`` named above are not
+in the top bench yet, and neither are the sign-off crossing check and the Gray-bus report of the new RTL. The
+top bench's other runs pass on it. Until the bench moves its unmapped probe, the ``apb`` run fails at 0x080
+and stands as a miss in the pending list. ``lane-overrun`` is a bench of one lane, outside the sign-off
+runs, and passes at ``EB_DEPTH`` 10 with and without ``LLR_SYNC_JITTER`` and at 8 with it. Its bad case at 6
+fails as it must.

@@ -150,6 +150,10 @@ All core-side ports are registered inside the plane and in the top.
      - out
      - 
      - status levels
+   * - ``sts_overrun[1:0]``
+     - out
+     - 2
+     - level per lane, high while the core side sees an overrun episode of that lane
    * - ``sts_ack_count``
      - out
      - 8
@@ -159,6 +163,10 @@ All core-side ports are registered inside the plane and in the top.
      - out
      - 1
      - one-cycle event pulses
+   * - ``sts_overflow[1:0]``
+     - out
+     - 2
+     - one-cycle pulse per lane at the start of each overrun episode
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
      - 
@@ -206,17 +214,17 @@ APB transfers complete with no wait state. An address that is not listed reads 0
      - ``IRQ_STATUS``
      - rw1c
      - 0
-     - [3:0] plane P failed, [7:4] plane P received an init while up
+     - [3:0] plane P failed, [7:4] plane P received an init while up, [11:8] plane P receive overrun
    * - 0x018
      - ``IRQ_ENABLE``
      - rw
      - 0
-     - [7:0] enables of ``IRQ_STATUS``
+     - [11:0] enables of ``IRQ_STATUS``
    * - 0x020 + 4P
      - ``PLANE_STATUS``
      - ro
      - 0
-     - [0] up, [1] failed, [2] draining, [4:3] lane lock, [15:8] next sequence number
+     - [0] up, [1] failed, [2] draining, [4:3] lane lock, [6:5] lane overrun, [15:8] next sequence number
    * - 0x040 + 16P
      - ``CRC_ERRORS``
      - ro, write clears
@@ -237,6 +245,11 @@ APB transfers complete with no wait state. An address that is not listed reads 0
      - ro, write clears
      - 0
      - [15:0] rewinds by replay timeout, saturating
+   * - 0x080 + 4P
+     - ``OVERFLOWS``
+     - ro, write clears
+     - 0
+     - [15:0] lane 0 and [31:16] lane 1 overrun episodes, each saturating; a write clears both
 
 Requests that meet
 ------------------

@@ -71,9 +71,27 @@ The marker period is therefore 257 words. A frame starts at the first beat after
 
 The receiver of each lane searches for the marker word. It declares lock after two markers 257 words apart,
 and keeps lock while markers stay in place. Three missed markers in a row, no word from the lane's elastic
-buffer for 8 core cycles (a stopped lane clock), or a reset of the lane drop lock and restart the search. Deskew aligns the two lanes on their markers. It absorbs up to 4 words of skew in
+buffer for 8 core cycles (a stopped lane clock), a reset of the lane, or an overrun of the lane drop lock
+and restart the search. Deskew aligns the two lanes on their markers. It absorbs up to 4 words of skew in
 either direction (4.8 ns at the lane rate). If the two lanes' markers are more than 4 words apart, both lanes
 drop lock. Beats are formed only while both lanes are locked and aligned.
+
+A lane overruns when its elastic buffer has no room for a word, which happens only while ``core_clk`` is
+stopped or runs slower than the lane (a core PLL that relocks or is set wrong). The lane side then drops the
+word and never overwrites a row that has not been read, so every word that reaches the core is one that
+arrived, in order. The rules are:
+
+- The lane reports an overrun episode, which starts with the first dropped word. Later drops belong to the
+  same episode until it ends.
+- The episode ends once the core side has seen it and the lane side's view of the buffer has fallen to
+  ``EB_DEPTH - 3`` words or fewer. A new episode can start only after the core side has seen the end of the
+  last one.
+- While the core side sees an episode, the lane's lock is held clear, as a lane reset holds it. An open frame
+  is closed as bad, and the marker search starts again once the episode ends.
+- Each episode counts once in the lane's half of ``OVERFLOWS`` and sets the plane's receive overrun bit of
+  ``IRQ_STATUS``.
+- After a reset nothing counts until the lane side has seen ``EB_DEPTH`` words read. Words dropped while
+  ``core_clk`` is still late after a reset are lost before any lock and are not reported.
 
 Link protocol
 -------------
@@ -116,6 +134,12 @@ Errors and replay
   the count exceed ``retry_limit`` fails the plane instead, and is not counted. With ``retry_limit`` at its
   minimum of 1, a single error is therefore recovered. A timeout rewind counts in both ``REPLAYS`` and
   ``TIMEOUTS``. Duplicates are not counted. A frame of invalid kind counts in ``CRC_ERRORS``.
+- Frames lost to a lane overrun are recovered like any other error. The open frame closes as bad, the lane
+  relocks and deskew aligns both lanes again (the other lane drops words up to its next marker), and the first data
+  frame after relock is a gap that sends the nack. If the nack for that expected number has already gone out,
+  the replay timeout recovers the frames. Relock takes at most 658 core cycles, below the smallest
+  ``lock_timeout``. The time that an episode holds the lock clear counts toward ``lock_timeout`` like any
+  other time out of lock, so a core that stays slow fails the plane.
 
 Start, failure and re-enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,9 +218,16 @@ Plane receive
 -------------
 
 Per lane, capture registers on the lane clock sit right behind the pins and write an elastic buffer of
-``EB_DEPTH`` entries (default 8, legal 6 to 12 and even) with Gray-coded pointers. The core side reads each
-buffer whenever it holds a word. Because the core side reads 1.28 times faster than the lane writes, the
-buffer runs near empty, and its depth only sets the tolerance to wander.
+``EB_DEPTH`` entries (10 in the plane, legal 8 to 12 and even) with Gray-coded pointers. The core side reads
+each buffer whenever it holds a word. Because the core side reads 1.28 times faster than the lane writes,
+the buffer runs near empty. The lane side writes a word only while its own view of the buffer, taken from the
+synchronized read pointer, is below ``EB_DEPTH``, and reports the overrun of section Lanes and alignment
+markers otherwise.
+
+The overrun request and its acknowledge are levels of a four-phase handshake between the two sides of each
+lane, and each crosses through a two-stage synchronizer. Both sides of it are reset by the lane's combined
+reset, like the elastic buffer. The core side counts the rising edge of the synchronized request as one
+event (``sts_overflow``) and shows the level as ``sts_overrun``.
 
 In ``core_clk``: marker search and lock per lane, a deskew buffer of 8 words per lane that holds the early
 lane until both markers line up, pairing into 128-bit beats, frame alignment, CRC check, header decode,
@@ -370,7 +401,8 @@ domain. Logic behind the synchronizer uses synchronous resets.
        again.
    * - ``laneN_rx_rst_n``
      - 16 lane cycles
-     - the lane's capture registers and elastic buffer, both sides. The lane loses lock.
+     - the lane's capture registers and elastic buffer, both sides, and both sides of its overrun
+       handshake. The lane loses lock.
    * - ``planeP_tx_rst_n``
      - 16 lane cycles
      - the transmit elastic buffer, both sides, and the lane output registers. Beats in the buffer are lost and
@@ -379,6 +411,12 @@ domain. Logic behind the synchronizer uses synchronous resets.
      - 8 APB cycles
      - APB registers to their reset values and the APB side of the handshake. The core takes the reset values at
        the next round.
+
+A core reset also resets every lane's elastic buffer and overrun handshake on both sides, since each lane
+takes the AND of its own reset and ``core_rst_n``. Note that the synchronizers have no reset, so they flush
+only while their clock runs. The core side reports nothing while it is in reset, and the lane side counts no
+drop until it has seen ``EB_DEPTH`` reads, so a core reset released while ``core_clk`` is still stopped
+reports no overrun.
 
 While a domain is in reset, its ports accept nothing: ``host_tx_ready`` and ``host_rx_valid`` are low during a
 core reset, and ``apb_pready`` is low during an APB reset.
@@ -411,30 +449,67 @@ transmit clocks are the lane rate divided by 64, so the core side runs 1.28 time
 Receive elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The lane side writes one word every lane cycle and never waits. The write pointer reaches ``core_clk``
-through two synchronizer stages, and the core side reads the word in the next cycle, so every word is read
-within three core cycles (2.82 ns, or 2.34 lane cycles) of being written. At most three words are in the
-buffer in steady state.
+The lane side writes one word every lane cycle. The write pointer reaches ``core_clk`` through two
+synchronizer stages, and the core side reads the word in the next cycle, so every word is read within three
+core cycles (2.82 ns, or 2.34 lane cycles) of being written. At most three words are in the buffer in steady
+state. The frequency offset (±200 ppm at each end) can't build up occupancy, because the core side is 28%
+faster.
 
-The frequency offset (±200 ppm at each end) can't build up occupancy, because the core side is 28% faster and
-simply finds the buffer empty more often. The entries beyond those three are margin for phase wander of the
-recovered clock.
+The lane side decides on each write from its own view, the write count less the read pointer after two
+lane-clock synchronizer stages. That view lags the reads by the whole pointer loop, so it is larger than the
+true occupancy. The loop below is taken at the nominal phase, for word ``k`` written at lane edge ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Delay from the write
+   * - write pointer sampled by the first ``core_clk`` stage
+     - up to 0.78 lane cycles
+   * - synchronized, ``rd_valid`` set and the word read
+     - 3 core edges later, 2.34 to 3.13 lane cycles
+   * - read pointer sampled by the first lane-clock stage
+     - lane edge ``k+3`` or ``k+4``
+   * - synchronized and used for the write decision
+     - lane edge ``k+5`` or ``k+6``
+
+At lane edge ``e`` the lane side therefore counts words ``e-1`` to ``e-4``, and sometimes ``e-5``, as unread,
+so its view before a write is at most 5. A synchronizer stage that resolves late, or either Gray bus at its
+600 ps bound, adds one word, and both together add two, for a worst view of 7. A write is dropped at a view of
+``EB_DEPTH``, so the margin that matters is on the lane side, ``EB_DEPTH - 8`` words below the first false
+drop.
 
 .. list-table::
    :header-rows: 1
 
    * - ``EB_DEPTH``
-     - Wander margin
+     - Margin at the worst view
      - Flops per plane
-   * - 6
-     - 3 words (3.6 ns)
-     - 768
-   * - 8 (default)
-     - 5 words (6.0 ns)
+   * - 8
+     - 0 words
      - 1,024
+   * - 10 (plane)
+     - 2 words (2.4 ns)
+     - 1,280
    * - 12
-     - 9 words (10.8 ns)
+     - 4 words (4.8 ns)
      - 1,536
+
+Depth 6 would drop words in normal traffic at nominal phase plus one late stage. The registered ``wr_full``
+flag sees the read pointer one lane cycle later than the view and would cost two more words, so the lane side
+uses the view itself. When the core side stops, the lane side fills every row and then drops. The rows keep
+the words from before the stop, and the core side reads them after it restarts, followed by a single gap.
+
+The end of an episode needs the view at ``EB_DEPTH - 3`` or below (7 in the plane), which is the worst view
+at speed, so a core that runs at speed again always ends it. A core below the lane rate reads at most one word
+a lane cycle and keeps the view at ``EB_DEPTH - 1`` or ``EB_DEPTH``. One late synchronizer sample followed by
+one on time shows two reads at once and takes the view to ``EB_DEPTH - 2``, but never lower, so the episode
+stays open while the core is slow.
+
+After a reset with ``core_clk`` late, the lane side fills every row and its view stays at ``EB_DEPTH`` until
+it has seen those rows read. Once the core starts, a cycle without a visible read in that time drops a word.
+The lane side therefore counts drops only after it has seen ``EB_DEPTH`` reads, which is still long before a
+lane can lock.
 
 The depth is even because the Gray sequence of a depth that is not a power of two only closes for an even
 count. No rate in the design depends on ``EB_DEPTH``.
@@ -592,7 +667,8 @@ Size after the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first synthesis replaced the plan's sizes, and the planned size of the block is corrected to these
-figures. ``EB_DEPTH`` is 6, the accepted depth that comes nearest to the planned total.
+figures. ``EB_DEPTH`` was 6, the accepted depth that came nearest to the planned total. The overrun rule
+later raised it to 10 (section Receive elastic buffer).
 
 .. list-table::
    :header-rows: 1
@@ -683,12 +759,13 @@ Clocks
   Skew may not exceed 80 ps within a plane and 100 ps across the hierarchy.
 - Lane and transmit clocks have local trees in the plane's south band, with insertion up to 350 ps and skew
   up to 80 ps. The insertion is shared as 40 ps for the top's port buffer and 310 ps inside the plane.
-- The Gray-coded pointer buses are the only Gray-coded crossings. The plan counts 24, the write and read
-  pointers of the three elastic buffers of each plane. The receive buffers run near empty and their lane
-  side never reads a full flag, so synthesis removes their read pointers' synchronizers, and 16 buses
-  remain: both pointers of the transmit buffer and the write pointers of the two receive buffers. Each
-  pointer bit gets a data-path-only maximum delay of 600 ps, and the routed Gray-bus report holds
-  bit-to-bit skew to 150 ps.
+- The Gray-coded pointer buses are the only Gray-coded crossings. There are 24, the write and read
+  pointers of the three elastic buffers of each plane. None is removed in synthesis, because the lane side
+  of each receive buffer decides every write on its synchronized read pointer. Each pointer bit gets a
+  data-path-only maximum delay of 600 ps, and the routed Gray-bus report holds bit-to-bit skew to 150 ps.
+- The overrun request and acknowledge of each receive lane are the only single-bit crossings inside a
+  plane. The request is bounded by the lane-to-core bound of one core period, and the acknowledge by a
+  core-to-lane bound of one lane period (1204 ps), both with hold false.
 - Clock gates sit on the storage arrays (elastic buffer rows, frame buffers, queue entries).
 - Targets apply at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold also at the fast corner. At
   most 32% of cells may be SLVT.
@@ -775,8 +852,9 @@ frame of quarter ``q + 1``.
      - ``host_rx_ready`` random and held low for long stretches
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length, an access in the first cycle after each
-       reset, all resets together from a random start state, and relock after lane resets, also with a
-       word slip of two words either way between the first two markers
+       reset, all resets together from a random start state, relock after lane resets, also with a
+       word slip of two words either way between the first two markers, and a core reset released with
+       ``core_clk`` held off for 1 us, with ``OVERFLOWS`` at 0 after each
    * - ``resetsweep``
      - the APB and core resets swept over each cycle of a configuration round
    * - ``apb``
@@ -795,6 +873,28 @@ frame of quarter ``q + 1``.
        quarter must be taken within 32 core cycles after the bench's count of held frames of the lapped
        quarter falls to zero, and the host must keep its rate in the quarters before. Every plane is first
        failed and drained once.
+   * - ``overrun``
+     - ``core_clk`` stopped mid-frame under load for 1, 5, 12, 13, 257 and 10,000 lane cycles, where the short
+       stops leave ``OVERFLOWS`` at 0 and the long ones count exactly 1 per lane, with no frame delivered
+       wrong and every frame recovered. ``core_clk`` at 0.9 of the lane rate for 2 us and for longer than
+       ``lock_timeout``, and 0.1% below it, each counting exactly 1 per lane, the longer ones failing the
+       plane with its interrupt. ``IRQ_STATUS[11:8]`` and ``PLANE_STATUS[6:5]`` are checked.
+
+Every other run expects ``OVERFLOWS`` at 0 on every lane. The synchronizer has a simulation-only option,
+``LLR_SYNC_JITTER``, that lets every sample resolve one cycle late at random, so that the runs see the pointer
+loops at their worst. ``workload`` and ``deskew`` are meant to run with it, and with ``EB_DEPTH`` at 6 they
+must then fail. Synthesis never defines it. Note that after a clock stop the option can also hold a sample
+from before the stop for one cycle, which real synchronizers do not, so a reset must run ``core_clk`` for
+its minimum length in these runs.
+
+A lane-level bench (``make lane-overrun``) drives one ``llr_rx_lane`` with word indices as data and checks
+the overrun rule alone, with and without ``LLR_SYNC_JITTER``. It runs 200,000 lane cycles of steady traffic,
+``core_clk`` stops of 1 to 10,000 lane cycles and 200 random stops, slowdowns to 0.85 to 0.999 of the lane rate
+and 200 core resets released with ``core_clk`` stopped. Every word read must follow the last one, stops of 12
+lane cycles or more and every slowdown must count exactly one event, and the cold starts and steady traffic
+must count none. Outside cold starts, every gap must reach the core side while the lane's lock is held clear
+or within ``EB_DEPTH`` words after, long before the marker search can lock again.
+``make lane-overrun-bad-case`` runs it at ``EB_DEPTH`` 6 with jitter, where it must fail.
 
 A second bench links two blocks plane to plane (``dut`` and ``peer``), for the cases between two ends that
 a loopback cannot show. Its sign-off runs are ``pair_traffic`` (both directions at load), ``pair_handshake``

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function checks at both levels, the pair bench's long runs, the plane through
-# global placement, the floorplan check, the own checks' bad cases, and early constraint checks at both levels.
+# Landing checks: function checks at both levels, the lane overrun bench, the pair bench's long runs, the
+# plane through global placement, the floorplan check, the own checks' bad cases, and early constraint checks
+# at both levels.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -38,6 +39,8 @@ expect_failure() {
 function_checks() {
     step top_function signoff run signoff/llr_top.toml -j "$SIGNOFF_CORES" --only lock,design,bench,coverage,mutants --out build/ci/top_function
     step plane_function signoff run signoff/llr_plane.toml -j "$SIGNOFF_CORES" --only lock,design,bench,coverage,mutants --out build/ci/plane_function
+    step lane_overrun make lane-overrun
+    step lane_overrun_bad_case make lane-overrun-bad-case
 }
 
 # PAIR BENCH LONG RUNS

@@ -41,7 +41,7 @@ on commit `92085ca` for the plane and `f5b8fe0` for the top.
 | `core_clk` skew | 80 ps in a plane, 100 ps across | plane 39.6 ps; top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/14, runs/15 |
 | `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 311.8 ps; top registers 556.9 ps; plane pins 231.1 to 271.4 ps (share 255); flat 585.0 ps | runs/14, runs/15 |
 | Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 158.3 / 19.8 ps (lane), 84.9 / 2.3 ps (tx); flat: 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/14, runs/15 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 16 buses in the design (see the specification, section Clocks); flat, all 16 pass | runs/15 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | 24 buses in the design since the receive overrun rule (see the specification, section Clocks); runs/15 measured the 16 of the earlier RTL, flat, and all passed | runs/15 |
 | SLVT share | at most 32% of cells | plane 3.96%, utilization 62.2%; top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/14, runs/15 |
 | Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.90% / 0.46%; top 1.34% / 1.20% (VDD / VSS); sum 2.24% / 1.66% | runs/15 |
 | Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 59.2 ps | runs/14, runs/15 |
