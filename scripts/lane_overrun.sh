@@ -16,7 +16,7 @@ fi
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style "${defines[@]}" -GDEPTH="$depth" \
   --top-module tb_lane_overrun -Mdir "$out/obj" -o sim \
   rtl/common/llr_sync.sv rtl/common/llr_reset_sync.sv rtl/common/llr_icg.sv rtl/common/llr_eb.sv \
-  tb/models/ICGx1_ASAP7_75t_R.sv rtl/plane/llr_rx_lane.sv tests/lane_overrun/tb_lane_overrun.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv rtl/plane/llr_rx_lane.sv tb/tb_lane_overrun.sv \
   >"$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; echo "lane-overrun: FAIL build"; exit 1; }
 
 timeout 120 "$out/obj/sim" >"$out/run.log" 2>&1
