@@ -15,6 +15,7 @@ package tb_llr_pkg;
   localparam logic [11:0] REG_SEQ_ERRORS = 12'h044;
   localparam logic [11:0] REG_REPLAYS = 12'h048;
   localparam logic [11:0] REG_TIMEOUTS = 12'h04C;
+  localparam logic [11:0] REG_OVERFLOWS = 12'h080;     // + 4P, lane 0 in [15:0], lane 1 in [31:16]
 
   localparam logic [31:0] ID_VALUE = 32'h4C4C_5201;
 

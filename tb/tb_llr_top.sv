@@ -465,6 +465,10 @@ module tb_llr_top;
     return base + 12'(16 * plane);
   endfunction
 
+  function automatic logic [11:0] overflow_addr(input int plane);
+    return REG_OVERFLOWS + 12'(4 * plane);
+  endfunction
+
   task automatic configure(input int replay_timeout, input int retry_limit, input int lock_timeout);
     reg_write(REG_REPLAY_TIMEOUT, 32'(replay_timeout));
     reg_write(REG_RETRY_LIMIT, 32'(retry_limit));
@@ -653,6 +657,12 @@ module tb_llr_top;
     end
   endtask
 
+  task automatic expect_no_overflows(input string what);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(overflow_addr(p), 32'h0, $sformatf("%s, plane %0d OVERFLOWS", what, p));
+    end
+  endtask
+
   task automatic bring_up(input int replay_timeout, input int retry_limit, input int lock_timeout);
     apply_resets(1'b1, 1'b1, '1, '1);
     configure(replay_timeout, retry_limit, lock_timeout);
@@ -665,6 +675,7 @@ module tb_llr_top;
     stop_traffic();
     wait_delivered(20000, "end of run");
     wait_cycles(300);
+    expect_no_overflows("end of run");
     if (received < min_frames) begin
       $error("end of run: %0d frames came back, the run needs at least %0d", received, min_frames);
     end
@@ -1480,6 +1491,7 @@ module tb_llr_top;
       reg_expect(counter_addr(REG_SEQ_ERRORS, p), 32'h0, "reset value");
       reg_expect(counter_addr(REG_REPLAYS, p), 32'h0, "reset value");
       reg_expect(counter_addr(REG_TIMEOUTS, p), 32'h0, "reset value");
+      reg_expect(overflow_addr(p), 32'h0, "reset value");
     end
     if (apb_irq) begin
       $error("apb: apb_irq high after reset");
@@ -1489,7 +1501,7 @@ module tb_llr_top;
     expect_unmapped(12'h01C);
     expect_unmapped(12'h030);
     expect_unmapped(12'h03C);
-    expect_unmapped(12'h080);
+    expect_unmapped(REG_OVERFLOWS + 12'h010);
     expect_unmapped(12'h0FC);
     expect_unmapped(12'h400);
     expect_unmapped(12'hFFC);
