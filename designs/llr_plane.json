@@ -112,7 +112,8 @@
       "+test=resetsweep +seed=8",
       "+test=apb +seed=9",
       "+test=refail +seed=10",
-      "+test=lap +seed=13"
+      "+test=lap +seed=13",
+      "+test=coreclk +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

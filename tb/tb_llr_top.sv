@@ -22,6 +22,7 @@ module tb_llr_top;
 
   // CLOCKS AND RESETS
   logic       core_clk = 1'b0;
+  logic       core_run = 1'b1;
   logic       core_rst_n = 1'b0;
   logic       apb_clk = 1'b0;
   logic       apb_rst_n = 1'b0;
@@ -101,12 +102,13 @@ module tb_llr_top;
   int timeouts_expected [4] = '{0, 0, 0, 0};
 
   // CORE AND APB CLOCKS
+  // A stop holds core_clk low from its next falling edge, so every high phase keeps its full length.
   initial begin : core_edges
     real next_ns;
     next_ns = 0.5;
     forever begin
       #(next_ns - $realtime);
-      core_clk = ~core_clk;
+      core_clk = core_run ? ~core_clk : 1'b0;
       next_ns = next_ns + core_period_ns / 2.0;
     end
   end
@@ -1795,6 +1797,123 @@ module tb_llr_top;
     finish_run(LAP_QUARTER + 2000);
   endtask
 
+  // CORE CLOCK LOSS
+  // Every plane is its own far end, so core_clk cannot stop at one end of a link alone. It stops for the
+  // whole block instead, with the lane, transmit and APB clocks running on. Every receive elastic buffer then
+  // overruns, and the transmit elastic buffers run dry, so the frames lost on the lanes are replayed by the
+  // same planes once the core runs again. The slow phase works the same way at a core period above the lane
+  // word period. Neither phase may fail a plane: the lock is out for less than LOCK_TIMEOUT, and the retry
+  // limit allows every rewind that the replay timeout makes meanwhile.
+  localparam real CORE_STOP_NS = 4000.0;
+  localparam real CORE_SLOW_PERIOD_NS = 1.4;
+  localparam real CORE_SLOW_NS = 1500.0;
+  localparam int RELOCK_CYCLES = 6 * MARKER_CYCLES;   // three missed markers, then two to lock again
+  localparam int LOSS_REPLAY_TIMEOUT = 512;
+
+  // Polls PLANE_STATUS until every lane has been seen out of lock and then locked again.
+  task automatic watch_relock(input int limit, input string what);
+    logic [31:0] status;
+    logic [7:0] dropped;
+    logic [7:0] relocked;
+    longint start;
+    dropped = '0;
+    relocked = '0;
+    start = cycles;
+    while (relocked != 8'hFF) begin
+      for (int p = 0; p < 4; p++) begin
+        reg_read(status_addr(p), status);
+        for (int lane = 0; lane < 2; lane++) begin
+          if (!status[3 + lane]) begin
+            dropped[2 * p + lane] = 1'b1;
+          end else if (dropped[2 * p + lane]) begin
+            relocked[2 * p + lane] = 1'b1;
+          end
+        end
+      end
+      if (cycles - start > longint'(limit)) begin
+        $error("%s: within %0d core cycles, lanes %08b never lost lock and lanes %08b did not lock again", what,
+               limit, ~dropped, dropped & ~relocked);
+        return;
+      end
+    end
+    $display("%s: every lane lost lock and locked again within %0d core cycles", what, cycles - start);
+  endtask
+
+  task automatic expect_overflow_counts(input string what);
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(overflow_addr(p), value);
+      if (value[15:0] == 16'h0 || value[31:16] == 16'h0) begin
+        $error("%s: plane %0d OVERFLOWS reads %08h, expected a count for both lanes", what, p, value);
+      end
+    end
+  endtask
+
+  task automatic clear_overflows(input string what);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(overflow_addr(p), 32'h0);
+    end
+    wait_cycles(100);
+    expect_no_overflows(what);
+  endtask
+
+  // The link must come back without a failure, and frames must flow again. The nack for a frame lost on the
+  // lanes can be lost too, so the first frame back may wait for the replay timeout.
+  task automatic expect_link_back(input string what);
+    longint unsigned frames;
+    longint start;
+    wait_locked(4000, what);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    frames = received;
+    start = cycles;
+    while (received == frames) begin
+      @(posedge core_clk);
+      if (cycles - start > 2 * LOSS_REPLAY_TIMEOUT) begin
+        $error("%s: no frame came back within %0d core cycles after the lanes locked again", what,
+               2 * LOSS_REPLAY_TIMEOUT);
+        break;
+      end
+    end
+    $display("%s: frames flow again at core cycle %0d, %0d frames back", what, cycles, received);
+  endtask
+
+  task automatic run_coreclk();
+    real nominal_ns;
+    string what;
+    watchdog_ns = 30000.0;
+    nominal_ns = core_period_ns;
+    bring_up(LOSS_REPLAY_TIMEOUT, 8, 4096);
+    wait_cycles(600);
+    expect_no_overflows("before the core clock stops");
+
+    // Core clock stopped in mid-traffic
+    what = "core clock stopped";
+    core_run = 1'b0;
+    #(CORE_STOP_NS);
+    core_run = 1'b1;
+    watch_relock(RELOCK_CYCLES, what);
+    expect_overflow_counts(what);
+    expect_link_back(what);
+    clear_overflows("OVERFLOWS clear after the stop");
+    wait_cycles(600);
+
+    // Core clock below the lane word rate
+    what = "slow core clock";
+    fork
+      begin
+        core_period_ns = CORE_SLOW_PERIOD_NS;
+        #(CORE_SLOW_NS);
+        core_period_ns = nominal_ns;
+      end
+      watch_relock(int'(CORE_SLOW_NS / CORE_SLOW_PERIOD_NS) + RELOCK_CYCLES, what);
+    join
+    expect_overflow_counts(what);
+    expect_link_back(what);
+    clear_overflows("OVERFLOWS clear after the slow phase");
+    wait_cycles(600);
+    finish_run(1500);
+  endtask
+
   // RUN SELECTION
   initial begin : main
     $timeformat(-9, 1, " ns", 0);
@@ -1815,6 +1934,7 @@ module tb_llr_top;
       "resetsweep": run_resetsweep();
       "apb": run_apb();
       "lap": run_lap();
+      "coreclk": run_coreclk();
       default: $error("unknown test %s", test_name);
     endcase
   end
