@@ -738,8 +738,8 @@ alone, independently of the RTL. Every plane's transmit lanes are looped back to
 with per-lane delay, skew, clock offset, wander and injected faults, so every plane is its own far end and
 every host frame comes back in the order it was sent. The scoreboard checks that each frame arrives exactly
 once, in tag order, with its payload, kind, tag and CRC intact, and the end of each run checks that all sent
-frames came back. Each lane channel also checks that no init frame with a good CRC carries an ack or a
-nack. Every run has a watchdog.
+frames came back and that every ``OVERFLOWS`` register reads 0. Each lane channel also checks that no init
+frame with a good CRC carries an ack or a nack. Every run has a watchdog.
 
 The bench also keeps its own count of held frames for each tag quarter, from the ports alone. A data frame
 counts from the time it leaves on a lane with a good CRC until a good frame that acknowledges it reaches the
@@ -795,11 +795,17 @@ frame of quarter ``q + 1``.
        quarter must be taken within 32 core cycles after the bench's count of held frames of the lapped
        quarter falls to zero, and the host must keep its rate in the quarters before. Every plane is first
        failed and drained once.
+   * - ``coreclk``
+     - ``core_clk`` stopped for 4 us in mid-traffic, then run for 1.5 us at a period of 1.4 ns, below the lane
+       word rate, while the lane, transmit and APB clocks run on. After each phase every lane must have lost
+       lock and locked again and must show a count in ``OVERFLOWS``, which a write then clears. The link must
+       recover the lost frames by replay, with no plane failed. Every plane is its own far end here, so the
+       stop reaches both ends of each link at once.
 
 A second bench links two blocks plane to plane (``dut`` and ``peer``), for the cases between two ends that
 a loopback cannot show. Its sign-off runs are ``pair_traffic`` (both directions at load), ``pair_handshake``
 (the ends' handshakes end on different frames), ``pair_restart`` (an end restarted alone) and
-``pair_timeout`` (a handshake that never ends).
+``pair_timeout`` (a handshake that never ends). Both levels run them for coverage and mutants.
 
 Every run is repeated on the synthesized and final netlists, which start from random or all-ones state,
 memories included. The sign-off tool also runs them for coverage and mutants.

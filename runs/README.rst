@@ -371,6 +371,17 @@ One row for each run that decided something; the record beside it gives the caus
      - 0
      - 64,748 placed
      - ``63e2a39``
+   * - 16-overflow-bench
+     - both
+     - function checks: plane mutants 27/30 and 18/20 with the pair bench (``963ba4e``); bench FAIL, 0 of
+       12 runs, until the RTL has ``OVERFLOWS`` (``f02862c``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``963ba4e``, ``f02862c``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

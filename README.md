@@ -97,6 +97,9 @@ Open (each stands in `signoff/pending` unless said otherwise):
   the clock 40 ps after planes 2 and 3 (271 against 231 ps, share 255). Not in pending.
 - The 600 ps reset bound is split between the levels in the top's flow only (`reset_bound_split`); the
   plane's own SDC still allows 600 ps, where its path takes about 195 ps. Flat, the bound is met by 128.4 ps.
+- The top bench reads the `OVERFLOWS` registers at the end of every run, and its `coreclk` run needs their
+  counts, so every bench run fails on the current RTL, which does not have them yet (runs/16). Coverage and
+  mutants cannot be judged meanwhile. Not in pending.
 - `make signoff` has not run as one command on the current flow: runs/15 ran its steps without the clean
   step and reused runs/14's plane, and its top ECO ran twice (the first stopped on RSZ-0089). Not in pending.
 
