@@ -4,7 +4,8 @@ SHELL := /bin/bash
 THREADS ?= 4
 LEVELS := llr_plane llr_top
 
-.PHONY: all ci bench pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case model signoff views clean
+.PHONY: all ci bench pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case model signoff views clean \
+  views-check views-bad-cases pin-order-bad-case
 
 all: place-llr_plane place-llr_top
 
@@ -46,6 +47,45 @@ ci:
 # GDS, LEF, Liberty a corner, netlist, SPEF, SDC and pin order of both levels
 views: gds-llr_plane abstract-llr_plane gds-llr_top abstract-llr_top
 	bash scripts/collect_views.sh llr_plane llr_top
+
+# The hand-off SDC against the committed one on the final database, each level timed from its
+# views alone, and the plane's lane pins in the order of the PHY. Runs every check and fails
+# at the end if any failed.
+views-check:
+	status=0; \
+	for level in $(LEVELS); do \
+	  for mode in func scan; do bash scripts/compare_sdc.sh $$level $$mode || status=1; done; \
+	done; \
+	tclsh scripts/view_timing.tcl --threads $(THREADS) || status=1; \
+	python3 scripts/check_pin_order.py build/views/llr_plane/llr_plane.pins.csv --order flow/pins/llr_plane_lanes.txt \
+	  --edge south || status=1; \
+	exit $$status
+
+# The SDC and timing cases edit copies of the plane's views and compare against its routed
+# database, so they need a full build and stay out of CI. The pin order case reads a committed
+# file and runs in CI.
+VIEW_CASES := build/views_check/cases
+views-bad-cases: pin-order-bad-case
+	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)
+	sed -E -f tests/cases/handoff_sdc_port_delay/edit.sed build/views/llr_plane/llr_plane.func.sdc \
+	  > $(VIEW_CASES)/llr_plane.func.sdc
+	$(call expect_failure,FAIL compare llr_plane func: 1 committed rows and 1 hand-off rows differ,\
+	  bash scripts/compare_sdc.sh llr_plane func $(VIEW_CASES)/llr_plane.func.sdc)
+	for case in view_spef_net_removed view_instance_renamed; do \
+	  mkdir -p $(VIEW_CASES)/$$case/views && cp -r build/views/llr_plane $(VIEW_CASES)/$$case/views/ && \
+	  python3 tests/cases/$$case/edit.py $(VIEW_CASES)/$$case/views || exit 1; \
+	done
+	$(call expect_failure,nets without parasitics: 1 loaded drivers,\
+	  tclsh scripts/view_timing.tcl --levels llr_plane --threads $(THREADS) \
+	  --views $(VIEW_CASES)/view_spef_net_removed/views --out $(VIEW_CASES)/view_spef_net_removed/timing)
+	$(call expect_failure,sdc: .*tx1_data.6.\$$_SDFF_PP0_/CLK.*not found,\
+	  tclsh scripts/view_timing.tcl --levels llr_plane --threads $(THREADS) \
+	  --views $(VIEW_CASES)/view_instance_renamed/views --out $(VIEW_CASES)/view_instance_renamed/timing)
+
+pin-order-bad-case:
+	$(call expect_failure,FAIL pin order: 1 findings,\
+	  python3 scripts/check_pin_order.py tests/cases/pin_order_swap/llr_plane.pins.csv \
+	  --order flow/pins/llr_plane_lanes.txt --edge south)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the command at each level, then the project's own
