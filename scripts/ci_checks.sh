@@ -60,6 +60,7 @@ plane_flow() {
     step plane_early signoff run signoff/llr_plane.toml -j 2 --early build/llr_plane/3_1_gplace.odb --out build/ci/plane_early
     step plane_abstract make abstract-llr_plane ABSTRACT_SOURCE=3_place THREADS="$THREADS"
     step own_checks_bad_cases make checks-bad-cases
+    step pin_order_bad_case make pin-order-bad-case
     top_synth
 }
 

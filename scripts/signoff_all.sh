@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Full sign-off from a clean build: views of both levels, the signoff command at each level,
-# and the project's own checks. Each step's log is kept in build/signoff_all, and its result
-# line in build/signoff_all/results.
+# Full sign-off from a clean build: views of both levels and their checks, the signoff command
+# at each level, and the project's own checks. Each step's log is kept in build/signoff_all, and
+# its result line in build/signoff_all/results.
 #
 # The plane's sign-off and its own checks run beside the top's build, since the top reads only
 # the plane's views: PLANE_CORES cores for them, THREADS for the top's stages.
@@ -51,6 +51,7 @@ plane_job=$!
 
 step views make views THREADS="$THREADS"
 wait "$plane_job"
+step views_check make views-check THREADS="$THREADS"
 
 # TOP
 step signoff_top signoff run signoff/llr_top.toml -j "$SIGNOFF_CORES" --record
@@ -69,4 +70,4 @@ step clocks_flat make clock-report-flat
 steps=$(wc -l <"$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "$steps steps, $failed failed"
-[ "$steps" -eq 16 ] && [ "$failed" -eq 0 ]
+[ "$steps" -eq 17 ] && [ "$failed" -eq 0 ]
