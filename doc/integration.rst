@@ -34,14 +34,60 @@ over with the top's, because the top instantiates the plane four times and its l
      - one per corner
      - one per corner
    * - SDC
-     - ``func`` and ``scan``
-     - ``func`` and ``scan``
+     - ``func`` and ``scan``, standalone
+     - ``func`` and ``scan``, standalone
    * - pin order
-     - the committed pin-order file of the lane pins
-     - the same file, for the pins under each plane
+     - CSV of every signal pin with its side, layer and position, and each lane pin's index in the
+       pin-order file
+     - CSV of every signal pin with its side, layer and position
 
 The kit's SRAM views are typical only, so every timing figure that goes through an SRAM carries a 10% derate
 and is an estimate. This holds for the Liberty models above.
+
+Hand-off constraints
+--------------------
+
+Each level is timed with the SDC of its views, ``LEVEL.func.sdc`` in functional mode and ``LEVEL.scan.sdc``
+in scan shift. The files under ``constraints/`` are not handed over, because they source a file of the
+sign-off installation and hold margins that only the flow's own sessions apply.
+
+``make views`` writes each hand-off SDC from a timing session of the level's final database at SS, in which
+the committed SDC is read as sign-off reads it, and writes out what that session resolved. The file needs
+no other file and sets no variable. Clocks are propagated, so the file serves the routed netlist with its
+SPEF. Host, APB, core-side and scan ports keep their budgets against the mean clock arrival of the level's
+registers, which the file gives as a ``-reference_pin`` on the register clock pin nearest that mean at SS,
+and the same pin serves every corner. The head of the file lists each such pin with the mean and the pin's own
+arrival at SS. A timer that does not take ``-reference_pin`` must add that arrival to the budget. Lane ports are timed against the clock at the pin.
+
+In scan mode ``scan_en`` is held high, and OpenSTA then drops the unconditional clock arc of the kit's clock
+gates, so the registers behind them lose their clock. The project's timing sessions read a copy of the kit's
+sequential Liberty without the gates' ``when`` and ``sdf_cond`` conditions, and an integrator's OpenSTA session
+needs the same.
+
+``make views-check`` checks the written views, and each check fails on any finding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sessions
+     - Fails on
+   * - SDC comparison
+     - the committed SDC on the final database and the hand-off SDC in a fresh session, both at SS
+     - any difference in clocks and periods, uncertainties, input and output delays (min and max per
+       port, clock and edge, with the reference pin) or the count of each kind of exception
+   * - view timing
+     - each level from its views alone (LEF, Liberty, netlist, SPEF, hand-off SDC, and at the top the
+       plane's LEF and Liberty), in both modes at SS and at FF
+     - a name in the SDC or SPEF that matches nothing, an unconstrained endpoint or unclocked register, a loaded
+       net without parasitics, a port of the RTL, LEF or Liberty (SS, TT, FF) that the netlist lacks or
+       the reverse
+   * - pin order
+     - the plane's pin CSV
+     - a lane pin that is missing, off the south edge or out of the order of the pin-order file
+
+The view timing reports the worst setup and hold slack of each mode and corner but does not judge them,
+since sign-off does.
 
 Clocks
 ------

@@ -137,7 +137,9 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make signoff` | from a clean build: both levels to GDS, `signoff run` at each level, then every project check below |
-| `make views` | hand-off views of both levels in `build/views/LEVEL`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order |
+| `make views` | hand-off views of both levels in `build/views/LEVEL`: GDS, LEF, Liberty per corner, netlist, SPEF, a standalone SDC per mode, pin order as CSV |
+| `make views-check` | the hand-off SDC against the committed one on the final database, each level timed from its views alone in both modes at SS and FF, and the plane's lane pins in the PHY order; needs the routed databases of both levels |
+| `make views-bad-cases` | the view checks on their bad inputs under `tests/cases`, which must fail; the SDC and timing cases edit copies of the plane's views and need its routed database, so only the pin order case runs in CI (`make pin-order-bad-case`) |
 | `make gds-LEVEL` | synthesis, floorplan, placement, clock trees, global and detailed route, ECO, fill and GDS of a level |
 | `make abstract-llr_plane` | the plane's LEF and one Liberty view per corner from the routed plane, each corner in its own session (`ABSTRACT_SOURCE=3_place` takes them from placement) |
 | `make scan-sim-LEVEL` | a shift through every scan chain of the placed netlist |
