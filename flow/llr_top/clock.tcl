@@ -133,10 +133,19 @@ proc split_wide_branches {master max_span} {
     if {[drives_registers [[$inst findITerm Y] getNet]]} {
       continue
     }
-    set sinks [clock_net_sinks $inst]
-    set leaves [lmap sink $sinks {
+    # The tree builder's dummy loads (an unconnected output) stay where they are, and a clock
+    # gate counts as a leaf. At the top of the RTL with the host skid register, a branch of 96 um
+    # with one dummy load among its leaves was left whole, and its far leaves above the planes
+    # came 60 ps after the register mean.
+    set sinks [lmap sink [clock_net_sinks $inst] {
       set output [[[lindex $sink 0] getInst] findITerm Y]
-      expr {$output ne "NULL" && [$output getNet] ne "NULL" && [drives_registers [$output getNet]]}
+      expr {$output ne "NULL" && [$output getNet] eq "NULL" ? [continue] : $sink}
+    }]
+    set leaves [lmap sink $sinks {
+      set sink_inst [[lindex $sink 0] getInst]
+      set output [$sink_inst findITerm Y]
+      expr {[string match ICG* [[$sink_inst getMaster] getName]]
+        || ($output ne "NULL" && [drives_registers [$output getNet]])}
     }]
     if {0 in $leaves} {
       continue
