@@ -67,11 +67,12 @@ proc flat_names {group} {
   return $names
 }
 
+# Each figure is a slack and its endpoint, or "-"
 proc worse {first second} {
   if {$first eq "-"} {
     return $second
   }
-  if {$second eq "-" || $first <= $second} {
+  if {$second eq "-" || [lindex $first 0] <= [lindex $second 0]} {
     return $first
   }
   return $second
@@ -79,6 +80,7 @@ proc worse {first second} {
 
 set rows {}
 set misses {}
+set apart {}
 foreach mode $modes {
   foreach corner $corners {
     set flat [dict get [dict get $results flat_${mode}_$corner] groups]
@@ -87,7 +89,7 @@ foreach mode $modes {
     set hierarchical {}
     dict for {group checks} $top {
       dict for {check value} $checks {
-        dict set hierarchical $group $check [lindex $value 0]
+        dict set hierarchical $group $check [list [lindex $value 0] "top: [lindex $value 1]"]
       }
     }
     dict for {group checks} $plane {
@@ -95,7 +97,7 @@ foreach mode $modes {
       foreach name $names {
         dict for {check value} $checks {
           set known [expr {[dict exists $hierarchical $name $check] ? [dict get $hierarchical $name $check] : "-"}]
-          dict set hierarchical $name $check [worse $known [lindex $value 0]]
+          dict set hierarchical $name $check [worse $known [list [lindex $value 0] "plane: [lindex $value 1]"]]
         }
       }
     }
@@ -112,9 +114,16 @@ foreach mode $modes {
         if {[dict exists $flat $group $check]} {
           lassign [dict get $flat $group $check] flat_slack endpoint
         }
-        set hier_slack [expr {[dict exists $hierarchical $group $check] ? [dict get $hierarchical $group $check] : "-"}]
+        set hier_slack "-"
+        set hier_endpoint ""
+        if {[dict exists $hierarchical $group $check]} {
+          lassign [dict get $hierarchical $group $check] hier_slack hier_endpoint
+        }
         set delta [expr {$flat_slack ne "-" && $hier_slack ne "-" ? [format %.1f [expr {$flat_slack - $hier_slack}]] : "-"}]
         lappend row $flat_slack $hier_slack $delta
+        if {$delta ne "-" && abs($delta) > 5.0} {
+          lappend apart [list $mode $corner $group $check $delta $endpoint $hier_endpoint]
+        }
         if {$flat_slack ne "-" && $flat_slack < 0} {
           dict lappend misses ${corner}_$check [list $flat_slack $group $mode $endpoint]
         }
@@ -134,6 +143,14 @@ set format "%-5s %-3s %-14s %9s %9s %7s %9s %9s %7s"
 puts $handle [format $format mode cnr group "setup" "hier" delta "hold" "hier" delta]
 foreach row $rows {
   puts $handle [format $format {*}$row]
+}
+puts $handle ""
+puts $handle "Rows more than 5 ps apart, with the worst endpoint of each side"
+puts $handle ""
+foreach entry $apart {
+  lassign $entry mode corner group check delta flat_end hier_end
+  puts $handle [format "%-5s %-3s %-14s %-5s %7s  flat: %s" $mode $corner $group $check $delta $flat_end]
+  puts $handle [format "%-44s %s" "" $hier_end]
 }
 puts $handle ""
 foreach mode $modes {
