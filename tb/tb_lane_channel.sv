@@ -155,7 +155,8 @@ module tb_lane_channel
       end
       if (inject_done != inject_request && frame_matches(word0)) begin
         active = 1'b1;
-        replacement = link_frame(word0, inject_kind, inject_seq);
+        replacement = link_frame((inject_mode == INJECT_RECODE) ? (word0 ^ inject_mask0) : word0, inject_kind,
+                                 inject_seq);
         credit_mask = {word0[63:48] ^ (word0[63:48] + inject_add), 48'h0};
       end
     end
@@ -169,6 +170,10 @@ module tb_lane_channel
             word0 = word0 ^ inject_mask0;
             word1 = word1 ^ inject_mask1;
           end
+        end
+        INJECT_RECODE: begin
+          word0 = replacement[128*beat +: 64];
+          word1 = replacement[128*beat+64 +: 64];
         end
         INJECT_CREDIT: begin
           if (beat == 0) begin

@@ -32,6 +32,7 @@ package tb_llr_pkg;
   localparam int INJECT_FLIP = 0;      // xor masks into the chosen beat
   localparam int INJECT_REPLACE = 1;   // rewrite the frame with a good CRC, then xor the masks in
   localparam int INJECT_CREDIT = 2;    // add to the credit field, CRC left as sent
+  localparam int INJECT_RECODE = 3;    // rewrite the frame with mask 0 xored into its header, with a good CRC
 
   // FRAME MATCHES
   localparam int MATCH_DATA = 0;

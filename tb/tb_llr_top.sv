@@ -205,6 +205,7 @@ module tb_llr_top;
   longint      quarter_freed [4];      // core cycle at which the quarter's count last fell to 0
   longint      tx_frames_seen [4];
   longint      rx_frames_seen [4];
+  longint      nacks_sent [4] = '{0, 0, 0, 0};  // frames with a good CRC that carry a nack
   bit          held_reset = 1'b0;
 
   function automatic void free_seq(input int plane, input logic [7:0] seq);
@@ -298,6 +299,9 @@ module tb_llr_top;
       if (tx_frames[p] != tx_frames_seen[p]) begin
         if (core_rst_n && tx_frame[p][1:0] == KIND_DATA && tx_frame[p][511:480] == frame_crc(tx_frame[p])) begin
           note_sent(p, tx_frame[p]);
+        end
+        if (tx_frame[p][17:16] == ACK_NACK && tx_frame[p][511:480] == frame_crc(tx_frame[p])) begin
+          nacks_sent[p]++;
         end
         tx_frames_seen[p] = tx_frames[p];
       end
@@ -741,6 +745,7 @@ module tb_llr_top;
     stop_traffic();
     wait_delivered(4000, "deskew first half");
     expect_clean_counters("deskew first half");
+    expect_no_overflows("deskew first half");
 
     // The skew changes while the core is in reset, so every lane locks afresh.
     fork
@@ -945,6 +950,36 @@ module tb_llr_top;
     end
   endtask
 
+  task automatic early_data_frame(input string what);
+    logic [31:0] status;
+    logic [31:0] crc_errors;
+    logic [31:0] seq_errors;
+    logic [31:0] replays;
+    longint nacks;
+    force_fail(4'b0001);
+    wait_failed(4'b0001, 500, what);
+    wait_drained(4'b0001, 3000, what);
+    reg_read(status_addr(0), status);
+    reg_read(counter_addr(REG_CRC_ERRORS, 0), crc_errors);
+    reg_read(counter_addr(REG_SEQ_ERRORS, 0), seq_errors);
+    reg_read(counter_addr(REG_REPLAYS, 0), replays);
+    nacks = nacks_sent[0];
+    reenable(4'b0001);
+    inject_kind[0] = KIND_DATA;
+    inject_seq[0] = status[15:8];
+    inject(0, INJECT_RECODE, MATCH_INIT_ACK, 0, 64'h0000_0000_0003_0000, 64'h0);
+    wait_up(4'b0001, 1000, what);
+    wait_cycles(300);
+    reg_expect(counter_addr(REG_CRC_ERRORS, 0), crc_errors, what);
+    reg_expect(counter_addr(REG_SEQ_ERRORS, 0), seq_errors, what);
+    reg_expect(counter_addr(REG_REPLAYS, 0), replays, what);
+    if (nacks_sent[0] != nacks) begin
+      $error("%s: plane 0 sent %0d nacks", what, nacks_sent[0] - nacks);
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h1, what);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+  endtask
+
   task automatic run_planeloss();
     longint fault_cycle;
     logic [31:0] status;
@@ -1044,6 +1079,13 @@ module tb_llr_top;
 
     wait_cycles(500);
     reg_expect(REG_IRQ_STATUS, 32'h0, "plane loss");
+
+    // A good data frame of the expected number but with no init acknowledge, in place of the first init that
+    // carries one. It reaches the plane after its receive side is done and before it is up, so it is neither
+    // taken nor an error, and no nack may leave. Were it taken, the real frame of that number would later be
+    // dropped as a duplicate and its tag would never come back.
+    early_data_frame("data frame early in the handshake");
+    wait_cycles(300);
     finish_run(3000);
   endtask
 
@@ -1350,6 +1392,33 @@ module tb_llr_top;
     end
   endtask
 
+  // The core reset runs core_clk for its minimum length, so that its synchronizers flush, and core_clk then
+  // stops before the release. The lanes fill and drop while the core is held off, which must not count.
+  localparam real COLD_HOLD_NS = 1000.0;
+
+  task automatic cold_release(input bit apb, input logic [7:0] lanes, input logic [3:0] planes, input string what);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        core_run = 1'b0;
+        @(negedge core_clk);
+        #(20.0);
+        core_rst_n = 1'b1;
+        #(COLD_HOLD_NS);
+        core_run = 1'b1;
+      end
+      apply_resets(1'b0, apb, lanes, planes);
+    join
+    wait_locked(5000, what);
+    wait_cycles(500);
+    expect_no_overflows(what);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    stop_traffic();
+    wait_delivered(4000, what);
+    traffic_enable = 1'b1;
+  endtask
+
   task automatic run_resets();
     logic [31:0] random_value;
     watchdog_ns = 60000.0;
@@ -1365,6 +1434,7 @@ module tb_llr_top;
     relock_after_slip(1, -2);
     wait_locked(4000, "lane resets");
     reg_expect(REG_IRQ_STATUS, 32'h0, "lane resets");
+    expect_no_overflows("lane resets");
     wait_cycles(300);
 
     // Each transmit reset alone in mid-traffic
@@ -1374,13 +1444,15 @@ module tb_llr_top;
     end
     wait_locked(6000, "transmit resets");
     reg_expect(REG_IRQ_STATUS, 32'h0, "transmit resets");
+    expect_no_overflows("transmit resets");
     wait_cycles(300);
 
     // APB reset alone, with a read in the first cycle after it
     apply_resets(1'b0, 1'b1, 8'b0, 4'b0);
     expect_reset_values("first access after the APB reset");
     configure(1000, 5, 4000);
-    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    reg_write(REG_IRQ_ENABLE, 32'hFFF);
+    expect_no_overflows("APB reset");
     wait_cycles(300);
 
     // Core reset alone, the host keeps a frame offered through it
@@ -1388,9 +1460,16 @@ module tb_llr_top;
     reg_expect(REG_REPLAY_TIMEOUT, 32'd1000, "after the core reset");
     reg_expect(REG_RETRY_LIMIT, 32'd5, "after the core reset");
     reg_expect(REG_LOCK_TIMEOUT, 32'd4000, "after the core reset");
-    reg_expect(REG_IRQ_ENABLE, 32'hFF, "after the core reset");
+    reg_expect(REG_IRQ_ENABLE, 32'hFFF, "after the core reset");
     wait_up(4'hF, 5000, "after the core reset");
     wait_cycles(500);
+    expect_no_overflows("after the core reset");
+
+    // Core reset alone and then every reset, released with core_clk held off
+    cold_release(1'b0, 8'b0, 4'b0, "core reset released with core_clk off");
+    cold_release(1'b1, 8'hFF, 4'hF, "every reset released with core_clk off");
+    configure(1000, 5, 4000);
+    reg_write(REG_IRQ_ENABLE, 32'hFFF);
 
     // Every reset together, from wherever the traffic is
     random_value = mix32(seed + 3);
@@ -1402,6 +1481,7 @@ module tb_llr_top;
     configure(1000, 5, 4000);
     wait_up(4'hF, 5000, "after every reset");
     wait_cycles(500);
+    expect_no_overflows("after every reset");
     reg_expect(REG_IRQ_STATUS, 32'h0, "resets");
     finish_run(1000);
   endtask
@@ -1515,7 +1595,7 @@ module tb_llr_top;
     expect_field(REG_RETRY_LIMIT, 32'h0000_0002, 32'h0000_0002);
     expect_field(REG_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'h0000_FFFF);
     expect_field(REG_LOCK_TIMEOUT, 32'h0000_5A5A, 32'h0000_5A5A);
-    expect_field(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_00FF);
+    expect_field(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_0FFF);
     expect_field(REG_IRQ_ENABLE, 32'h0000_0000, 32'h0000_0000);
     expect_field(REG_ID, 32'h0, ID_VALUE);
     expect_field(REG_CONTROL, 32'h0, 32'h0);
@@ -1801,22 +1881,32 @@ module tb_llr_top;
   // Every plane is its own far end, so core_clk cannot stop at one end of a link alone. It stops for the
   // whole block instead, with the lane, transmit and APB clocks running on. Every receive elastic buffer then
   // overruns, and the transmit elastic buffers run dry, so the frames lost on the lanes are replayed by the
-  // same planes once the core runs again. The slow phase works the same way at a core period above the lane
-  // word period. Neither phase may fail a plane: the lock is out for less than LOCK_TIMEOUT, and the retry
-  // limit allows every rewind that the replay timeout makes meanwhile.
+  // same planes once the core runs again. A core below the lane word rate overruns the same way and holds
+  // each episode open until it runs at speed again. Each stop of 12 lane cycles or more and each slow phase
+  // is one episode per lane. The slow phases that outlast LOCK_TIMEOUT fail every plane.
   localparam real CORE_STOP_NS = 4000.0;
   localparam real CORE_SLOW_PERIOD_NS = 1.4;
   localparam real CORE_SLOW_NS = 1500.0;
+  localparam real PLL_SLOW_NS = 2000.0;
+  localparam real PLL_STUCK_NS = 3000.0;
+  localparam real PLL_DRIFT_NS = 14000.0;
   localparam int RELOCK_CYCLES = 6 * MARKER_CYCLES;   // three missed markers, then two to lock again
   localparam int LOSS_REPLAY_TIMEOUT = 512;
+  localparam int OVERRUN_LOCK_TIMEOUT = 4096;
+  localparam logic [31:0] OVERRUN_IRQ = 32'h0000_0F00;
+  localparam logic [31:0] FAILED_IRQ = 32'h0000_0F0F;
+  localparam logic [31:0] ONE_EACH_LANE = 32'h0001_0001;
 
-  // Polls PLANE_STATUS until every lane has been seen out of lock and then locked again.
-  task automatic watch_relock(input int limit, input string what);
+  logic [7:0] overrun_seen;
+
+  // Polls PLANE_STATUS until every lane has been seen out of lock and then locked again. Lanes already seen
+  // in an overrun count as out of lock.
+  task automatic watch_relock(input int limit, input logic [7:0] out_of_lock, input string what);
     logic [31:0] status;
     logic [7:0] dropped;
     logic [7:0] relocked;
     longint start;
-    dropped = '0;
+    dropped = out_of_lock;
     relocked = '0;
     start = cycles;
     while (relocked != 8'hFF) begin
@@ -1839,13 +1929,39 @@ module tb_llr_top;
     $display("%s: every lane lost lock and locked again within %0d core cycles", what, cycles - start);
   endtask
 
-  task automatic expect_overflow_counts(input string what);
-    logic [31:0] value;
-    for (int p = 0; p < 4; p++) begin
-      reg_read(overflow_addr(p), value);
-      if (value[15:0] == 16'h0 || value[31:16] == 16'h0) begin
-        $error("%s: plane %0d OVERFLOWS reads %08h, expected a count for both lanes", what, p, value);
+  // Polls PLANE_STATUS until every lane has shown its overrun level.
+  task automatic watch_overrun(input real limit_ns, input string what);
+    logic [31:0] status;
+    real start_ns;
+    overrun_seen = '0;
+    start_ns = $realtime;
+    while (overrun_seen != 8'hFF) begin
+      for (int p = 0; p < 4; p++) begin
+        reg_read(status_addr(p), status);
+        overrun_seen[2 * p +: 2] = overrun_seen[2 * p +: 2] | status[6:5];
       end
+      if ($realtime - start_ns > limit_ns) begin
+        $error("%s: lanes %08b showed no overrun in PLANE_STATUS within %0.0f ns", what, ~overrun_seen, limit_ns);
+        return;
+      end
+    end
+    $display("%s: every lane shows its overrun after %0.0f ns", what, $realtime - start_ns);
+  endtask
+
+  task automatic expect_overrun_levels(input logic [1:0] level, input string what);
+    logic [31:0] status;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(status_addr(p), status);
+      if (status[6:5] != level) begin
+        $error("%s: plane %0d PLANE_STATUS %08h, lane overrun bits %02b, expected %02b", what, p, status,
+               status[6:5], level);
+      end
+    end
+  endtask
+
+  task automatic expect_overflows(input logic [31:0] expected, input string what);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(overflow_addr(p), expected, $sformatf("%s, plane %0d OVERFLOWS", what, p));
     end
   endtask
 
@@ -1857,13 +1973,19 @@ module tb_llr_top;
     expect_no_overflows(what);
   endtask
 
+  task automatic clear_interrupts(input logic [31:0] bits, input string what);
+    reg_write(REG_IRQ_STATUS, bits);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    expect_irq_line(1'b0, what);
+  endtask
+
   // The link must come back without a failure, and frames must flow again. The nack for a frame lost on the
   // lanes can be lost too, so the first frame back may wait for the replay timeout.
-  task automatic expect_link_back(input string what);
+  task automatic expect_link_back(input logic [31:0] irq, input string what);
     longint unsigned frames;
     longint start;
     wait_locked(4000, what);
-    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    reg_expect(REG_IRQ_STATUS, irq, what);
     frames = received;
     start = cycles;
     while (received == frames) begin
@@ -1877,41 +1999,166 @@ module tb_llr_top;
     $display("%s: frames flow again at core cycle %0d, %0d frames back", what, cycles, received);
   endtask
 
-  task automatic run_coreclk();
-    real nominal_ns;
-    string what;
-    watchdog_ns = 30000.0;
-    nominal_ns = core_period_ns;
-    bring_up(LOSS_REPLAY_TIMEOUT, 8, 4096);
-    wait_cycles(600);
-    expect_no_overflows("before the core clock stops");
-
-    // Core clock stopped in mid-traffic
-    what = "core clock stopped";
+  // core_clk is held low from a falling edge in mid-frame for at least the given number of lane periods.
+  task automatic stop_core(input real length_ns);
+    do begin
+      @(posedge core_clk);
+    end while (rx_beat[0] != 1);
     core_run = 1'b0;
-    #(CORE_STOP_NS);
+    @(negedge core_clk);
+    #(length_ns);
     core_run = 1'b1;
-    watch_relock(RELOCK_CYCLES, what);
-    expect_overflow_counts(what);
-    expect_link_back(what);
-    clear_overflows("OVERFLOWS clear after the stop");
-    wait_cycles(600);
+  endtask
 
-    // Core clock below the lane word rate
-    what = "slow core clock";
+  task automatic short_stop(input int lane_cycles);
+    string what;
+    what = $sformatf("core clock stopped for %0d lane cycles", lane_cycles);
+    stop_core(real'(lane_cycles) * LANE_PERIOD_NS);
+    wait_cycles(400);
+    expect_no_overflows(what);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    for (int p = 0; p < 4; p++) begin
+      expect_plane_state(p, 3'b001, what);
+    end
+  endtask
+
+  task automatic counted_stop(input real length_ns, input string what);
+    stop_core(length_ns);
+    watch_relock(RELOCK_CYCLES, 8'h00, what);
+    expect_link_back(OVERRUN_IRQ, what);
+    expect_overrun_levels(2'b00, what);
+    expect_overflows(ONE_EACH_LANE, what);
+  endtask
+
+  // Each slow phase is watched for its overrun level while it lasts.
+  task automatic slow_core(input real period_ns, input real length_ns, input string what);
+    real nominal_ns;
+    nominal_ns = core_period_ns;
     fork
       begin
-        core_period_ns = CORE_SLOW_PERIOD_NS;
-        #(CORE_SLOW_NS);
+        core_period_ns = period_ns;
+        #(length_ns);
         core_period_ns = nominal_ns;
       end
-      watch_relock(int'(CORE_SLOW_NS / CORE_SLOW_PERIOD_NS) + RELOCK_CYCLES, what);
+      watch_overrun(length_ns, what);
     join
-    expect_overflow_counts(what);
-    expect_link_back(what);
-    clear_overflows("OVERFLOWS clear after the slow phase");
+  endtask
+
+  // A slow phase that fails every plane. The planes are re-enabled once their lanes have locked again, and
+  // replay what they hold.
+  task automatic failing_slowdown(input real period_ns, input real length_ns, input string what);
+    logic [31:0] status;
+    reg_write(REG_LOCK_TIMEOUT, 32'd1024);
+    slow_core(period_ns, length_ns, what);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(status_addr(p), status);
+      if (!status[1]) begin
+        $error("%s: plane %0d not failed at the end of the slow phase (PLANE_STATUS %08h)", what, p, status);
+      end
+    end
+    reg_expect(REG_IRQ_STATUS, FAILED_IRQ, what);
+    expect_irq_line(1'b1, what);
+    wait_status(4'hF, 3, 1'b1, RELOCK_CYCLES, what);
+    wait_status(4'hF, 4, 1'b1, RELOCK_CYCLES, what);
+    expect_overrun_levels(2'b00, what);
+    expect_overflows(ONE_EACH_LANE, what);
+    reg_write(REG_LOCK_TIMEOUT, 32'(OVERRUN_LOCK_TIMEOUT));
+    reenable(4'hF);
+    wait_up(4'hF, 4000, what);
+    clear_interrupts(FAILED_IRQ, what);
+    clear_overflows(what);
+  endtask
+
+  task automatic run_coreclk();
+    logic [31:0] value;
+    string what;
+    watchdog_ns = 100000.0;
+    bring_up(LOSS_REPLAY_TIMEOUT, 8, OVERRUN_LOCK_TIMEOUT);
     wait_cycles(600);
-    finish_run(1500);
+    expect_no_overflows("before the core clock stops");
+    expect_overrun_levels(2'b00, "before the core clock stops");
+
+    // Short stops
+    short_stop(1);
+    short_stop(5);
+
+    // First counted stop, with the overrun interrupt bits cleared one by one
+    what = "core clock stopped for 12 lane cycles";
+    counted_stop(12.0 * LANE_PERIOD_NS, what);
+    expect_irq_line(1'b0, "overrun interrupts disabled");
+    reg_write(REG_IRQ_ENABLE, 32'h100);
+    expect_irq_line(1'b1, "overrun interrupt of plane 0 enabled");
+    reg_write(REG_IRQ_STATUS, 32'h0FF);
+    reg_expect(REG_IRQ_STATUS, OVERRUN_IRQ, "write of 1 to the other bits");
+    reg_write(REG_IRQ_STATUS, 32'h100);
+    reg_expect(REG_IRQ_STATUS, 32'hE00, "overrun bit of plane 0 cleared");
+    expect_irq_line(1'b0, "overrun bit of plane 0 cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0FF);
+    expect_irq_line(1'b0, "overrun interrupts of planes 1 to 3 disabled");
+    reg_write(REG_IRQ_ENABLE, 32'h800);
+    expect_irq_line(1'b1, "overrun interrupt of plane 3 enabled");
+    reg_write(REG_IRQ_STATUS, 32'hA00);
+    reg_expect(REG_IRQ_STATUS, 32'h400, "overrun bits of planes 1 and 3 cleared");
+    expect_irq_line(1'b0, "overrun bit of plane 3 cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h400);
+    expect_irq_line(1'b1, "overrun interrupt of plane 2 enabled");
+    clear_interrupts(32'h400, "overrun bit of plane 2 cleared");
+    reg_write(REG_IRQ_ENABLE, 32'hFFF);
+
+    // A write clears both lanes of its own plane only
+    reg_write(overflow_addr(0), 32'h0001_0000);
+    wait_cycles(100);
+    reg_expect(overflow_addr(0), 32'h0, "OVERFLOWS clear of plane 0");
+    for (int p = 1; p < 4; p++) begin
+      reg_expect(overflow_addr(p), ONE_EACH_LANE, "OVERFLOWS of the other planes after a clear of plane 0");
+    end
+    clear_overflows("OVERFLOWS clear after 12 lane cycles");
+
+    // Longer stops, each one episode per lane
+    counted_stop(13.0 * LANE_PERIOD_NS, "core clock stopped for 13 lane cycles");
+    expect_irq_line(1'b1, "overrun interrupts enabled");
+    clear_interrupts(OVERRUN_IRQ, "stop of 13 lane cycles");
+    clear_overflows("OVERFLOWS clear after 13 lane cycles");
+    counted_stop(257.0 * LANE_PERIOD_NS, "core clock stopped for 257 lane cycles");
+    clear_interrupts(OVERRUN_IRQ, "stop of 257 lane cycles");
+    clear_overflows("OVERFLOWS clear after 257 lane cycles");
+    counted_stop(CORE_STOP_NS, "core clock stopped for 4 us");
+    clear_interrupts(OVERRUN_IRQ, "stop of 4 us");
+    clear_overflows("OVERFLOWS clear after 4 us");
+    counted_stop(10000.0 * LANE_PERIOD_NS, "core clock stopped for 10000 lane cycles");
+    clear_interrupts(OVERRUN_IRQ, "stop of 10000 lane cycles");
+    clear_overflows("OVERFLOWS clear after 10000 lane cycles");
+    wait_cycles(600);
+
+    // Core clock below the lane word rate, no plane failed
+    what = "core clock at 1.4 ns";
+    slow_core(CORE_SLOW_PERIOD_NS, CORE_SLOW_NS, what);
+    watch_relock(RELOCK_CYCLES, overrun_seen, what);
+    expect_link_back(OVERRUN_IRQ, what);
+    expect_overflows(ONE_EACH_LANE, what);
+    clear_interrupts(OVERRUN_IRQ, what);
+    clear_overflows(what);
+    wait_cycles(600);
+
+    what = "core clock at 0.9 of the lane rate for 2 us";
+    slow_core(LANE_PERIOD_NS / 0.9, PLL_SLOW_NS, what);
+    expect_link_back(OVERRUN_IRQ, what);
+    expect_overrun_levels(2'b00, what);
+    expect_overflows(ONE_EACH_LANE, what);
+    clear_interrupts(OVERRUN_IRQ, what);
+    clear_overflows(what);
+    wait_cycles(600);
+
+    // Slow for longer than LOCK_TIMEOUT
+    failing_slowdown(LANE_PERIOD_NS / 0.9, PLL_STUCK_NS, "core clock at 0.9 of the lane rate for 3 us");
+    wait_cycles(600);
+    failing_slowdown(LANE_PERIOD_NS / 0.999, PLL_DRIFT_NS, "core clock 0.1% below the lane rate for 14 us");
+    wait_cycles(600);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 0) begin
+      $error("coreclk: IRQ_STATUS %08h at the end", value);
+    end
+    finish_run(3000);
   endtask
 
   // RUN SELECTION
