@@ -950,7 +950,7 @@ module tb_llr_top;
     end
   endtask
 
-  task automatic early_data_frame(input string what);
+  task automatic early_data_frame(input logic [7:0] ahead, input string what);
     logic [31:0] status;
     logic [31:0] crc_errors;
     logic [31:0] seq_errors;
@@ -966,7 +966,7 @@ module tb_llr_top;
     nacks = nacks_sent[0];
     reenable(4'b0001);
     inject_kind[0] = KIND_DATA;
-    inject_seq[0] = status[15:8];
+    inject_seq[0] = status[15:8] + ahead;
     inject(0, INJECT_RECODE, MATCH_INIT_ACK, 0, 64'h0000_0000_0003_0000, 64'h0);
     wait_up(4'b0001, 1000, what);
     wait_cycles(300);
@@ -1080,11 +1080,13 @@ module tb_llr_top;
     wait_cycles(500);
     reg_expect(REG_IRQ_STATUS, 32'h0, "plane loss");
 
-    // A good data frame of the expected number but with no init acknowledge, in place of the first init that
-    // carries one. It reaches the plane after its receive side is done and before it is up, so it is neither
-    // taken nor an error, and no nack may leave. Were it taken, the real frame of that number would later be
-    // dropped as a duplicate and its tag would never come back.
-    early_data_frame("data frame early in the handshake");
+    // A good data frame with no init acknowledge, in place of the first init that carries one. It reaches the
+    // plane after its receive side is done and before it is up, so it is neither taken nor an error, and no
+    // nack may leave. Were the frame of the expected number taken, the real frame of that number would later
+    // be dropped as a duplicate and its tag would never come back. The frame one ahead is a gap, which counts
+    // and raises a nack only once the plane is up.
+    early_data_frame(8'd0, "data frame early in the handshake");
+    early_data_frame(8'd1, "gap early in the handshake");
     wait_cycles(300);
     finish_run(3000);
   endtask
