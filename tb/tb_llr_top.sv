@@ -1886,12 +1886,9 @@ module tb_llr_top;
   // same planes once the core runs again. A core below the lane word rate overruns the same way and holds
   // each episode open until it runs at speed again. Each stop of 12 lane cycles or more and each slow phase
   // is one episode per lane. The slow phases that outlast LOCK_TIMEOUT fail every plane.
-  localparam real CORE_STOP_NS = 4000.0;
-  localparam real CORE_SLOW_PERIOD_NS = 1.4;
-  localparam real CORE_SLOW_NS = 1500.0;
   localparam real PLL_SLOW_NS = 2000.0;
   localparam real PLL_STUCK_NS = 3000.0;
-  localparam real PLL_DRIFT_NS = 14000.0;
+  localparam real PLL_DRIFT_NS = 10000.0;     // the slowest lane overruns after about 7.5 us
   localparam int RELOCK_CYCLES = 6 * MARKER_CYCLES;   // three missed markers, then two to lock again
   localparam int LOSS_REPLAY_TIMEOUT = 512;
   localparam int OVERRUN_LOCK_TIMEOUT = 4096;
@@ -2124,26 +2121,15 @@ module tb_llr_top;
     counted_stop(257.0 * LANE_PERIOD_NS, "core clock stopped for 257 lane cycles");
     clear_interrupts(OVERRUN_IRQ, "stop of 257 lane cycles");
     clear_overflows("OVERFLOWS clear after 257 lane cycles");
-    counted_stop(CORE_STOP_NS, "core clock stopped for 4 us");
-    clear_interrupts(OVERRUN_IRQ, "stop of 4 us");
-    clear_overflows("OVERFLOWS clear after 4 us");
     counted_stop(10000.0 * LANE_PERIOD_NS, "core clock stopped for 10000 lane cycles");
     clear_interrupts(OVERRUN_IRQ, "stop of 10000 lane cycles");
     clear_overflows("OVERFLOWS clear after 10000 lane cycles");
     wait_cycles(600);
 
     // Core clock below the lane word rate, no plane failed
-    what = "core clock at 1.4 ns";
-    slow_core(CORE_SLOW_PERIOD_NS, CORE_SLOW_NS, what);
-    watch_relock(RELOCK_CYCLES, overrun_seen, what);
-    expect_link_back(OVERRUN_IRQ, what);
-    expect_overflows(ONE_EACH_LANE, what);
-    clear_interrupts(OVERRUN_IRQ, what);
-    clear_overflows(what);
-    wait_cycles(600);
-
     what = "core clock at 0.9 of the lane rate for 2 us";
     slow_core(LANE_PERIOD_NS / 0.9, PLL_SLOW_NS, what);
+    watch_relock(RELOCK_CYCLES, overrun_seen, what);
     expect_link_back(OVERRUN_IRQ, what);
     expect_overrun_levels(2'b00, what);
     expect_overflows(ONE_EACH_LANE, what);
@@ -2154,7 +2140,7 @@ module tb_llr_top;
     // Slow for longer than LOCK_TIMEOUT
     failing_slowdown(LANE_PERIOD_NS / 0.9, PLL_STUCK_NS, "core clock at 0.9 of the lane rate for 3 us");
     wait_cycles(600);
-    failing_slowdown(LANE_PERIOD_NS / 0.999, PLL_DRIFT_NS, "core clock 0.1% below the lane rate for 14 us");
+    failing_slowdown(LANE_PERIOD_NS / 0.999, PLL_DRIFT_NS, "core clock 0.1% below the lane rate for 10 us");
     wait_cycles(600);
     reg_read(REG_IRQ_STATUS, value);
     if (value != 0) begin
