@@ -224,8 +224,8 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
      - serious
      - ``EB_DEPTH`` is 10, which leaves 2 words below the first drop at the worst view of 7. The lane side
        decides on the current synchronized read pointer, not on ``wr_full``.
-     - ``workload`` and ``deskew`` with ``OVERFLOWS`` at 0 and ``LLR_SYNC_JITTER``, ``lane-overrun`` and
-       its bad case at depth 6
+     - ``workload`` and ``deskew`` with ``OVERFLOWS`` at 0, also with ``LLR_SYNC_JITTER``
+       (``bench-jitter`` and its bad case at depth 6), ``lane-overrun`` and its bad case at depth 6
    * - 21
      - ``core_clk`` stops and the writer keeps overwriting rows. After a lap the pointers alias, the reader
        pops rows that now hold later words and then repeats words, and a row can change while the core
@@ -236,7 +236,7 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
        the core while the lane's lock is held clear, or within ``EB_DEPTH`` words after, while the marker
        search is still far from a new lock. With the rows overwritten, the lane-level bench reads words out
        of order and gaps thousands of words after the last hold.
-     - ``overrun`` (stops of 1 to 10,000 lane cycles), ``lane-overrun``
+     - ``coreclk`` (stops of 1 to 10,000 lane cycles), ``lane-overrun``
    * - 22
      - With overwrite and a view taken modulo twice the depth, the flag returns once per lap while the writer
        is ahead. A core at 700 MHz counts about 10 million events per second, and a stop counts 1 or 2
@@ -248,7 +248,7 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
        first set at ``EB_DEPTH - 2``, but one late sample takes a slow core's view from ``EB_DEPTH`` to that
        level, and a 2 us slowdown to 0.9 of the lane rate then counted 82 episodes in the lane-level bench
        with ``LLR_SYNC_JITTER``.
-     - ``overrun`` (exact counts for each stop and slowdown), ``lane-overrun``
+     - ``coreclk`` (exact counts for each stop and slowdown), ``lane-overrun``
    * - 23
      - A one-cycle lock clear with a core only slightly slow lets the lane find two markers between drops and
        lock on a stream with holes. Every relock clears the lock timeout, so the plane flaps with CRC errors
@@ -256,14 +256,14 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
      - serious
      - The core side holds the lane's lock clear while the synchronized request is high. A core that stays
        slow keeps the lane out of lock, and the plane fails after ``lock_timeout``.
-     - ``overrun`` (core 0.1% below the lane rate)
+     - ``coreclk`` (core 0.1% below the lane rate)
    * - 24
      - Recovery after an overrun. Only the lane that overran loses lock, and the open frame closes as bad.
        A nack already spent on the expected number leaves the recovery to the replay timeout.
      - minor
      - The lock clear stays per lane. A held clear counts toward ``lock_timeout``, and relock needs at most
        658 core cycles, below its minimum of 1024.
-     - ``overrun``, ``errors``
+     - ``coreclk``, ``errors``
    * - 25
      - A handshake half on the plane's ``core_reset`` is cleared by a core reset but not by a lane reset, which
        counts an event at release. A core reset released while ``core_clk`` is stopped lets the writer fill
@@ -301,7 +301,7 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
      - minor
      - ``IRQ_STATUS[11:8]`` reports a receive overrun of plane P, enabled by ``IRQ_ENABLE[11:8]``.
        ``PLANE_STATUS[6:5]`` shows the level per lane.
-     - ``apb``, ``overrun``
+     - ``apb``, ``coreclk``
    * - 30
      - The specification gave a receive depth of 8 where the plane uses 6, a wander margin of depth - 3, and a
        core side that simply finds the buffer empty more often.
@@ -309,9 +309,9 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
      - The sections named above give the lane side's margin of ``EB_DEPTH - 8`` and the overrun rule.
      - none, documents only
 
-The ``overrun`` run and the additions to ``workload``, ``deskew``, ``resets`` and ``apb`` named above are not
-in the top bench yet, and neither are the sign-off crossing check and the Gray-bus report of the new RTL. The
-top bench's other runs pass on it. Until the bench moves its unmapped probe, the ``apb`` run fails at 0x080
-and stands as a miss in the pending list. ``lane-overrun`` is a bench of one lane, outside the sign-off
-runs, and passes at ``EB_DEPTH`` 10 with and without ``LLR_SYNC_JITTER`` and at 8 with it. Its bad case at 6
-fails as it must.
+The top bench now holds the runs named above. ``coreclk`` checks the exact count of every stop and slowdown,
+``resets`` the cold releases and ``apb`` the wider ``IRQ_ENABLE``, and ``make bench-jitter`` runs ``workload``
+and ``deskew`` with ``LLR_SYNC_JITTER`` and at depth 6, where they must fail. The sign-off crossing check and
+the Gray-bus report of the new RTL have not run yet. ``lane-overrun`` is a bench of one lane, outside the
+sign-off runs, and passes at ``EB_DEPTH`` 10 with and without ``LLR_SYNC_JITTER`` and at 8 with it. Its bad
+case at 6 fails as it must.

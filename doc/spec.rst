@@ -862,7 +862,10 @@ frame of quarter ``q + 1``.
      - a plane cut under load, ``tx_clk`` stopped mid-frame, a lane clock stopped mid-frame, then re-enable
        through ``CONTROL`` and traffic again, with no frame lost or duplicated, and the handshake bound. A
        nack raised in the handshake must leave in an idle frame, and ``tx_clk`` is stopped at each beat of a
-       replayed frame before a failure. Data frames on the lanes are checked for their own payload.
+       replayed frame before a failure. Data frames on the lanes are checked for their own payload. Last, a
+       good data frame without the init acknowledge arrives after the receive side of a handshake is done,
+       once with the expected number and once one ahead of it. Neither may be taken or counted as an error,
+       and no nack may leave.
    * - ``failover``
      - the four cases added to the design review: lock loss a few cycles after a good frame's last beat
        while that frame waits for its write slot, ``tx_clk`` stopped with a new frame half sent, re-enable
@@ -873,14 +876,14 @@ frame of quarter ``q + 1``.
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length, an access in the first cycle after each
        reset, all resets together from a random start state, relock after lane resets, also with a
-       word slip of two words either way between the first two markers, and a core reset released with
-       ``core_clk`` held off for 1 us, with ``OVERFLOWS`` at 0 after each
+       word slip of two words either way between the first two markers, and the core reset alone and all
+       resets together released with ``core_clk`` held off for 1 us, with ``OVERFLOWS`` at 0 after each
    * - ``resetsweep``
      - the APB and core resets swept over each cycle of a configuration round
    * - ``apb``
-     - every register's reset value, read and write, write-1-to-clear, counters and their clears, an
-       unmapped address with ``apb_pslverr``, and the outcomes of the interface document, section Requests
-       that meet
+     - every register's reset value, read and write (``IRQ_ENABLE`` 12 bits wide), write-1-to-clear,
+       counters and their clears, an unmapped address with ``apb_pslverr``, and the outcomes of the interface
+       document, section Requests that meet
    * - ``refail``
      - 32 cycles of fail, re-enable mid-drain, up, fail and re-enable under full load, with re-enables at
        every offset to the drain grants; every good data frame on a lane must carry its own payload
@@ -893,25 +896,31 @@ frame of quarter ``q + 1``.
        quarter must be taken within 32 core cycles after the bench's count of held frames of the lapped
        quarter falls to zero, and the host must keep its rate in the quarters before. Every plane is first
        failed and drained once.
-   * - ``overrun``
-     - ``core_clk`` stopped mid-frame under load for 1, 5, 12, 13, 257 and 10,000 lane cycles, where the short
-       stops leave ``OVERFLOWS`` at 0 and the long ones count exactly 1 per lane, with no frame delivered
-       wrong and every frame recovered. ``core_clk`` at 0.9 of the lane rate for 2 us and for longer than
-       ``lock_timeout``, and 0.1% below it, each counting exactly 1 per lane, the longer ones failing the
-       plane with its interrupt. ``IRQ_STATUS[11:8]`` and ``PLANE_STATUS[6:5]`` are checked.
    * - ``coreclk``
-     - ``core_clk`` stopped for 4 us in mid-traffic, then run for 1.5 us at a period of 1.4 ns, below the lane
-       word rate, while the lane, transmit and APB clocks run on. After each phase every lane must have lost
-       lock and locked again and must show a count in ``OVERFLOWS``, which a write then clears. The link must
-       recover the lost frames by replay, with no plane failed. Every plane is its own far end here, so the
-       stop reaches both ends of each link at once.
+     - ``core_clk`` stopped mid-frame under load, while the lane, transmit and APB clocks run on, for 1, 5, 12,
+       13, 257 and 10,000 lane cycles. The stops of 1 and 5 lane cycles leave ``OVERFLOWS`` at 0 and every
+       plane up. Every longer stop counts exactly 1 per lane, and every lane must lose lock and lock again.
+       ``core_clk`` then runs below the lane word rate, at 0.9 of the lane rate for 2 us with no plane failed
+       and every lane locked again after it, and with ``LOCK_TIMEOUT`` at 1024 at 0.9 of the lane rate for
+       3 us and 0.1% below it for 10 us, where every plane must fail with its interrupt. Each slow phase
+       counts exactly 1 per lane, and ``PLANE_STATUS[6:5]`` must show every lane's overrun while it lasts
+       and read 0 once the lanes have locked again. Each episode sets
+       ``IRQ_STATUS[11:8]``, whose bits are cleared one at a time with ``apb_irq`` checked against
+       ``IRQ_ENABLE[11:8]``, and a write to ``OVERFLOWS`` clears its own plane only. The link must recover
+       the lost frames by replay, or by re-enable after a failure, with no frame lost, duplicated or delivered
+       wrong. Every plane is its own far end here, so the stop reaches both ends of each link at once.
+
+The sign-off bench takes twelve runs at most, so the exact overrun counts are checked in ``coreclk`` and no
+run of their own.
 
 Every other run expects ``OVERFLOWS`` at 0 on every lane. The synchronizer has a simulation-only option,
 ``LLR_SYNC_JITTER``, that lets every sample resolve one cycle late at random, so that the runs see the pointer
-loops at their worst. ``workload`` and ``deskew`` are meant to run with it, and with ``EB_DEPTH`` at 6 they
-must then fail. Synthesis never defines it. Note that after a clock stop the option can also hold a sample
-from before the stop for one cycle, which real synchronizers do not, so a reset must run ``core_clk`` for
-its minimum length in these runs.
+loops at their worst. ``workload`` and ``deskew`` run with it, and with ``EB_DEPTH`` at 6 they must then fail.
+The sign-off command defines a macro for a whole bench only, so ``make bench-jitter`` builds the top bench
+with the option and runs the two, and ``make bench-jitter-bad-case`` repeats them with the plane's
+``EB_DEPTH`` default set to 6 (``tests/cases/bench_jitter_depth6``). CI runs both. Synthesis never defines
+it. Note that after a clock stop the option can also hold a sample from before the stop for one cycle, which
+real synchronizers do not, so a reset must run ``core_clk`` for its minimum length in these runs.
 
 A lane-level bench (``make lane-overrun``) drives one ``llr_rx_lane`` with word indices as data and checks
 the overrun rule alone, with and without ``LLR_SYNC_JITTER``. It runs 200,000 lane cycles of steady traffic,
