@@ -4,7 +4,8 @@ SHELL := /bin/bash
 THREADS ?= 4
 LEVELS := llr_plane llr_top
 
-.PHONY: all ci bench pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case model signoff views clean
+.PHONY: all ci bench bench-jitter bench-jitter-bad-case pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case \
+  model signoff views clean
 
 all: place-llr_plane place-llr_top
 
@@ -24,6 +25,14 @@ pair-long:
 pair-long-bad-case:
 	$(call expect_failure,pair-long: FAIL test=pair_lap.seed=5 in .*watchdog: pair_lap still running,\
 	  bash scripts/pair_long.sh tests/cases/pair_long_bad)
+
+# The top bench's workload and deskew runs with synchronizer jitter, at the plane's depth and at depth 6, where
+# they must fail
+bench-jitter:
+	bash scripts/bench_jitter.sh
+
+bench-jitter-bad-case:
+	$(call expect_failure,bench-jitter: overrun in test=workload,bash scripts/bench_jitter.sh tests/cases/bench_jitter_depth6)
 
 # Receive overrun of one lane, with and without synchronizer jitter; depth 6 must fail
 lane-overrun:
@@ -56,4 +65,4 @@ signoff:
 	THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) PLANE_CORES=$(PLANE_CORES) bash scripts/signoff_all.sh
 
 clean:
-	rm -rf build/llr_plane build/llr_top build/signoff build/ci build/pair_long
+	rm -rf build/llr_plane build/llr_top build/signoff build/ci build/pair_long build/bench_jitter

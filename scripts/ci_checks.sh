@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function checks at both levels, the lane overrun bench, the pair bench's long runs, the
-# plane through global placement, the floorplan check, the own checks' bad cases, and early constraint checks
-# at both levels.
+# Landing checks: function checks at both levels, the lane overrun bench, the pair bench's long runs, the top
+# bench's runs with synchronizer jitter, the plane through global placement, the floorplan check, the own
+# checks' bad cases, and early constraint checks at both levels.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -43,11 +43,13 @@ function_checks() {
     step lane_overrun_bad_case make lane-overrun-bad-case
 }
 
-# PAIR BENCH LONG RUNS
+# PAIR BENCH LONG RUNS AND JITTER RUNS
 # A group of their own, since they need 2 cores for a few minutes and the other groups take longer.
 pair_long() {
     step pair_long make pair-long
     step pair_long_bad_case make pair-long-bad-case
+    step bench_jitter make bench-jitter
+    step bench_jitter_bad_case make bench-jitter-bad-case
 }
 
 # PLANE FLOW
