@@ -311,7 +311,8 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
 
 The top bench now holds the runs named above. ``coreclk`` checks the exact count of every stop and slowdown,
 ``resets`` the cold releases and ``apb`` the wider ``IRQ_ENABLE``, and ``make bench-jitter`` runs ``workload``
-and ``deskew`` with ``LLR_SYNC_JITTER`` and at depth 6, where they must fail. The sign-off crossing check and
+and ``deskew`` with ``LLR_SYNC_JITTER`` and at depth 6, where they must fail. With the option at depth 10
+they keep ``OVERFLOWS`` at 0 but count refused frames, a miss that stands in the pending list. The sign-off crossing check and
 the Gray-bus report of the new RTL have not run yet. ``lane-overrun`` is a bench of one lane, outside the
 sign-off runs, and passes at ``EB_DEPTH`` 10 with and without ``LLR_SYNC_JITTER`` and at 8 with it. Its bad
 case at 6 fails as it must.

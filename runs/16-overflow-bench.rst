@@ -84,3 +84,167 @@ Unchecked
 - No run has seen RTL with the overflow counters, so ``coreclk`` has not passed anywhere yet.
 - A count that is not 0 at the end of a run was seen to fail only in a scratch build whose register address
   pointed at ``REPLAY_TIMEOUT``. The lock watch was seen to fail with a stop of 2 ns, which overruns nothing.
+
+Overrun counts on the overrun RTL
+---------------------------------
+
+With the overrun RTL merged, two runs failed only because the bench predated the new register fields::
+
+   fail run/test=apb,seed=9: apb field: register 018 reads 00000fff, expected 000000ff
+   fail run/test=coreclk,seed=14: core clock stopped: register 014 reads 00000f00, expected 00000000
+
+``apb`` now expects ``IRQ_ENABLE`` twelve bits wide, and ``coreclk`` expects ``IRQ_STATUS[11:8]`` after each
+overrun (``700622f``). No other expectation was replaced. The bench takes twelve runs at most, so the
+``overrun`` row of the specification was folded into ``coreclk`` instead of a run of its own. The run now
+stops ``core_clk`` in mid-frame for 1, 5, 12, 13, 257 and 10,000 lane cycles and runs it at 0.9 of the lane
+rate for 2 us, all with exact counts per lane. With ``LOCK_TIMEOUT`` at 1024 it then runs the core at 0.9
+of the lane rate for 3 us and 0.1% below it for 10 us, and every plane must fail with its interrupt, count
+exactly one episode per lane and come back after a re-enable. ``PLANE_STATUS[6:5]`` is watched during each
+slow phase and must read 0 after it. The bits of ``IRQ_STATUS[11:8]`` are cleared one at a time with
+``apb_irq`` checked against ``IRQ_ENABLE[11:8]``, and a write to one plane's ``OVERFLOWS`` must leave the
+other planes' counts. ``resets`` reads every ``OVERFLOWS`` after each reset and releases the core reset
+alone, and then all resets, with ``core_clk`` held off for 1 us. ``deskew`` also reads them before its core
+reset.
+
+Every count came out exact on the first run. The stops of 1 and 5 lane cycles counted nothing and failed no
+plane, every longer stop counted one episode per lane, and the lanes locked again within 455 to 608 core
+cycles. At 0.1% below the lane rate the last lane showed its overrun 7.1 us into the slow phase.
+
+``make bench-jitter`` runs ``workload`` and ``deskew`` with ``LLR_SYNC_JITTER``. The sign-off command defines
+a macro only for a whole bench (``defines`` of the design's bench or of an extra bench), and an extra bench
+counts for coverage and mutants but not in the bench check, and never with a parameter changed. The target
+builds the top bench with Verilator and the project's models, and its bad case sets the plane's
+``EB_DEPTH`` default to 6 in a copy of the plane's source. It raises Verilator's error limit, so that each run
+reaches its later reads after an earlier check has failed, and reports an overrun on a line of its own,
+from ``OVERFLOWS`` or from ``IRQ_STATUS[11:8]``.
+
+At depth 6 no plane comes up in either run. Every plane fails with its overrun bit set, and the bad case sees
+its finding::
+
+   bench-jitter: overrun in test=workload,seed=1, 1 reads, the first [11649.0 ns] ... workload: register 014
+   reads 00000f0f, expected 00000000
+
+At ``EB_DEPTH`` 10 both runs fail, though every ``OVERFLOWS`` register reads 0 and every frame comes back
+(release interval 1.2870). The planes count refused or gap frames and replay them::
+
+   [7489.0 ns] workload: register 054 reads 00000011, expected 00000000
+   [7501.0 ns] workload: register 058 reads 00000001, expected 00000000
+   [3365.0 ns] deskew first half: register 064 reads 00000033, expected 00000000
+
+That is 17 sequence errors and one replay on plane 1 in ``workload``, and errors on every plane in
+``deskew``, with ``CRC_ERRORS`` at 0. A frame refused for want of a frame buffer counts there, and the frames
+behind it are gaps until the replay. The specification allows a refusal with four live planes only when three
+planes write one bank, and its frame buffer margin already counts one cycle of synchronizer jitter, so either
+the margin or the RTL is short. The run stays as a miss (``bench_jitter`` in the pending list).
+
+Mutant 109
+~~~~~~~~~~
+
+A data frame of the expected number without the init acknowledge, sent into a handshake after the receive
+side is done, did not catch the mutant. The flag stuck at 1 makes such a frame count as if the plane were
+up, but a frame of the expected number is not an error either way, and it is not forwarded, since that
+decision does not use the flag. A gap does. ``planeloss`` now sends both into handshakes of plane 0 at the end
+of the run (``c2672af``), and the gap with the mutant on fails at the check of ``SEQ_ERRORS``::
+
+   [21929.0 ns] %Error: tb_llr_top.sv:462: Assertion failed in tb_llr_top.reg_expect: gap early in the
+   handshake: register 044 reads 00000060, expected 0000005f
+
+The block was first placed in the middle of the run, ahead of the section that stops ``tx_clk`` at each beat
+of a replayed frame. That section then failed at 18913 ns::
+
+   replay with tx_clk stopped: PLANE_STATUS bit 0 of planes 0001 not 1 within 4000 core cycles
+   (last 00007e1a, IRQ_STATUS 01)
+
+It fails in the same way without the new frames when the fail and re-enable cycle before it starts 17 or 29
+core cycles later, and passes at 0, 9 and 45. After the re-enable that follows the stop at beat 0, plane 0
+sends init frames that never come back as good. Both lanes show lock, every frame at the plane's receive link
+has a bad CRC, and the handshake times out. The specification expects a locked and aligned plane to pass
+good frames and the re-enabled handshake to end. We have not found whether the lanes are paired a word
+apart after the stop or the bench's channel, which repeats the last word while ``tx_clk`` stands, leaves a
+stream that no PHY would give. The block therefore stays at the end of the run, where the section keeps the
+timing it had.
+
+.. list-table:: Function runs, ``signoff run -j 4 --only lock,design,bench,coverage,mutants``
+   :header-rows: 1
+
+   * - Level, commit
+     - Bench
+     - Lines / branches
+     - All modules
+     - Control logic
+   * - ``llr_plane``, before (``46b86e1``)
+     - 12 of 12
+     - 100% / 100%
+     - 27 of 30
+     - 18 of 20
+   * - ``llr_plane``, ``c2672af``
+     - 12 of 12
+     - 100% / 100%
+     - 26 of 30
+     - 19 of 20
+   * - ``llr_top``, before (``92085ca``)
+     - 12 of 12
+     - 100% / 100%
+     - 28 of 30
+     - 18 of 20
+   * - ``llr_top``, ``c2672af``
+     - 12 of 12
+     - 100% / 100%
+     - 28 of 30
+     - 18 of 20
+
+The draw changed with the RTL. The plane's mutants check took 543 s and the top's 864 s. Survivors and why no
+test at the ports sees them:
+
+- Plane 4, a deskew buffer write when full, plane 10 and top 30, a lane reset synchronizer stage, top 25,
+  the ``llr_rx_buffer`` mode bit, top 100, stray close beats while failed or unaligned, top 102,
+  ``slot_marker`` against beat 0, and plane 108, an init taken while failed: the reasons of the mutant record
+  still hold, for the same places in a new draw.
+- Plane 21, lane 0's reset left out of its lock clear (``lane_reset | overrun``): a lane reset empties both
+  sides of the elastic buffer, so the silent-lane rule drops the lock 8 core cycles later, while no word of
+  the lane can reach the marker search. Only the cycle in which lock drops differs, and a status snapshot is
+  up to two rounds old.
+- Plane 23, the marker match stuck at 1 for the position while searching: the position is unused in the
+  search, and the first marker sets it to 0 with or without the mutant.
+
+Bench time
+~~~~~~~~~~
+
+The machine was loaded by other jobs throughout, so run times vary by about a third between runs of the same
+bench. The sum of the twelve runs as the sign-off command reports it (``rtl_simulation_s``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Runs in all
+     - ``coreclk``
+     - ``lap``
+   * - ``eda109b`` (apb and coreclk failing early)
+     - 27.6 s
+     - 0.6 s
+     - 11.0 s
+   * - ``c2672af``, plane run
+     - 38.4 s
+     - 5.9 s
+     - 10.8 s
+   * - ``c2672af``, top run
+     - 48.5 s
+     - 7.8 s
+     - 17.0 s
+   * - ``496ffab``, top bench check
+     - 32.1 s
+     - 4.2 s
+     - 9.6 s
+
+The top run at ``c2672af`` went over the 40 s of the design files, so ``496ffab`` dropped the 4 us stop,
+which the stops of 257 and 10,000 lane cycles bracket, and the 1.4 ns phase, whose lock and relock watch
+moved to the 2 us phase at 0.9 of the lane rate. It also cut the 0.1% slowdown from 14 us to 10 us. At
+``496ffab`` the top's bench check passes all twelve runs. The plane's bench check, coverage and mutants were
+not run again there, so the figures above are from ``c2672af``.
+
+Unchecked
+~~~~~~~~~
+
+- ``OVERFLOWS`` saturation. A count of 65,535 needs as many episodes, several milliseconds of simulated time.
+- Whether the ``planeloss`` failure above is in the RTL or in the bench's channel.

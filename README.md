@@ -31,7 +31,7 @@ Plane figures are from runs/14 (the plane that `make signoff` built from `8608ad
 whole `signoff run` (recorded) and the project's plane checks. Top and flat figures are from runs/15: the top
 built from `e748a32` with the ECO fix of `c06925b` (flow of `63e2a39`), its whole `signoff run` (recorded) and
 the project's checks in the same run. Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `92085ca` for the plane and `f5b8fe0` for the top.
+on commit `c2672af` at both levels.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -47,8 +47,8 @@ on commit `92085ca` for the plane and `f5b8fe0` for the top.
 | Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 59.2 ps | runs/14, runs/15 |
 | Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels | `92085ca`, `f5b8fe0` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 27/30 and 18/20 | `92085ca`, `f5b8fe0` |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels | `c2672af` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 26/30 and 19/20 | `c2672af` |
 | Cells | about 112,000 planned | plane 33,562 placed; top 64,748 placed | runs/14, runs/15 |
 
 ## What is closed and what is open
@@ -98,9 +98,17 @@ Open (each stands in `signoff/pending` unless said otherwise):
   the clock 40 ps after planes 2 and 3 (271 against 231 ps, share 255). Not in pending.
 - The 600 ps reset bound is split between the levels in the top's flow only (`reset_bound_split`); the
   plane's own SDC still allows 600 ps, where its path takes about 195 ps. Flat, the bound is met by 128.4 ps.
-- The top bench reads the `OVERFLOWS` registers at the end of every run, and its `coreclk` run needs their
-  counts, so every bench run fails on the current RTL, which does not have them yet (runs/16). Coverage and
-  mutants cannot be judged meanwhile. Not in pending.
+- A re-enable of plane 0 after `tx_clk` was stopped at beat 0 of a replayed frame (`planeloss`) can leave
+  the plane in its handshake until it fails, with both lanes locked and every frame reaching the receive
+  link with a bad CRC. The committed run passes, but the same section fails when it starts 17 or 29 core
+  cycles later, so it depends on where the stop falls (runs/16). Not in pending, since no committed run
+  fails.
+- `make bench-jitter` fails (`bench_jitter`). With `LLR_SYNC_JITTER`, `workload` and `deskew` keep every
+  `OVERFLOWS` register at 0 and deliver every frame, but the planes count refused or gap frames in
+  `SEQ_ERRORS` and replay them, which the specification's frame buffer margin does not allow with four live
+  planes (runs/16).
+- `OVERFLOWS` saturation is not tested. A count of 65,535 needs as many core clock stops, several
+  milliseconds of simulated time, far beyond the bench's 40 s. Not in pending.
 - `make signoff` has not run as one command on the current flow: runs/15 ran its steps without the clean
   step and reused runs/14's plane, and its top ECO ran twice (the first stopped on RSZ-0089). Not in pending.
 
@@ -129,8 +137,9 @@ Test command (this is what CI runs):
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the pair bench's long runs
-with their bad case, the plane through global placement with its floorplan check, the bad cases of the
-project's own checks, and `signoff run --early` on the plane's placed database and the top's synthesized netlist.
+and the top bench's jitter runs with their bad cases, the plane through global placement with its floorplan
+check, the bad cases of the project's own checks, and `signoff run --early` on the plane's placed database
+and the top's synthesized netlist.
 
 Other targets:
 
@@ -152,6 +161,7 @@ Other targets:
 | `make output-stages` | the register and the cells behind each host and APB output of the top's synthesized netlist (`make output-stages-bad-case` must see it fail on `tests/cases/output_stages_no_driver`) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | sign-off's lock, design and bench checks at both levels |
+| `make bench-jitter` | the top bench's `workload` and `deskew` runs with `LLR_SYNC_JITTER` defined, which sign-off cannot define for single runs (`make bench-jitter-bad-case` must see them fail with the plane's `EB_DEPTH` at 6, `tests/cases/bench_jitter_depth6`) |
 | `make pair-long` | the pair bench's `pair_lap` and `pair_outage` runs, too long for sign-off, on the RTL with the SRAM and clock-gate models of `tb/models` (`make pair-long-bad-case` must see them fail on `tests/cases/pair_long_bad`) |
 
 `build/` holds every result. A stage reruns when the content of its inputs changes. A miss of a project
