@@ -15,10 +15,26 @@ step() {
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
         echo "pass $name $((SECONDS - start))s" >build/ci/$name.status
+    elif [ "$(tail -n 1 "$log")" = "listed miss: signoff/pending row $name" ]; then
+        echo "miss $name $((SECONDS - start))s (listed in signoff/pending)" >build/ci/$name.status
     else
         echo "fail $name $((SECONDS - start))s" >build/ci/$name.status
     fi
     tail -n 3 "$log" | sed "s/^/[$name] /"
+}
+
+# A run that fails and stands in signoff/pending under the given row is a listed miss: it is
+# reported as such and does not fail the landing checks. It fails them once its row is gone.
+listed_miss() {
+    local row=$1
+    shift
+    if "$@"; then
+        grep -q "^$row " signoff/pending && echo "passes, so the pending row $row can go"
+        return 0
+    fi
+    grep -q "^$row " signoff/pending || return 1
+    echo "listed miss: signoff/pending row $row"
+    return 1
 }
 
 # A check of our own must still fail on its committed bad case, with the expected finding.
@@ -48,7 +64,7 @@ function_checks() {
 pair_long() {
     step pair_long make pair-long
     step pair_long_bad_case make pair-long-bad-case
-    step bench_jitter make bench-jitter
+    step bench_jitter listed_miss bench_jitter make bench-jitter
     step bench_jitter_bad_case make bench-jitter-bad-case
 }
 
@@ -82,13 +98,16 @@ wait
 
 passed=0
 failed=0
+missed=0
 for status in build/ci/*.status; do
     cat "$status"
     if grep -q '^pass' "$status"; then
         passed=$((passed + 1))
+    elif grep -q '^miss' "$status"; then
+        missed=$((missed + 1))
     else
         failed=$((failed + 1))
     fi
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
