@@ -248,3 +248,97 @@ Unchecked
 
 - ``OVERFLOWS`` saturation. A count of 65,535 needs as many episodes, several milliseconds of simulated time.
 - Whether the ``planeloss`` failure above is in the RTL or in the bench's channel.
+
+The planeloss failure after a tx_clk stop
+-----------------------------------------
+
+The top bench takes ``+replay_stop_shift=N``, which starts the section that stops ``tx_clk`` at each beat of a
+replayed frame N core cycles later. It is 0 by default, so the sign-off runs are unchanged. We built the bench
+with Verilator from the design's files and ``tb/models``, as ``make bench-jitter`` does but without
+``LLR_SYNC_JITTER``, and ran ``planeloss`` (seed 4) at every shift from 0 to 50. The sign-off command, with the
+default set to 48 for that run only, gives the same failure at the same time::
+
+   fail run/test=planeloss,seed=4: %Error: tb_llr_top.sv:568: Assertion failed in tb_llr_top.wait_status:
+   replay with tx_clk stopped: PLANE_STATUS bit 0 of planes 0001 not 1 within 4000 core cycles
+   (last 0000431a, IRQ_STATUS 01)
+
+.. list-table:: ``planeloss`` against the shift
+   :header-rows: 1
+
+   * - Shift (core cycles)
+     - Result
+   * - 0 to 32
+     - pass
+   * - 33 to 47
+     - the stop at beat 1, 2 or 3 fails, 19121 ns, status ``a51a``, ``a61a`` or ``a71a``
+   * - 48 to 50
+     - the stop at beat 0 fails, 18149 ns, status ``431a``
+
+The shifts of 17 and 29 in the earlier note were taken with the early data frames in the middle of the run,
+so they map to other shifts here.
+
+Cause
+~~~~~
+
+While ``tx_clk`` stands, the channel writes no word, but its lane clocks run on and each edge shows the word
+at the same place in its queue again. Each receive lane therefore gets one word repeated for the length of the
+stop, and the stream then goes on with nothing lost. The lock's slot counter runs over the copies, so after
+the stop every marker arrives off its slot by the number of copies modulo 257. The lock rule of the
+specification (section Lanes and alignment markers) keeps lock until three markers in a row are missed, and
+deskew and frame alignment follow the slot meanwhile, so every frame is framed off by that amount and fails its
+CRC. The table follows shift 48, with times in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 13993.0
+     - ``tx_clk`` of plane 0 stops, slot counters of lanes 0 and 1 at 4 and 2
+   * - 14017.1
+     - forced failure
+   * - 14301.7
+     - ``tx_clk`` runs again after 256 lane cycles. Lane 0 showed ``5412345893617680`` and lane 1
+       ``78ad0c95b9976623`` 256 times each, the counters are at 3 and 1, and one marker is missed.
+   * - 14345.1
+     - re-enable with both lock bits set, and the handshake starts at 14371.4
+   * - 14302 to 14917
+     - all 128 frames at ``u_rx.u_link`` fail their CRC. The real marker is in both halves of the beat at
+       14610.4, one beat ahead of the slot at 14611.4.
+   * - 14917.3
+     - third missed marker, lane 0 loses lock and lane 1 at 14919.1
+   * - 15337.0
+     - plane 0 fails, 1026 core cycles into its handshake
+   * - 15539.4
+     - both lanes locked and aligned, and all 539 later frames pass their CRC
+
+The two lanes gain the same number of copies, so they stay paired on the same word, and the transmit side puts
+each marker on both lanes in the same ``tx_clk`` cycle, 257 words apart outside the stop (13976.4, 14594.5 and
+14904.2 ns). Neither pairing nor the beat split is at fault. The shift only moves where the slot counter
+stands when ``tx_clk`` restarts. At shift 0 the stop lasts 443 lane cycles, two markers are missed inside it,
+the third comes 60 ns after the handshake starts, and the plane is up 685 core cycles into the handshake. At
+shift 48 two whole marker periods of misses remain after the restart, and with the relock the handshake would
+need about 1,290 core cycles against the bound of 1024.
+
+Classification and fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+We take it as a bench artefact. The RTL follows the lock rule and the handshake bound as specified. The lane
+clock is recovered from the lane's data (Eltanin-LLR integration notes, section Clocks), so a receiver whose far
+transmitter has stopped has no word clock that carries data, and no PHY repeats one data word at the word
+rate and then resumes the stream without a slip of its own. The lane clocks in the channel should stop with
+``tx_clk``, in whole periods, as the ``pause`` input of the plane clocks already does. The lanes then go
+silent, lose lock within a few core cycles by the silent-lane rule, and lock on the real markers after
+the restart, before ``recover_plane`` re-enables.
+
+A PHY that delivers other words while its CDR is out of lock would leave a slip of its own, and the lock bits
+could then stay set for up to two marker periods of bad frames. ``recover_plane`` re-enables as soon as both
+bits are set, so a bench that models such a PHY must wait for a lock taken after the restart.
+
+Unchecked
+~~~~~~~~~
+
+- The channel change itself, and ``planeloss`` and ``failover``, the runs that stop ``tx_clk``, with it.
+- With the wait placed before the handshake error block instead, shifts of 9 to 12 and 43 to 50 fail the
+  early data frame check (``data frame early in the handshake: register 044 reads 00000080, expected
+  00000070``). We have not looked into it.

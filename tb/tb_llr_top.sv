@@ -19,6 +19,7 @@ module tb_llr_top;
   int unsigned seed = 1;
   real         core_period_ns = 0.94118;
   real         watchdog_ns = 100000.0;
+  int          replay_stop_shift = 0;  // core cycles before the replay stops of planeloss
 
   // CLOCKS AND RESETS
   logic       core_clk = 1'b0;
@@ -1062,6 +1063,7 @@ module tb_llr_top;
     // tx_clk stopped at each beat of a replayed frame, then a forced failure. The drain reuses the replay
     // memory's read register, so a replay beat held in the stalled pipeline must not leave later in a frame
     // with a good CRC.
+    wait_cycles(replay_stop_shift);
     for (int beat = 0; beat < 4; beat++) begin
       inject(0, INJECT_FLIP, MATCH_DATA, 1, 64'h0000_0000_0002_0000, 64'h0);
       wait_rewind(0, "replay with tx_clk stopped");
@@ -2157,6 +2159,7 @@ module tb_llr_top;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("replay_stop_shift=%d", replay_stop_shift));
     case (test_name)
       "workload": run_workload();
       "deskew": run_deskew();
