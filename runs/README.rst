@@ -374,14 +374,26 @@ One row for each run that decided something; the record beside it gives the caus
    * - 16-overflow-bench
      - both
      - function checks: plane mutants 27/30 and 18/20 with the pair bench (``963ba4e``); bench FAIL, 0 of
-       12 runs, until the RTL has ``OVERFLOWS`` (``f02862c``)
+       12 runs, until the RTL has ``OVERFLOWS`` (``f02862c``); with it, 12 of 12 at both levels, mutants
+       plane 26/30 and 19/20, top 28/30 and 18/20 (``c2672af``)
      - 
      - 
      - 
      - 
      - 
      - 
-     - ``963ba4e``, ``f02862c``
+     - ``963ba4e``, ``f02862c``, ``c2672af``
+   * - 17-overrun-plane-and-top-trials
+     - both
+     - plane of the overrun RTL to GDS and views, whole sign-off run (physical checks pass, not recorded);
+       top on runs/14's plane to its ECO: trunk, reset split, register tree trials
+     - +6.5 (plane)
+     - 0 (plane)
+     - +4.0 (plane, FF)
+     - 0
+     - 0
+     - 27,224 synthesized (plane)
+     - ``6d06a41``, ``d1d7f52``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

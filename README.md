@@ -15,102 +15,113 @@ colours, the top's own units; hatched, the northeast notch kept for the manageme
 are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
 runs/llr_top_r14.png.
 
-**Status: the plane is signed off; the top of the same RTL is routed clean and misses sign-off on one setup
-endpoint and one slew pin, so the block is not ready for hand-off.** runs/15 ran the steps of `make signoff`
-on `e748a32` and `63e2a39`, with the plane's build of runs/14 (SIGNOFF PASS, 27 checks, recorded). The top
-went through global route with no overflow, detailed route with no violation and its ECO with no route
-violation, and `make views` wrote the hand-off views of both levels. The top's whole sign-off run is recorded
-and ends in SIGNOFF FAIL: open on `host_tx_ready` (-13.0 ps at SS) and on 391.5 ps of slew at one ECO buffer's
-input at SS, and failed on two pending rows that no longer fail. Every project check passes on this top,
-flat timing and the flat clock report included. The last top signed off (SIGNOFF PASS, 29 checks) is runs/12's,
-of the RTL before the lap bound.
+**Status: not signed off. Both levels' RTL changed after runs/15, for the review's faults, and neither level
+of the current RTL has been through a whole `make signoff`.** The host transmit path now drives
+`host_tx_ready` from a register (`5692b93`), and the receive lanes drop words and report an overrun when
+`core_clk` stops or runs slow (`cd1d888`). runs/17 built the plane of this RTL to GDS and views: every physical
+check of its sign-off run passes (setup +6.5 ps, hold +4.0 ps, 24 Gray buses in the block), and the run fails
+only where its clone predates the bench's updated `apb` probe and where the recorded figures changed. The top
+was taken through its ECO on runs/14's plane, to try the new clock trunk (plane pins 247.6 to 252.5 ps at SS,
+against 231.1 to 271.4 ps in runs/15), the reset bound split and the ECO's second round. Its register tree
+showed a tail of late leaves above the planes (93.6 ps of skew after routing), whose causes the clock flow now
+cuts. The last signed-off top (SIGNOFF PASS, 29 checks) is runs/12's, of the RTL before the lap bound.
 
 ## Targets and results
 
-Plane figures are from runs/14 (the plane that `make signoff` built from `8608adf`, which runs/15 reused), its
-whole `signoff run` (recorded) and the project's plane checks. Top and flat figures are from runs/15: the top
-built from `e748a32` with the ECO fix of `c06925b` (flow of `63e2a39`), its whole `signoff run` (recorded) and
-the project's checks in the same run. Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `c2672af` at both levels.
+Plane figures are from runs/17, the plane of the current RTL built on `6d06a41` and its whole `signoff run`
+(not recorded, since the run was not a whole `make signoff`), unless they name runs/14, the last plane signed
+off and recorded (the RTL before the overrun rule). Top and flat figures are from runs/15, the top of the RTL
+before the registered `host_tx_ready` and the overrun rule, built from `e748a32` with the ECO fix of `c06925b`,
+and the project's checks in the same run; the plane pin figures are from runs/17's trial top. Function figures
+are from `signoff run --only lock,design,bench,coverage,mutants` on commit `c2672af` at both levels.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
-| Setup / hold, plane, func and scan | met at SS / FF | +2.6 ps / +5.9 ps (sign-off, extracted) | runs/14 |
+| Setup / hold, plane, func and scan | met at SS / FF | +6.5 ps / +4.0 ps (sign-off, extracted); runs/14: +2.6 / +5.9 ps | runs/17 |
 | Setup / hold, top | met at SS / FF | -13.0 ps (miss, `host_tx_ready`) / +5.9 ps; scan +221.7 ps | runs/15 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 39.6 ps; top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/14, runs/15 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 311.8 ps; top registers 556.9 ps; plane pins 231.1 to 271.4 ps (share 255); flat 585.0 ps | runs/14, runs/15 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 158.3 / 19.8 ps (lane), 84.9 / 2.3 ps (tx); flat: 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/14, runs/15 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 24 buses in the design since the receive overrun rule (see the specification, section Clocks); runs/15 measured the 16 of the earlier RTL, flat, and all passed | runs/15 |
-| SLVT share | at most 32% of cells | plane 3.96%, utilization 62.2%; top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/14, runs/15 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 47.2 ps (runs/17); top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/17, runs/15 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 304.3 ps (runs/17); top registers 556.9 ps; plane pins 231.1 to 271.4 ps in runs/15 and 247.6 to 252.5 ps on runs/17's trial top (share 255); flat 585.0 ps | runs/15, runs/17 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 164.1 / 19.0 ps (lane), 98.9 / 2.7 ps (tx); flat (runs/15): 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/17, runs/15 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | 24 buses in the design since the receive overrun rule (see the specification, section Clocks); the plane alone has its 6, worst 24.5 ps skew and 108.3 ps delay at SS; runs/15 measured the 16 of the earlier RTL, flat, and all passed | runs/17, runs/15 |
+| SLVT share | at most 32% of cells | plane 3.78%, utilization 65.5% (runs/17); top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/17, runs/15 |
 | Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.90% / 0.46%; top 1.34% / 1.20% (VDD / VSS); sum 2.24% / 1.66% | runs/15 |
 | Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 59.2 ps | runs/14, runs/15 |
 | Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
 | Coverage, lines / branches | 90% | 100% / 100% at both levels | `c2672af` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 26/30 and 19/20 | `c2672af` |
-| Cells | about 112,000 planned | plane 33,562 placed; top 64,748 placed | runs/14, runs/15 |
+| Cells | about 112,000 planned | plane 27,224 synthesized (runs/17); top 64,748 placed (runs/15) | runs/15, runs/17 |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- Specification, interface, design review and integration notes; full-size RTL with the lap bound; the
-  top-level bench, the two-block bench with its long runs, and the protocol models, with 100% line and branch
-  coverage at both levels in CI.
+- Specification, interface, design review and integration notes; full-size RTL with the lap bound, the
+  registered `host_tx_ready` and the receive overrun rule; the top-level bench, the two-block bench with its
+  long runs, the lane-level overrun bench and the protocol models, with 100% line and branch coverage at both
+  levels in CI.
 - The lap bound (RTL `4065262`): host tags stall by quarter while a frame of the next quarter is held anywhere
   in the block, and a plane that is not live and holds such a frame is recalled. `pair_lap` and `pair_outage`
   pass (`make pair-long`, CI), the top bench's `lap` run checks the stall against its own count of held frames
   per quarter, and `make -C model lap` passes with the same rule in the message model.
-- `make -C model mutants` passes again: variant `stale_replay` now runs in a configuration of its own
+- `make -C model mutants` passes: variant `stale_replay` runs in a configuration of its own
   (`make -C model stale`), where the lap bound falls one tag short (see the specification, section Protocol
   models). In the lap run the variant survives, and by the model's rules it would at the RTL's sizes too,
   since the lap bound alone keeps the stale frame out while the reorder buffer is at most a quarter of the
   tag space. No run covers the RTL's sizes.
-- Scan chains at both levels with the shift simulation; the four-state reset simulation (RTL and both
-  netlists of runs/12 pass).
-- The plane of the current RTL to GDS by `make signoff` (runs/14): its whole sign-off run ends in SIGNOFF PASS
-  and is recorded in runs/signoff.csv. Its flow has SLVT clock trees with a buffer at each clock pin and wide leaves split, detailed
-  route with no violation, a Vt-swap ECO stage on the routed database, fill, GDS, and LEF and Liberty views
-  written one corner a session from an SDC without drivers.
-- The top of the current RTL to GDS and views (runs/15): die 356 um high, global route with no overflow,
-  detailed route and ECO route with no violation, the top's register tree with its wide leaf parents split
-  and a BUFx12 as the delay chain's last buffer, and the ECO with Vt swaps, a sizing step for setup, slew
-  repair, constant port drivers beside their pins, and a fallback to the swaps alone if its route stays dirty.
-  Its whole sign-off run is recorded in runs/signoff.csv.
-- Project scripts for flat timing, Gray buses, clock reports, SLVT share and utilization, and the IR sum, each
-  seen to fail on its bad case. All of them, with scan shift and four-state, pass on runs/15's top.
-  `make signoff` runs the plane's sign-off and checks beside the top's build and stops when the plane's views fail.
+- `host_tx_ready` from a register and its output inverter, with a skid register as the second frame entry
+  (`5692b93`); the release interval stays 1.2842. `make output-stages` lists the register and the cells
+  behind every host and APB output of the synthesized top, and the interface document gives the reason for
+  each output with logic after its register.
+- The receive overrun rule (`cd1d888`, reviewed first, design review rows 20 to 30): `EB_DEPTH` 10, words
+  dropped while the writer's view is full, one event per episode through a request and acknowledge handshake
+  that holds the lane's lock clear, `OVERFLOWS`, `IRQ_STATUS[11:8]` and `PLANE_STATUS[6:5]`. The top bench's
+  `coreclk` run stops and slows `core_clk` with exact counts, and `make lane-overrun` checks one lane with and
+  without synchronizer jitter; its bad case at depth 6 fails. The read pointers' synchronizers are real, so
+  the block has 24 Gray buses (the plane alone lists its 6 in runs/17).
+- Mutant plane 109 is caught by an early data frame and a gap sent into a handshake (`planeloss`); the plane's
+  draw also runs the two-block bench.
+- The plane of the current RTL to GDS and views (runs/17): every physical check of its sign-off run passes.
+- The clock trunk gives each plane branch its own buffer chain (`6954133`): the plane pins of runs/17's trial
+  top fall within 4.9 ps at SS (247.6 to 252.5 ps, share 255).
+- The reset bound is split in the SDC of both levels (`1d3dccf`): 230 ps in the plane, met by 41.9 ps in
+  runs/17's plane, and 370 ps from the port to the plane pins, met by 20.9 ps on runs/17's trial top after
+  detailed route.
+- The ECO repairs slew and capacitance on the extracted parasitics, and a second round on its own extraction
+  mends what its route leaves (`d1d7f52`).
+- Hand-off views (`make views`): a standalone SDC per level and mode written from the final database, its
+  comparison with the committed constraints, each level timed from its views alone, and the pin order as CSV
+  with the plane's lane pins checked against the PHY order (`make views-check`). All but the views' timing
+  passed on runs/15's databases, where the plane's netlist lacks the four new status ports.
+- Flat timing lists the worst endpoint of each side for every group that differs by more than 5 ps from the
+  hierarchical result.
+- Scan chains at both levels with the shift simulation; the four-state reset simulation.
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- Top setup at SS (`llr_top:slack`): -13.0 ps on `host_tx_ready` from `g_txq[1].u_txq.sending`, whose clock
-  arrives about 20 ps after the register mean that the port budget refers to. Every cell on the path is SLVT,
-  and the ECO's sizing step sized two of them. Flat timing, which takes the mean of every `core_clk` register,
-  planes' included, passes it at +3.0 ps. The RTL of `5692b93` drives the port from a register and its
-  output inverter; it has been synthesized but not yet placed or routed.
-- Top slew at SS (`llr_top:electrical`): 391.5 ps at `wire15426/A` on `entry_frame[519]`, ahead of a buffer
-  that the ECO's wire-length repair added on the placement estimate.
-- The sign-off run also fails on the pending rows `llr_top:clocks` and `llr_top:record`, which it found no
-  longer failing. They are removed at this commit, so the next run will not fail on them.
-- Flat `core_clk` skew passes by 0.4 ps at FF (99.6 ps against 100). The last trunk buffer drives both plane
-  branch buffers, about 75 um each way, and `clkbuf_planes_0` sees a 181 ps edge at SS, so planes 0 and 1 get
-  the clock 40 ps after planes 2 and 3 (271 against 231 ps, share 255). Not in pending.
-- The 600 ps reset bound is split between the levels in the top's flow only (`reset_bound_split`); the
-  plane's own SDC still allows 600 ps, where its path takes about 195 ps. Flat, the bound is met by 128.4 ps.
-- A re-enable of plane 0 after `tx_clk` was stopped at beat 0 of a replayed frame (`planeloss`) can leave
-  the plane in its handshake until it fails, with both lanes locked and every frame reaching the receive
-  link with a bad CRC. The committed run passes, but the same section fails when it starts 17 or 29 core
-  cycles later, so it depends on where the stop falls (runs/16). Not in pending, since no committed run
-  fails.
+- No whole `make signoff` of the current RTL. The closing run must build both levels from a clean checkout on
+  the committed files. Not in pending.
+- The top's register tree: on runs/17's trial top its registers spread 93.6 ps at SS after routing, with a tail
+  of late leaves in the strip above the planes. The branch cut now also takes nets with a dummy load or a
+  clock gate (`4f44dec`), and repeats until every part is within 40 um; the effect at global route is in
+  runs/17. Flat `core_clk` skew must keep 10 ps below its 100 ps limit at every corner. Not in pending.
+- `llr_top:slack` and `llr_top:electrical` still stand for runs/15's top (-13.0 ps on `host_tx_ready` at SS,
+  and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
+  been signed off.
+- `reset_bound_split` stands until the closing run's sign-off passes with the split.
 - `make bench-jitter` fails (`bench_jitter`). With `LLR_SYNC_JITTER`, `workload` and `deskew` keep every
   `OVERFLOWS` register at 0 and deliver every frame, but the planes count refused or gap frames in
   `SEQ_ERRORS` and replay them, which the specification's frame buffer margin does not allow with four live
-  planes (runs/16).
-- `OVERFLOWS` saturation is not tested. A count of 65,535 needs as many core clock stops, several
-  milliseconds of simulated time, far beyond the bench's 40 s. Not in pending.
-- `make signoff` has not run as one command on the current flow: runs/15 ran its steps without the clean
-  step and reused runs/14's plane, and its top ECO ran twice (the first stopped on RSZ-0089). Not in pending.
+  planes (runs/16). CI reports it as a listed miss.
+- The bench's lane channel repeats the last word while `tx_clk` is stopped, which no PHY can do: with
+  `+replay_stop_shift` of 33 to 50 core cycles, `planeloss` fails because the repeated words shift both lanes'
+  marker slots by one and the re-enabled handshake runs out before the third missed marker drops lock
+  (runs/16). The channel should stop the lane clocks with `tx_clk`. The committed run passes. Not in pending.
+- `OVERFLOWS` saturation is not tested. A count of 65,535 needs as many episodes, several milliseconds of
+  simulated time, far beyond the bench's 40 s. Not in pending.
+- Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
+  databases in runs/17; the closing run's table needs its own. Not in pending.
 
 ## RTL freeze
 
@@ -123,7 +134,10 @@ of the load enables, runs/08), a copy of the read select for each 32-bit port sl
 bound adds the top unit `llr_lap_guard` and the plane output `sts_ack_count[7:0]`. The unit was then recast in
 generate loops (`f5b8fe0`), since the four-state simulation's Icarus could not elaborate its loop indices; a
 Yosys equivalence proof holds it to the earlier form. The host transmit path then took a registered
-`host_tx_ready` and a skid register (`5692b93`, for the 13.0 ps setup miss of `host_tx_ready` at SS, runs/15).
+`host_tx_ready` and a skid register (`5692b93`, for the 13.0 ps setup miss of `host_tx_ready` at SS, runs/15),
+and the receive lanes the overrun rule (`cd1d888`, for the review's failing case of a stopped or slow
+`core_clk`, design review rows 20 to 30), which adds the plane outputs `sts_overflow[1:0]` and
+`sts_overrun[1:0]`.
 
 ## Using the repository
 
