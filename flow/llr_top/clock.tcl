@@ -128,7 +128,12 @@ proc tree_depths {} {
 proc split_wide_branches {master max_span} {
   set block [flow_block]
   set added 0
-  foreach {name depth} [lsort -integer -decreasing -stride 2 -index 1 [tree_depths]] {
+  # A cut at the widest gap can take a lone far leaf and leave the rest as wide as before, so a
+  # cut net and its new buffer are looked at again until every part is within max_span.
+  set queue [dict keys [lsort -integer -decreasing -stride 2 -index 1 [tree_depths]]]
+  while {[llength $queue] && $added < 64} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     set inst [$block findInst $name]
     if {[drives_registers [[$inst findITerm Y] getNet]]} {
       continue
@@ -150,12 +155,14 @@ proc split_wide_branches {master max_span} {
     if {0 in $leaves} {
       continue
     }
-    set split [split_clock_net $inst $sinks $master $max_span "${name}_branch$added"]
+    set new_name "clkbuf_cut_$added"
+    set split [split_clock_net $inst $sinks $master $max_span $new_name]
     if {![llength $split]} {
       continue
     }
     puts [format "FLOW branch %s spans %.1f by %.1f um: %d of %d sinks to %s at %.1f %.1f" $name {*}$split]
     incr added
+    lappend queue $name $new_name
   }
   return $added
 }
