@@ -113,7 +113,10 @@ level-4 net of 96 um whole, because one of its sinks was a dummy load of the tre
 buffer: ``4f44dec`` leaves dummy loads on the net and counts clock gates as leaves. Second, a cut at the
 widest gap often takes a single far leaf: ``clkbuf_4_9_0_core_clk_regs`` kept 11 leaves over 75 um above
 planes 1 and 2 and gave them 65 ps, and its leaf ``clkbuf_leaf_121`` another 75 ps, against about 35 ps a
-level elsewhere. Cut nets and their new buffers are now looked at again until every part is within 40 um.
+level elsewhere. Cut nets and their new buffers are now looked at again until every part is within 40 um
+(``9d19b69``). Only the repeated cut shows at global route, where the dummy-load fix alone did not move the
+tail: the latest registers come 18 ps earlier, and the global route of that trial ends with no overflow, setup
+at -3.2 ps on one endpoint and hold at +11.4 ps at FF.
 
 .. list-table:: Trials on this top's placed database, ``core_clk`` registers at SS (ps)
    :header-rows: 1
@@ -127,9 +130,9 @@ level elsewhere. Cut nets and their new buffers are now looked at again until ev
    * - dummy loads and gates counted (``4f44dec``)
      - 80.0
      - 101.7
-   * - and the cut repeated
+   * - and the cut repeated (``9d19b69``)
      - 79.8
-     - 
+     - 83.2 (FF 72.0)
    * - cut buffer halfway to the driver (not kept)
      - 81.0
      - 
