@@ -107,7 +107,7 @@ proc tree_depths {} {
     foreach net $nets {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf)_} [$inst getName]]
+        if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]
             || [dict exists $depths [$inst getName]]} {
           continue
         }
@@ -167,6 +167,90 @@ proc split_wide_branches {master max_span} {
   return $added
 }
 
+# FAR DRIVERS
+# The tree builder's wire repair can leave a buffer far from the sinks that it drives: at the top
+# of the current RTL, wire5900 drove 13 leaves in a cluster 25 by 19 um some 60 um away, and
+# their registers came 60 ps after the register mean. A clock buffer whose sinks' centre lies
+# more than max_distance um away moves to that centre, where its input is one load. Returns the
+# count of moved buffers.
+proc move_far_drivers {max_distance} {
+  set block [flow_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach {name depth} [tree_depths] {
+    set inst [$block findInst $name]
+    if {[$inst isFixed]} {
+      continue
+    }
+    set sinks [clock_net_sinks $inst]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($x - $inst_x / double($dbu)) + abs($y - $inst_y / double($dbu))}]
+    if {$distance <= $max_distance} {
+      continue
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "FLOW clock buffer %s moved %.1f um to the centre of its %d sinks" $name $distance [llength $sinks]]
+    incr moved
+  }
+  return $moved
+}
+
+# EARLY LEAVES
+# The tree builder balances the trees behind clock gates against the free tree only coarsely:
+# on the placed top of the current RTL, the leaves of the host entries' and the receive
+# buffers' gates came up to 49 ps before the register mean, a third of the register skew.
+# Each leaf, the cell that drives registers, whose registers come more than margin ps before
+# the mean of all registers gets a chain of delay buffers at its input, one for each step
+# (ps) it is early. Returns the count of buffers.
+proc delay_early_leaves {master step margin} {
+  set block [flow_block]
+  estimate_parasitics -placement
+  worst_slack -max
+  set leaves {}
+  set all {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {[catch {pin_clock_latency [get_full_name $pin] core_clk SS} latency]} {
+      continue
+    }
+    lappend all $latency
+    dict lappend leaves [[$driver getInst] getName] $latency
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set added 0
+  dict for {name latencies} $leaves {
+    set early [expr {$mean - [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set count [expr {int(($early - $margin) / $step + 0.5)}]
+    if {$early <= $margin || $count < 1} {
+      continue
+    }
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]]
+    lassign [$leaf getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set k 0} {$k < $count} {incr k} {
+      insert_clock_buffer [$input getNet] [list $input] $master clkbuf_early_$added \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      incr added
+    }
+    puts [format "FLOW leaf %s %.1f ps early: %d delay buffers" $name $early $count]
+  }
+  return $added
+}
+
 # CLOCK TREES
 if {$::env(CTS_STEP) eq "tree"} {
   flow_begin 4_1_cts
@@ -205,6 +289,9 @@ if {$::env(CTS_STEP) eq "tree"} {
   # split as in the plane.
   split_wide_leaves $buffer 45.0
   puts "FLOW [split_wide_branches $buffer 40.0] branch buffers"
+  puts "FLOW [move_far_drivers 30.0] clock buffers moved"
+  detailed_placement
+  puts "FLOW [delay_early_leaves [kit_cell BUFx2 SLVT] 15.0 20.0] delay buffers at early leaves"
   attach_macro_clocks $srams $buffer 2
   buffer_clock_ports $buffer
   set root [[[$block findInst clkbuf_port_core_clk] findITerm Y] getNet]
