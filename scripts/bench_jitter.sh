@@ -61,16 +61,8 @@ if [ -n "$case_dir" ]; then
 fi
 
 # BUILD
-start=$SECONDS
-verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -DLLR_SYNC_JITTER \
-    --top-module tb_llr_top --Mdir "$out/obj" -o tb_llr_top "${models[@]}" "${sources[@]}" \
-    >"$out/build.log" 2>&1 || {
-    tail -n 20 "$out/build.log"
-    fail "the top bench does not build; see $out/build.log"
-}
-bench=$out/obj/tb_llr_top
-[ -x "$bench" ] || fail "the build left no $bench"
-echo "bench-jitter: built in $((SECONDS - start)) s"
+source scripts/bench_runs.sh
+build_bench bench-jitter tb_llr_top "$out" -DLLR_SYNC_JITTER "${models[@]}" "${sources[@]}"
 
 # SIMULATION
 # Each run ends by reading every OVERFLOWS register, and fails on a count that is not 0. The error limit is
@@ -86,19 +78,7 @@ for entry in "${runs[@]}"; do
     timeout "$limit" "$bench" +verilator+error+limit+1000 "${words[@]}" "+period_ns=$period" >"$log" 2>&1 || status=$?
     seconds=$((SECONDS - start))
 
-    last=$(grep -v -E '^\s*$|^- (Verilator|S i m u l a t i o n|.*: Verilog \$finish)' "$log" | tail -n 1 || true)
-    reason=""
-    if [ "$status" -eq 124 ]; then
-        reason="no verdict within $limit s"
-    elif grep -q "BENCH FAIL" "$log"; then
-        reason=$(grep -m 1 "BENCH FAIL" "$log")
-    elif grep -q -E '%(Error|Fatal)|Assertion failed' "$log"; then
-        reason="$(grep -c -E '%(Error|Fatal)|Assertion failed' "$log") errors, the first $(grep -m 1 -E '%(Error|Fatal)|Assertion failed' "$log")"
-    elif [ "$status" -ne 0 ]; then
-        reason="the bench exited with $status"
-    elif [ "$last" != "BENCH PASS" ]; then
-        reason="the last line is '$last', not BENCH PASS"
-    fi
+    reason=$(run_verdict "$log" "$status" "$limit")
 
     if [ -z "$reason" ]; then
         echo "bench-jitter: PASS $name in $seconds s"

@@ -58,16 +58,8 @@ done
 
 # BUILD
 # Verilator skips its work when no source has changed, so the bad case reuses the build.
-start=$SECONDS
-verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal \
-    --top-module tb_llr_pair --Mdir "$out/obj" -o tb_llr_pair "${models[@]}" "${sources[@]}" \
-    >"$out/build.log" 2>&1 || {
-    tail -n 20 "$out/build.log"
-    fail "the pair bench does not build; see $out/build.log"
-}
-bench=$out/obj/tb_llr_pair
-[ -x "$bench" ] || fail "the build left no $bench"
-echo "pair-long: built in $((SECONDS - start)) s"
+source scripts/bench_runs.sh
+build_bench pair-long tb_llr_pair "$out" "${models[@]}" "${sources[@]}"
 
 # SIMULATION
 failed=0
@@ -81,20 +73,7 @@ for entry in "${runs[@]}"; do
     timeout "$limit" "$bench" "${words[@]}" "${extra[@]}" "+period_ns=$period" >"$log" 2>&1 || status=$?
     seconds=$((SECONDS - start))
 
-    # Verilator's own lines after $finish are left out of the last line.
-    last=$(grep -v -E '^\s*$|^- (Verilator|S i m u l a t i o n|.*: Verilog \$finish)' "$log" | tail -n 1 || true)
-    reason=""
-    if [ "$status" -eq 124 ]; then
-        reason="no verdict within $limit s"
-    elif grep -q "BENCH FAIL" "$log"; then
-        reason=$(grep -m 1 "BENCH FAIL" "$log")
-    elif grep -q -E '%(Error|Fatal)|Assertion failed' "$log"; then
-        reason=$(grep -m 1 -E '%(Error|Fatal)|Assertion failed' "$log")
-    elif [ "$status" -ne 0 ]; then
-        reason="the bench exited with $status"
-    elif [ "$last" != "BENCH PASS" ]; then
-        reason="the last line is '$last', not BENCH PASS"
-    fi
+    reason=$(run_verdict "$log" "$status" "$limit")
 
     if [ -z "$reason" ]; then
         echo "pair-long: PASS $name in $seconds s"
