@@ -23,9 +23,8 @@ runs=(
 )
 
 # TOOLS AND FILES
-for tool in verilator python3 timeout make g++; do
-    command -v "$tool" >/dev/null || fail "$tool is not installed"
-done
+source scripts/bench_runs.sh
+check_tools
 
 # The design's RTL and top bench, and the first clock's period
 python3 - >"$out/sources.txt" <<'EOF' || fail "cannot read designs/llr_top.json"
@@ -36,13 +35,7 @@ print(f"period {design['clocks'][0]['period_ns']:g}")
 for name in design["files"] + design["bench"]["files"]:
     print(f"file {name}")
 EOF
-period=$(sed -n 's/^period //p' "$out/sources.txt")
-mapfile -t sources < <(sed -n 's/^file //p' "$out/sources.txt")
-[ -n "$period" ] || fail "designs/llr_top.json gives no period for its first clock"
-models=(tb/models/*.sv)
-for file in "${sources[@]}" "${models[@]}"; do
-    [ -f "$file" ] || fail "$file does not exist"
-done
+read_sources "$out/sources.txt"
 
 # PARAMETER CHANGES
 # A case may change the default of a module parameter, one "FILE NAME VALUE" a line. The file is built from
@@ -61,7 +54,6 @@ if [ -n "$case_dir" ]; then
 fi
 
 # BUILD
-source scripts/bench_runs.sh
 build_bench bench-jitter tb_llr_top "$out" -DLLR_SYNC_JITTER "${models[@]}" "${sources[@]}"
 
 # SIMULATION

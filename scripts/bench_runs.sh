@@ -34,3 +34,24 @@ run_verdict() {
         echo "the last line is '$last', not BENCH PASS"
     fi
 }
+
+# check_tools: the tools that the build and the runs need
+check_tools() {
+    local tool
+    for tool in verilator python3 timeout make g++; do
+        command -v "$tool" >/dev/null || fail "$tool is not installed"
+    done
+}
+
+# read_sources LIST: period, sources and models from a list of 'period P' and 'file F' lines,
+# each file checked
+read_sources() {
+    local list=$1 file
+    period=$(sed -n 's/^period //p' "$list")
+    mapfile -t sources < <(sed -n 's/^file //p' "$list")
+    [ -n "$period" ] || fail "designs/llr_top.json gives no period for its first clock"
+    models=(tb/models/*.sv)
+    for file in "${sources[@]}" "${models[@]}"; do
+        [ -f "$file" ] || fail "$file does not exist"
+    done
+}

@@ -24,9 +24,8 @@ runs=(
 )
 
 # TOOLS AND FILES
-for tool in verilator python3 timeout make g++; do
-    command -v "$tool" >/dev/null || fail "$tool is not installed"
-done
+source scripts/bench_runs.sh
+check_tools
 extra=()
 if [ -n "$case_dir" ]; then
     [ -f "$case_dir/plusargs" ] || fail "$case_dir has no plusargs file"
@@ -48,17 +47,10 @@ print(f"period {design['clocks'][0]['period_ns']:g}")
 for name in design["files"] + benches[0]["files"]:
     print(f"file {name}")
 EOF
-period=$(sed -n 's/^period //p' "$out/sources.txt")
-mapfile -t sources < <(sed -n 's/^file //p' "$out/sources.txt")
-[ -n "$period" ] || fail "designs/llr_top.json gives no period for its first clock"
-models=(tb/models/*.sv)
-for file in "${sources[@]}" "${models[@]}"; do
-    [ -f "$file" ] || fail "$file does not exist"
-done
+read_sources "$out/sources.txt"
 
 # BUILD
 # Verilator skips its work when no source has changed, so the bad case reuses the build.
-source scripts/bench_runs.sh
 build_bench pair-long tb_llr_pair "$out" "${models[@]}" "${sources[@]}"
 
 # SIMULATION
