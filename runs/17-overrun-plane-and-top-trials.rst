@@ -140,6 +140,29 @@ at -3.2 ps on one endpoint and hold at +11.4 ps at FF.
      - 76.8
      - 
 
+The top of the current RTL on this run's plane, placed from ``5651fa8`` at ``THREADS=6`` (49,979 synthesized
+cells, 53.5% utilization of its region), showed the spread in another shape: 109.6 ps by the estimate after
+the tree, 464.4 / 513.3 / 574.1 ps. Its late end was ``wire5900``, a repeater that the tree builder's wire
+repair placed 60 um from the cluster of 13 leaves that it drives, and which the branch walk did not follow,
+since it followed only the tree builder's own buffer names. Its early end were the trees behind the clock
+gates of the receive buffers and the host entries, whose leaves came up to 49 ps before the register mean.
+``187e6fa`` lets the walk follow repeaters, moves a clock buffer whose sinks' centre lies more than 30 um
+away to that centre (21 buffers moved), and gives every leaf more than 20 ps early one BUFx2 at its input
+for each 15 ps (107 buffers at 97 leaves). The estimate's spread fell to 87.0 ps, 468.3 / 504.0 / 555.3 ps.
+
+.. list-table:: Trials on the placed top of the current RTL, ``core_clk`` registers at SS (ps)
+   :header-rows: 1
+
+   * - Scripts
+     - Clock tree estimate
+     - Global route
+   * - ``5651fa8``
+     - 109.6
+     - 
+   * - ``187e6fa``
+     - 87.0
+     - 
+
 Timing before the ECO
 ---------------------
 

@@ -105,8 +105,11 @@ Open (each stands in `signoff/pending` unless said otherwise):
 - The top's register tree: on runs/17's trial top its registers spread 93.6 ps at SS after routing, with a tail
   of late leaves in the strip above the planes. The branch cut now also takes nets with a dummy load or a
   clock gate (`4f44dec`), and repeats until every part is within 40 um (`9d19b69`): on the same placed top,
-  skew at global route fell from 101.7 to 83.2 ps at SS and from 85.2 to 72.0 ps at FF (runs/17). Flat
-  `core_clk` skew must keep 10 ps below its 100 ps limit at every corner. Not in pending.
+  skew at global route fell from 101.7 to 83.2 ps at SS and from 85.2 to 72.0 ps at FF (runs/17). On the
+  placed top of the current RTL the spread was 109.6 ps by the estimate, from a far repeater and the early
+  trees behind clock gates; `187e6fa` moves far clock buffers to their sinks and delays early leaves, for
+  87.0 ps by the estimate. Flat `core_clk` skew must keep 10 ps below its 100 ps limit at every corner, and
+  no routed top of the current scripts has shown it yet. Not in pending.
 - `llr_top:slack` and `llr_top:electrical` still stand for runs/15's top (-13.0 ps on `host_tx_ready` at SS,
   and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
   been signed off.
