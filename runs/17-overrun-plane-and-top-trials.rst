@@ -219,8 +219,28 @@ read the worst paths of each kind:
        hierarchical each level's part against its own bound, and at the top the plane's view adds its setup
        arc at the pin.
 
+Second ECO round
+----------------
+
+The second round (``ECO_STEP=again``) was first tried on runs/15's ECO database. On its own extraction it
+found exactly the pin that sign-off had failed, and nothing else::
+
+   FLOW before the buffer ECO: 1 slew, 0 capacitance, 0 hold and 3 setup misses
+   FLOW 1 nets with a pin within the slew or capacitance margin
+   FLOW buffer ECO: 1 new or resized cells, 2 nets routed again
+
+Its detailed route started with 62 violations around the two nets, and the trial was stopped in its first
+optimization pass, at 32 GB, to free memory for the plane and top runs. On this run's trial top, the first
+round repaired 14 slew pins on the extraction with 37 new or resized cells and rerouted 45 nets; two pins lost
+their access points on the way (``g_txq[0].u_txq.credits[2]/SE``, ``entry_frame[204]/SE``), and its clean-up
+rounds were still routing when this record was written, so neither round's result is known.
+
 Not run
 -------
 
-- No whole ``make signoff``; the top here reads runs/14's plane, so its views and sign-off are no figures of
-  the block.
+- No whole ``make signoff``; the trial top reads runs/14's plane, so its views and sign-off would be no
+  figures of the block, and it did not get past its ECO.
+- The top of the current RTL was taken only through its clock tree stages: after ``187e6fa`` the tree
+  repair stage read 87.0 ps at SS and 70.1 ps at FF by the estimate. Its global route with ``187e6fa`` was
+  still in hold repair when this record was written, so its routed skew, flat skew and timing are not known.
+- No sign-off run of either level is recorded here.
