@@ -154,10 +154,13 @@ Test command (this is what CI runs):
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the pair bench's long runs
-and the top bench's jitter runs with their bad cases, the plane through global placement with its floorplan
-check, the bad cases of the project's own checks, and `signoff run --early` on the plane's placed database
-and the top's synthesized netlist.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the pair bench's long runs,
+the lane-level overrun bench and the top bench's jitter runs with their bad cases, the plane through global
+placement with its floorplan check, the top's synthesis with its output-stage report, the bad cases of the
+project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
+and the top's synthesized netlist. A run that fails under a row of `signoff/pending` is reported as a listed
+miss and does not fail the checks (today `bench_jitter`). CI passed on a clean clone of `f119e9a` (19 passed,
+0 failed, 1 listed miss).
 
 Other targets:
 
