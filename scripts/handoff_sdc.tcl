@@ -29,7 +29,7 @@ set lines [split [string trimright [read $handle]] \n]
 close $handle
 file delete $written
 
-# The table reads the sign-off helper's record of the pins that it chose, so a budget that
+# The table reads the record that the sign-off SDC procedures keep of the pins they chose, so a budget that
 # names a reference pin with no table line means that the record was not found.
 if {![llength $references] && [lsearch -glob $lines *-reference_pin*] >= 0} {
   error "handoff_sdc: $committed sets reference pins, but no reference pin was recorded"
