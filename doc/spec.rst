@@ -330,12 +330,12 @@ Top receive and merge
 ---------------------
 
 Each plane has two 512-bit frame buffers. A frame takes a free buffer at its first beat. ``rxf_ready`` is a
-register of the top, high when a buffer was free at the end of the previous cycle, and the plane samples it at
-its port in the cycle of the frame's first beat. If it is low, the frame is refused, and the plane treats it
-as an error and counts it in ``SEQ_ERRORS``. With four planes at line rate a refusal is rare. It is allowed by
-design when three planes write one bank (a degraded mode, or during re-striping), and the frame is replayed. When
-``rxf_last`` comes with ``rxf_good`` low, only the buffer of that unfinished frame is freed. A buffer whose
-frame ended good is kept until the frame is written or dropped.
+register of the top, high when a buffer was free at the end of the previous cycle or is written or dropped in
+this one, and the plane samples it at its port in the cycle of the frame's first beat. If it is low, the frame
+is refused, and the plane treats it as an error and counts it in ``SEQ_ERRORS``. With four planes at line rate
+a refusal is rare. It is allowed by design when three planes write one bank (a degraded mode, or during
+re-striping), and the frame is replayed. When ``rxf_last`` comes with ``rxf_good`` low, only the buffer of
+that unfinished frame is freed. A buffer whose frame ended good is kept until the frame is written or dropped.
 
 The reorder memory holds 512 frames in two banks by tag bit 0. SRAM ``k`` of a bank holds beat ``k`` at
 address tag [8:1], so one access moves a whole frame. A free-running phase bit splits the cycles: bank ``b``
@@ -608,16 +608,20 @@ bank every second cycle. Each bank's write port is therefore 78% busy, and its r
 
 With four live planes the tags go round-robin, so every plane keeps one tag parity and exactly two planes
 write each bank. A good frame then competes with at most one other frame. Counting the cycle in which its
-last beat is at the port as cycle 0, it waits at most one cycle for the bank's slot and two more while the
-other plane's frame is written, so it is written by cycle 4 and its buffer is free from cycle 5.
+last beat is at the port as cycle 0, the frame takes part in the choice from cycle 1, which is made in the
+read slot before the write. Its bank's first read slot is cycle 1 or 2, and losing it to the other plane's
+frame costs two more cycles, so the frame is written by cycle 5. A buffer takes a new frame in its own write
+cycle, since the SRAMs take the old beats at the edge that stores the new first beat, and ``rxf_ready`` rises
+a cycle ahead on the write decision. The buffer therefore takes a frame from cycle 5.
 
-The plane's next frame meanwhile fills the second buffer. The frame after that starts five beats after the
-first frame's last beat, which at the lane rate is five words, 6.4 core cycles. Allowing one cycle of
-synchronizer jitter, its first beat is at the port in cycle 6 at the earliest. Two buffers per plane cover
-the wait with one cycle to spare at the lane rate, and with none if beats arrive one per core cycle.
+The plane's next frame meanwhile fills the second buffer. The frame after that starts after the next frame's
+four beats, and ``rxf`` carries one beat a cycle, so its first beat is at the port in cycle 5 at the earliest.
+Two buffers per plane cover the wait exactly, whatever the synchronizers do. Note that the lane rate does not
+add a cycle here. Five words take 6.4 core cycles, but each arrival is rounded to a core cycle, so the gap is
+already 6 cycles without jitter and 5 with one cycle of synchronizer jitter.
 
 Note that with three live planes, or while drained frames are being re-striped, a plane carries both tag
-parities and up to three planes can write one bank. A frame can then wait longer than four cycles and a
+parities and up to three planes can write one bank. A frame can then be written after cycle 5 and a
 following frame can be refused, which the plane recovers by go-back-N.
 
 Deskew buffer

@@ -9,6 +9,7 @@ module llr_rx_buffer (
   input  logic              rxf_good,
   output logic              rxf_ready,
   input  logic [1:0]        release_buffer, // written or dropped
+  input  logic [1:0]        release_next,   // written or dropped in the next cycle
   output logic [1:0]        full,           // a good frame waits to be written
   output logic [1:0]        full_next,
   output logic              older,          // buffer that filled first while both are full
@@ -42,7 +43,9 @@ module llr_rx_buffer (
   // Frames are taken or refused at their first beat. A refused frame is skipped up to its last beat.
   assign first = rxf_valid & (mode == IDLE);
   assign accept = first & rxf_ready;
-  assign choice = busy[0];
+  // A buffer takes a new frame in its write cycle. The reorder SRAMs take the old beats at the edge that
+  // stores the new beat 0, and rxf_ready is raised a cycle ahead from the write decision.
+  assign choice = busy[0] & !release_buffer[0];
   assign current = accept ? choice : index;
   assign position = first ? 2'd0 : beat;
   assign ends = rxf_valid & (rxf_last | (position == 2'd3));
@@ -94,7 +97,7 @@ module llr_rx_buffer (
     end else begin
       busy <= busy_next;
       full <= full_next;
-      rxf_ready <= !(&busy_next);
+      rxf_ready <= !(&(busy_next & ~release_next));
       if (good_end) begin
         older <= full[!current] ? !current : current;
       end

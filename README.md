@@ -114,10 +114,6 @@ Open (each stands in `signoff/pending` unless said otherwise):
   and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
   been signed off.
 - `reset_bound_split` stands until the closing run's sign-off passes with the split.
-- `make bench-jitter` fails (`bench_jitter`). With `LLR_SYNC_JITTER`, `workload` and `deskew` keep every
-  `OVERFLOWS` register at 0 and deliver every frame, but the planes count refused or gap frames in
-  `SEQ_ERRORS` and replay them, which the specification's frame buffer margin does not allow with four live
-  planes (runs/16). CI reports it as a listed miss.
 - The bench's lane channel repeats the last word while `tx_clk` is stopped, which no PHY can do: with
   `+replay_stop_shift` of 33 to 50 core cycles, `planeloss` fails because the repeated words shift both lanes'
   marker slots by one and the re-enabled handshake runs out before the third missed marker drops lock
@@ -159,7 +155,7 @@ the lane-level overrun bench and the top bench's jitter runs with their bad case
 placement with its floorplan check, the top's synthesis with its output-stage report, the bad cases of the
 project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
 and the top's synthesized netlist. A run that fails under a row of `signoff/pending` is reported as a listed
-miss and does not fail the checks (today `bench_jitter`). CI passed on a clean clone of `f119e9a` (19 passed,
+miss and does not fail the checks. CI passed on a clean clone of `f119e9a` (19 passed,
 0 failed, 1 listed miss).
 
 Other targets:
