@@ -128,7 +128,8 @@ pin. A bus is given by its worst bit. The figures come from ``make output-stages
 Plane ports
 -----------
 
-All core-side ports are registered inside the plane and in the top.
+All core-side ports are registered inside the plane and in the top, except ``rxf_ready``, which is the OR of
+two registers of the top (see the specification, section Top receive and merge).
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,8 @@ All core-side ports are registered inside the plane and in the top.
    * - ``rxf_ready``
      - in
      - 1
-     - the top has a free frame buffer; sampled at a frame's first beat only
+     - the top has a free frame buffer, or one that is written in this cycle; sampled at a frame's first beat
+       only
    * - ``drain_valid``, ``drain_data``, ``drain_last``
      - out
      - 1, 128, 1

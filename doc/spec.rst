@@ -329,9 +329,10 @@ far end drops the copies as duplicates and acknowledges them, and the stall ends
 Top receive and merge
 ---------------------
 
-Each plane has two 512-bit frame buffers. A frame takes a free buffer at its first beat. ``rxf_ready`` is a
-register of the top, high when a buffer was free at the end of the previous cycle or is written or dropped in
-this one, and the plane samples it at its port in the cycle of the frame's first beat. If it is low, the frame
+Each plane has two 512-bit frame buffers. A frame takes a free buffer at its first beat, or the buffer that is
+written or dropped in that cycle. ``rxf_ready`` is the OR of two registers of the top, one high when a buffer
+was free at the end of the previous cycle and one high when a buffer is written or dropped in this one. The
+plane samples it at its port in the cycle of the frame's first beat. If it is low, the frame
 is refused, and the plane treats it as an error and counts it in ``SEQ_ERRORS``. With four planes at line rate
 a refusal is rare. It is allowed by design when three planes write one bank (a degraded mode, or during
 re-striping), and the frame is replayed. When ``rxf_last`` comes with ``rxf_good`` low, only the buffer of
@@ -607,18 +608,29 @@ Four planes at line rate deliver 0.778 frames per core cycle, 0.389 to each bank
 bank every second cycle. Each bank's write port is therefore 78% busy, and its read port too.
 
 With four live planes the tags go round-robin, so every plane keeps one tag parity and exactly two planes
-write each bank. A good frame then competes with at most one other frame. Counting the cycle in which its
-last beat is at the port as cycle 0, the frame takes part in the choice from cycle 1, which is made in the
-read slot before the write. Its bank's first read slot is cycle 1 or 2, and losing it to the other plane's
-frame costs two more cycles, so the frame is written by cycle 5. A buffer takes a new frame in its own write
-cycle, since the SRAMs take the old beats at the edge that stores the new first beat, and ``rxf_ready`` rises
-a cycle ahead on the write decision. The buffer therefore takes a frame from cycle 5.
+write each bank. A plane's next frame ends four cycles after its last one at the earliest, so at every write
+slot each plane has at most one good frame waiting for it.
 
-The plane's next frame meanwhile fills the second buffer. The frame after that starts after the next frame's
-four beats, and ``rxf`` carries one beat a cycle, so its first beat is at the port in cycle 5 at the earliest.
-Two buffers per plane cover the wait exactly, whatever the synchronizers do. Note that the lane rate does not
-add a cycle here. Five words take 6.4 core cycles, but each arrival is rounded to a core cycle, so the gap is
-already 6 cycles without jitter and 5 with one cycle of synchronizer jitter.
+Counting the cycle in which a frame's last beat is at the port as cycle 0, the frame takes part in the choice
+from cycle 1, and the choice is made in the read slot before the write. Its bank's first such slot is cycle 1
+or 2, and the frame can lose it only to the other plane of its bank, whose one waiting frame is then written.
+The frame is written at its next slot, two cycles later, unless the other plane's next frame is waiting by
+then and wins that slot too. That needs the two planes' frames to end within a cycle or two of each other, and
+the round-robin pointer to favour the other plane, which can happen because the pointer also moves when a head
+frame takes a slot. The bound of cycle 5 is therefore not proven. No bench run has refused a frame with four
+live planes, including the runs at line rate with synchronizer jitter.
+
+A buffer takes a new frame in its own write cycle, because the SRAMs take the old beats at the edge that
+stores the new first beat, and ``rxf_ready`` is high in that cycle through its second register, the write
+decision. The buffer therefore takes a frame from cycle 5. The plane's next frame meanwhile fills the second
+buffer, and the frame after that starts after the next frame's four beats. ``rxf`` carries one beat a cycle, so
+its first beat is at the port in cycle 5 at the earliest. Two buffers per plane cover the wait exactly, with no
+cycle to spare, whatever the synchronizers do.
+
+Note that the lane rate adds no cycle here. Five words take 6.4 core cycles, but each arrival falls on a core
+cycle, so the gap is 6 cycles without jitter and 5 with one cycle of synchronizer jitter. The bench must
+therefore see no refusal, and ``SEQ_ERRORS`` at 0, with four live planes, also with every synchronizer
+resolving a cycle late at random (``make bench-jitter``).
 
 Note that with three live planes, or while drained frames are being re-striped, a plane carries both tag
 parities and up to three planes can write one bank. A frame can then be written after cycle 5 and a

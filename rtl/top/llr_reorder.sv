@@ -13,7 +13,6 @@ module llr_reorder (
   input  logic [3:0]        older,
   input  logic [7:0][511:0] frame,
   output logic [7:0]        release_buffer, // written or dropped in this cycle
-  output logic [7:0]        release_next,   // written or dropped in the next cycle
   output logic              write,
   output logic [8:0]        write_slot,
   output logic [511:0]      read_data       // frame read in the last cycle
@@ -151,12 +150,11 @@ module llr_reorder (
         end
       end
       write <= (head_ready & !head_set) | chosen_write;
-      release_buffer <= release_next;
+      release_buffer <= head_ready ? head_pick : ({8{chosen_ok}} & choice);
     end
     write_address <= write_address_next;
   end
 
-  assign release_next = head_ready ? head_pick : ({8{chosen_ok}} & choice);
   assign write_address_next = head_ready ? head[8:1] : chosen_slot;
   assign write_slot = {write_address, !phase};
 

@@ -9,7 +9,6 @@ module llr_rx_buffer (
   input  logic              rxf_good,
   output logic              rxf_ready,
   input  logic [1:0]        release_buffer, // written or dropped
-  input  logic [1:0]        release_next,   // written or dropped in the next cycle
   output logic [1:0]        full,           // a good frame waits to be written
   output logic [1:0]        full_next,
   output logic              older,          // buffer that filled first while both are full
@@ -28,6 +27,7 @@ module llr_rx_buffer (
   logic         index;          // buffer of the open frame
   logic [1:0]   beat;
   logic [1:0]   busy;
+  logic         free;           // a buffer holds no frame
   logic         first;
   logic         accept;
   logic         choice;
@@ -43,9 +43,9 @@ module llr_rx_buffer (
   // Frames are taken or refused at their first beat. A refused frame is skipped up to its last beat.
   assign first = rxf_valid & (mode == IDLE);
   assign accept = first & rxf_ready;
-  // A buffer takes a new frame in its write cycle. The reorder SRAMs take the old beats at the edge that
-  // stores the new beat 0, and rxf_ready is raised a cycle ahead from the write decision.
-  assign choice = busy[0] & !release_buffer[0];
+  // A buffer takes a new frame in its own write cycle, only when the other buffer is busy too. The reorder
+  // SRAMs take the old beats at the edge that stores the new beat 0.
+  assign choice = busy[0] & (!busy[1] | !release_buffer[0]);
   assign current = accept ? choice : index;
   assign position = first ? 2'd0 : beat;
   assign ends = rxf_valid & (rxf_last | (position == 2'd3));
@@ -93,16 +93,22 @@ module llr_rx_buffer (
       busy <= '0;
       full <= '0;
       older <= 1'b0;
-      rxf_ready <= 1'b0;
+      free <= 1'b0;
     end else begin
       busy <= busy_next;
       full <= full_next;
-      rxf_ready <= !(&(busy_next & ~release_next));
+      free <= !(&busy_next);
       if (good_end) begin
         older <= full[!current] ? !current : current;
       end
     end
   end
+
+  // READY
+  // A buffer that is written or dropped at the coming edge takes the first beat of the next frame, so
+  // the port is the OR of two registers rather than a register. Decoding the write decision ahead for a
+  // registered port would put every plane's rxf pins in front of every plane's rxf_ready.
+  assign rxf_ready = free | (|release_buffer);
 
   // FRAME STORAGE
   for (genvar b = 0; b < 2; b++) begin : g_buffer

@@ -141,7 +141,6 @@ module llr_top (
   logic [3:0]             buffer_older;
   logic [7:0][511:0]      buffer_frame;
   logic [7:0]             buffer_release;
-  logic [7:0]             buffer_release_next;
   logic [3:0]             good_end;
   logic [3:0][15:0]       open_tag;
   logic                   phase;
@@ -559,7 +558,6 @@ module llr_top (
       .rxf_good      (rxf_good[p]),
       .rxf_ready     (rxf_ready[p]),
       .release_buffer(buffer_release[2*p +: 2]),
-      .release_next  (buffer_release_next[2*p +: 2]),
       .full          (buffer_full[2*p +: 2]),
       .full_next     (buffer_full_next[2*p +: 2]),
       .older         (buffer_older[p]),
@@ -583,7 +581,6 @@ module llr_top (
     .older         (buffer_older),
     .frame         (buffer_frame),
     .release_buffer(buffer_release),
-    .release_next  (buffer_release_next),
     .write         (write),
     .write_slot    (write_slot),
     .read_data     (read_data)
