@@ -858,7 +858,11 @@ The bench also keeps its own count of held frames for each tag quarter, from the
 counts from the time it leaves on a lane with a good CRC until a good frame that acknowledges it reaches the
 receive pins of the same plane, or until its drained copy leaves on another plane. The block holds each of
 these frames at least as long, so in every run no tag of quarter ``q`` may be taken while the count has a
-frame of quarter ``q + 1``.
+frame of quarter ``q + 1``. The port does not show when the striper takes a frame from the host transmit
+register. In a cycle with ``host_tx_ready`` high the skid register is empty, so every frame handed over
+before that cycle but the last has its tag. The bench therefore judges a tag in the cycle before the first
+such cycle after the next frame is handed over. That is the cycle of the take while the host offers a frame
+in every cycle and the credit window is open, and a later one otherwise.
 
 .. list-table::
    :header-rows: 1

@@ -209,6 +209,16 @@ module tb_llr_top;
   longint      nacks_sent [4] = '{0, 0, 0, 0};  // frames with a good CRC that carry a nack
   bit          held_reset = 1'b0;
 
+  // TAGS GIVEN OUT
+  // The striper gives a frame its tag when it takes it from the host transmit register, which the port does not
+  // show. In a cycle with host_tx_ready high the skid register is empty, so every frame handed over before that
+  // cycle but the last has its tag. A tag is judged against the counts of the cycle before the first such cycle
+  // after the next frame is handed over, the latest in which it can have been given out. While the host offers a
+  // frame in every cycle and the credit window is open, that is the cycle of the take.
+  longint      tags_given = 0;         // since the last core reset
+  int          quarter_held_last [4];  // counts in the cycle before
+  longint      quarter_opened [4];     // core cycle in which the quarter's first tag was last given out
+
   function automatic void free_seq(input int plane, input logic [7:0] seq);
     logic [15:0] tag;
     if (seq_held[plane][seq]) begin
@@ -286,15 +296,33 @@ module tb_llr_top;
           plane_held[p] = 0;
           oldest_seq[p] = 8'd0;
           quarter_held[p] = 0;
+          quarter_held_last[p] = 0;
           quarter_freed[p] = cycles;
+          quarter_opened[p] = -1;
           tx_frames_seen[p] = tx_frames[p];
           rx_frames_seen[p] = rx_frames[p];
         end
       end
+      tags_given = 0;
       held_reset = 1'b1;
     end else begin
       held_reset = 1'b0;
     end
+
+    // A tag is given out while a frame of the next quarter is held
+    if (core_rst_n && host_tx_ready && taken - epoch_base >= tags_given + 2) begin
+      tag = 16'(tags_given);
+      lapped = tag[15:14] + 2'd1;
+      if (quarter_held_last[lapped] != 0) begin
+        $error("lap bound: tag %04h given out while %0d frames of quarter %0d are held", tag,
+               quarter_held_last[lapped], lapped);
+      end
+      if (tag[13:0] == 14'd0) begin
+        quarter_opened[tag[15:14]] = cycles - 1;
+      end
+      tags_given++;
+    end
+    quarter_held_last = quarter_held;
 
     for (int p = 0; p < 4; p++) begin
       if (tx_frames[p] != tx_frames_seen[p]) begin
@@ -311,16 +339,6 @@ module tb_llr_top;
           note_received(p, rx_header[p]);
         end
         rx_frames_seen[p] = rx_frames[p];
-      end
-    end
-
-    // The frame before the one taken now has left the host register with its tag
-    if (core_rst_n && host_tx_valid && host_tx_ready && taken > epoch_base) begin
-      tag = 16'(taken - epoch_base - 1);
-      lapped = tag[15:14] + 2'd1;
-      if (quarter_held[lapped] != 0) begin
-        $error("lap bound: tag %04h taken while %0d frames of quarter %0d are held", tag, quarter_held[lapped],
-               lapped);
       end
     end
   end
@@ -1799,6 +1817,7 @@ module tb_llr_top;
     logic [3:0] mask;
     logic [31:0] status;
     longint start;
+    longint reopen;
     string what;
     watchdog_ns = 100000.0;
     plane = int'(seed % 4);
@@ -1864,14 +1883,21 @@ module tb_llr_top;
     spoil[next_plane] = 1'b0;
 
     // Host window
-    // The take of the first tag of the next quarter shows as the host frame after it being taken.
     what = "lap: window";
-    lap_reach(LAP_QUARTER + 2, 3000, what);
-    $display("%s: tag %04h taken %0d core cycles after the last frame of quarter %0d was freed at the pins", what,
-             16'(LAP_QUARTER), cycles - quarter_freed[lapped], lapped);
-    if (cycles - quarter_freed[lapped] > LAP_REOPEN) begin
-      $error("%s: tag %04h taken %0d core cycles after the last frame of quarter %0d was freed, %0d at most", what,
-             16'(LAP_QUARTER), cycles - quarter_freed[lapped], lapped, LAP_REOPEN);
+    start = cycles;
+    while (tags_given <= LAP_QUARTER && cycles - start <= 3000) begin
+      @(posedge core_clk);
+    end
+    if (tags_given <= LAP_QUARTER) begin
+      $error("%s: tag %04h not given out within 3000 core cycles", what, 16'(LAP_QUARTER));
+    end else begin
+      reopen = quarter_opened[LAP_QUARTER >> 14] - quarter_freed[lapped];
+      $display("%s: tag %04h given out at core cycle %0d, %0d core cycles after quarter %0d was freed",
+               what, 16'(LAP_QUARTER), quarter_opened[LAP_QUARTER >> 14], reopen, lapped);
+      if (reopen > LAP_REOPEN) begin
+        $error("%s: tag %04h given out %0d core cycles after the last frame of quarter %0d was freed, %0d at most",
+               what, 16'(LAP_QUARTER), reopen, lapped, LAP_REOPEN);
+      end
     end
     lap_reach(LAP_QUARTER + 2000, 6000, "lap: fourth quarter");
 
