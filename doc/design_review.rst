@@ -312,7 +312,55 @@ Lanes and alignment markers, Plane receive, Receive elastic buffer, Clocks and R
 The top bench now holds the runs named above. ``coreclk`` checks the exact count of every stop and slowdown,
 ``resets`` the cold releases and ``apb`` the wider ``IRQ_ENABLE``, and ``make bench-jitter`` runs ``workload``
 and ``deskew`` with ``LLR_SYNC_JITTER`` and at depth 6, where they must fail. With the option at depth 10
-they keep ``OVERFLOWS`` at 0 but count refused frames, a miss that stands in the pending list. The sign-off crossing check and
+they kept ``OVERFLOWS`` at 0 but counted refused frames, which rows 31 to 34 settle. The sign-off crossing check and
 the Gray-bus report of the new RTL have not run yet. ``lane-overrun`` is a bench of one lane, outside the
 sign-off runs, and passes at ``EB_DEPTH`` 10 with and without ``LLR_SYNC_JITTER`` and at 8 with it. Its bad
 case at 6 fails as it must.
+
+A bench run with every synchronizer resolving a cycle late at random (``LLR_SYNC_JITTER``) saw the top refuse
+frames with four live planes, which the plan does not allow, and a review of the first fix found the faults
+below (sections Top receive and merge, Reorder write slots and frame buffers).
+
+.. list-table:: Frame buffer handoff
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A frame that loses its bank's first write slot to the other plane of the bank is written in cycle 5
+       after its last beat, and the registered ``rxf_ready`` rose only in cycle 6. The frame after next can
+       start in cycle 5, because ``rxf`` carries one beat a cycle and arrivals fall on core cycles. In
+       ``workload`` one refusal cost 17 counts in ``SEQ_ERRORS`` and a replay, and ``deskew`` refused 12 frames.
+     - serious
+     - A buffer takes a new frame in its own write cycle, only when the other buffer is busy too. The SRAMs
+       take the old beats at the edge that stores the new first beat.
+     - ``workload`` and ``deskew`` with ``LLR_SYNC_JITTER`` (``bench-jitter``, which failed before)
+   * - 32
+     - The first fix raised the registered ``rxf_ready`` from the write decision, whose cone starts at every
+       plane's ``rxf`` pins. On a trial placement of the top its endpoints fell from +255.7 to +6.5 ps of
+       slack at SS.
+     - serious
+     - ``rxf_ready`` is the OR of the existing free register and the registered write decision of the
+       plane's buffers, the one core-side port that is not a register. The cycle behaviour is the same.
+     - ``bench-jitter``, top placement timing
+   * - 33
+     - The lap check took a tag as given out at the handshake of the next host frame. With the skid register
+       a frame can be handed over while the one before it waits untagged behind the lap stall, so ``lap``
+       failed on a false alarm for every seed that is 0 or 1 modulo 4 with the fix, and for every even seed
+       before it.
+     - serious
+     - The bench judges a tag at the first cycle with ``host_tx_ready`` high after the next frame is handed
+       over, when the skid register is empty. With the lap guard's stall disabled, ``lap`` still fails.
+     - ``lap`` (seeds 1 to 24)
+   * - 34
+     - The margin argument counted the write by cycle 4 and the next frame from cycle 6, and gave no check.
+       The round-robin pointer also moves when a head frame takes a slot, so a frame could lose two slots in a
+       row.
+     - minor
+     - The section now counts cycle 5 on both sides, says that the bound is not proven, and names the bench
+       check. The merge model keeps the earlier timing and its pointer rule.
+     - ``bench-jitter``, documents

@@ -333,9 +333,9 @@ Each plane has two 512-bit frame buffers. A frame takes a free buffer at its fir
 written or dropped in that cycle. ``rxf_ready`` is the OR of two registers of the top, one high when a buffer
 was free at the end of the previous cycle and one high when a buffer is written or dropped in this one. The
 plane samples it at its port in the cycle of the frame's first beat. If it is low, the frame
-is refused, and the plane treats it as an error and counts it in ``SEQ_ERRORS``. With four planes at line rate
-a refusal is rare. It is allowed by design when three planes write one bank (a degraded mode, or during
-re-striping), and the frame is replayed. When ``rxf_last`` comes with ``rxf_good`` low, only the buffer of
+is refused, and the plane treats it as an error and counts it in ``SEQ_ERRORS``. With four live planes no
+frame should be refused (section Reorder write slots and frame buffers). A refusal is allowed by design when
+three planes write one bank (a degraded mode, or during re-striping), and the frame is replayed. When ``rxf_last`` comes with ``rxf_good`` low, only the buffer of
 that unfinished frame is freed. A buffer whose frame ended good is kept until the frame is written or dropped.
 
 The reorder memory holds 512 frames in two banks by tag bit 0. SRAM ``k`` of a bank holds beat ``k`` at
@@ -935,7 +935,8 @@ run of their own.
 
 Every other run expects ``OVERFLOWS`` at 0 on every lane. The synchronizer has a simulation-only option,
 ``LLR_SYNC_JITTER``, that lets every sample resolve one cycle late at random, so that the runs see the pointer
-loops at their worst. ``workload`` and ``deskew`` run with it, and with ``EB_DEPTH`` at 6 they must then fail.
+loops and the frame buffers at their worst. ``workload`` and ``deskew`` run with it and must then count no
+overrun and no sequence error, and with ``EB_DEPTH`` at 6 they must fail.
 The sign-off command defines a macro for a whole bench only, so ``make bench-jitter`` builds the top bench
 with the option and runs the two, and ``make bench-jitter-bad-case`` repeats them with the plane's
 ``EB_DEPTH`` default set to 6 (``tests/cases/bench_jitter_depth6``). CI runs both. Synthesis never defines
