@@ -8,7 +8,7 @@ module tb_plane_clocks #(
   input  int   phase0_ps,  // lane clock delay behind tx_clk
   input  int   phase1_ps,
   input  int   wander_ps,  // peak phase wander of the lane clocks
-  input  logic tx_run,
+  input  logic tx_run,     // low stops tx_clk and the lane clocks, whole periods
   input  logic rx0_run,
   input  logic rx1_run,
   input  logic pause,      // holds all three clocks low, whole periods
@@ -28,9 +28,11 @@ module tb_plane_clocks #(
     return (fraction < 0.5) ? (4.0 * fraction - 1.0) : (3.0 - 4.0 * fraction);
   endfunction
 
-  // PAUSE
+  // PAUSE AND STOP
   // Sampled at each rising tx_clk edge time and kept for that period. The lane clocks lag tx_clk by less
   // than half a period, which makes all three skip the same periods without losing or repeating a word.
+  // A stopped tx_clk holds the lane clocks too, because each is forwarded with the words that it clocks, and
+  // a lane clock left running would show the last word again at every edge.
   bit held = 1'b0;
 
   // Edge times are kept as reals so that the ppm offset survives the 1 ps rounding.
@@ -44,9 +46,9 @@ module tb_plane_clocks #(
       #(next_ns - $realtime);
       level = ~level;
       if (level) begin
-        held = pause;
+        held = pause | !tx_run;
       end
-      tx_clk = tx_run & level & !held;
+      tx_clk = level & !held;
       next_ns = next_ns + half_period();
     end
   end

@@ -114,10 +114,13 @@ Open (each stands in `signoff/pending` unless said otherwise):
   and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
   been signed off.
 - `reset_bound_split` stands until the closing run's sign-off passes with the split.
-- The bench's lane channel repeats the last word while `tx_clk` is stopped, which no PHY can do: with
-  `+replay_stop_shift` of 33 to 50 core cycles, `planeloss` fails because the repeated words shift both lanes'
-  marker slots by one and the re-enabled handshake runs out before the third missed marker drops lock
-  (runs/16). The channel should stop the lane clocks with `tx_clk`. The committed run passes. Not in pending.
+- `planeloss` fails with `+replay_stop_shift` of 27 to 31 core cycles, at the check that the gap sent into
+  plane 0's handshake counts nothing. `SEQ_ERRORS` of plane 0 reads 17 above its count before the gap. Plane
+  0's first frames after that handshake reach the top while frames tagged with three live planes are still
+  arriving, and planes 1 to 3 each hold a frame of bank 0 for the merge head. Those take the bank's write slots
+  first, so plane 0's first frame is written 8 cycles after its last beat and its third frame is refused, with
+  the gaps behind it counted too. The specification allows a refusal while frames tagged with three live planes
+  are in flight, and the check expects none. The sign-off runs use shift 0 and pass. Not in pending.
 - `OVERFLOWS` saturation is not tested. A count of 65,535 needs as many episodes, several milliseconds of
   simulated time, far beyond the bench's 40 s. Not in pending.
 - Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
