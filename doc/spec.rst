@@ -335,7 +335,8 @@ was free at the end of the previous cycle and one high when a buffer is written 
 plane samples it at its port in the cycle of the frame's first beat. If it is low, the frame
 is refused, and the plane treats it as an error and counts it in ``SEQ_ERRORS``. With four live planes no
 frame should be refused (section Reorder write slots and frame buffers). A refusal is allowed by design when
-three planes write one bank (a degraded mode, or during re-striping), and the frame is replayed. When ``rxf_last`` comes with ``rxf_good`` low, only the buffer of
+three or four planes write one bank (a degraded mode, re-striping, or a plane coming back), and the frame is
+replayed. When ``rxf_last`` comes with ``rxf_good`` low, only the buffer of
 that unfinished frame is freed. A buffer whose frame ended good is kept until the frame is written or dropped.
 
 The reorder memory holds 512 frames in two banks by tag bit 0. SRAM ``k`` of a bank holds beat ``k`` at
@@ -633,7 +634,8 @@ therefore see no refusal, and ``SEQ_ERRORS`` at 0, with four live planes, also w
 resolving a cycle late at random (``make bench-jitter``).
 
 Note that with three live planes, or while drained frames are being re-striped, a plane carries both tag
-parities and up to three planes can write one bank. A frame can then be written after cycle 5 and a
+parities and every live plane can write one bank. While a plane comes back, frames tagged before its return
+still arrive on the other three, so all four planes can write one bank. A frame can then be written after cycle 5 and a
 following frame can be refused, which the plane recovers by go-back-N.
 
 Deskew buffer
