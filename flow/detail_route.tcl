@@ -10,6 +10,13 @@ set drc_report $::flow(reports)/5_2_route_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
+# CLEAN-UP
+# Each round's route stops after 20 passes, since a short that a new global route does not
+# move stays to the router's 64th.
+set handle [open $::flow(reports)/5_2_route_clean_up.txt w]
+route_clean_up [ord::get_db_block] $drc_report $handle {detailed_route {*}$route_args -droute_end_iter 20}
+close $handle
+
 # ANTENNAS
 set antenna_nets [repair_antenna_rounds $::flow(reports)/5_2_route_antenna.txt {detailed_route {*}$route_args}]
 

@@ -113,16 +113,13 @@ proc violation_nets {block report} {
   return $nets
 }
 
-# The route, then rounds on what it left: at the top (runs/11), 113 violations between new
-# wires and old ones stayed through 60 iterations, among them the rerouted scan-enable nets
-# against clock leaves. Every signal net in a violation loses its wires and gets a new global
-# route, twice at most. Then antennas, as in the main route. A resumed ECO starts from the
-# last route's report.
-proc eco_route {block handle {route_first 1}} {
-  set drc_report $::flow(reports)/5_3_eco_drc.rpt
-  if {$route_first} {
-    eco_detailed_route $block $drc_report $handle
-  }
+# CLEAN-UP ROUNDS
+# Every signal net in a violation of the last route loses its wires and gets a new global
+# route, then the given route runs again, twice at most. At the top (runs/11), 113 violations
+# between new wires and old ones stayed through 60 iterations of an ECO route, among them the
+# rerouted scan-enable nets against clock leaves, and these rounds ended at 0. In runs/18 the
+# main route kept one short to a VDD via pad beside a cell pin through its last 20 passes.
+proc route_clean_up {block drc_report handle route} {
   for {set round 1} {$round <= 2} {incr round} {
     set violations [route_violations $drc_report]
     if {$violations == 0} {
@@ -136,8 +133,18 @@ proc eco_route {block handle {route_first 1}} {
       eco_unroute $net
     }
     global_route -end_incremental -allow_congestion
+    uplevel 1 $route
+  }
+}
+
+# The ECO's route, then the clean-up rounds and antennas, as in the main route. A resumed ECO
+# starts from the last route's report.
+proc eco_route {block handle {route_first 1}} {
+  set drc_report $::flow(reports)/5_3_eco_drc.rpt
+  if {$route_first} {
     eco_detailed_route $block $drc_report $handle
   }
+  route_clean_up $block $drc_report $handle {eco_detailed_route $block $drc_report $handle}
 
   set antenna_nets [repair_antenna_rounds $::flow(reports)/5_3_eco_antenna.txt \
     {eco_detailed_route $block $drc_report $handle}]
