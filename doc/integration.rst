@@ -25,14 +25,14 @@ over with the top's, because the top instantiates the plane four times and its l
      - abstract with pins and obstructions
      - abstract of the L-shaped block
    * - Liberty
-     - timing model at SS and FF, functional mode
-     - timing model at SS and FF, functional mode
+     - timing model at SS, TT and FF, functional mode
+     - timing model at SS, TT and FF, functional mode
    * - netlist
      - Verilog of the final layout
      - Verilog of the final layout, with ``llr_plane`` as a module
    * - SPEF
-     - one per corner
-     - one per corner
+     - one, from the kit's extraction rules, which have a single corner
+     - one, as for the plane
    * - SDC
      - ``func`` and ``scan``, standalone
      - ``func`` and ``scan``, standalone
@@ -116,9 +116,38 @@ Every clock is asynchronous to every other, and no path between two of them is t
      - 5000 ps (200 MHz)
      - tester
 
-The block's ``core_clk`` insertion may reach 595 ps (its target), 255 ps of it in the top's trunk. The chip's ``core_clk`` tree must be balanced against the block's mean insertion, because the host ports are
-timed against it. Lane and transmit clocks may have up to 350 ps of insertion inside the block. The PHY sees them
-at the pins, where both lane interfaces are timed.
+Each clock enters through a buffer at its pin. The chip's ``core_clk`` tree must be balanced against the
+block's mean register arrival, because the host and APB ports are timed against it. Lane and transmit
+clocks are forwarded with their data, and the PHY sees both lane interfaces at the pins.
+
+.. list-table:: Clock entry points and insertion at SS (max / mean of the registers)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Target
+     - Measured
+   * - ``core_clk``
+     - north edge, about 105 um from the west edge, west of the notch
+     - 595 ps flat, 255 ps of it to the plane pins, 340 ps inside a plane
+     - top registers 556.9 / 522.4 ps and flat 585.0 ps (runs/15); plane pins 231.1 to 271.4 ps (runs/15);
+       inside the plane 305.6 / 280.7 ps (runs/18)
+   * - ``laneN_rx_clk``
+     - south edge, under its plane
+     - 350 ps
+     - 161.6 ps and 165.3 ps inside the plane (runs/18), 178.0 ps flat (runs/15)
+   * - ``planeP_tx_clk``
+     - south edge, under its plane
+     - 350 ps
+     - 98.8 ps inside the plane (runs/18), 105.0 ps flat (runs/15)
+   * - ``apb_clk``
+     - west edge, about 193 um from the south edge
+     - none
+     - 263.0 / 250.0 ps at global route (runs/18)
+
+The top of the current RTL has not been routed to its end, so the top and flat figures are those of runs/15,
+the RTL before the registered ``host_tx_ready`` and the receive overrun rule. The hand-off SDC of each level
+names the register clock pin that stands for the mean and gives its arrival (section Hand-off constraints).
 
 Resets
 ------
@@ -127,9 +156,31 @@ Each clock domain has its own active-low reset (``core_rst_n``, ``laneN_rx_rst_n
 ``apb_rst_n``). Each may be asserted at any time, alone or with others, and is released through a
 synchronizer inside the block.
 
-- Hold each reset for at least its minimum length in the specification, section Resets. The length is
-  counted in the domain's own clock, so that clock must run during the reset.
-- At power-up, assert every reset and start every clock, and release the resets in any order.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clock that must run
+   * - ``core_rst_n``
+     - 32 cycles
+     - ``core_clk``
+   * - ``laneN_rx_rst_n``
+     - 16 cycles
+     - ``laneN_rx_clk``
+   * - ``planeP_tx_rst_n``
+     - 16 cycles
+     - ``planeP_tx_clk``
+   * - ``apb_rst_n``
+     - 8 cycles
+     - ``apb_clk``
+
+- The length is counted in the domain's own clock, which must run during the reset, because the
+  synchronizers have no reset and flush only while their clock runs.
+- At power-up, assert every reset and start every clock, and release the resets in any order. Each
+  release reaches its registers two cycles of its clock later.
+- A lane reset also empties the lane's elastic buffer on the core side, and each lane takes the AND of its
+  own reset and ``core_rst_n``, so a core reset alone restarts every lane.
 - A core reset clears the link state of all four planes. The far end of each link must be reset too,
   otherwise it takes the new init frames as an error, reports an interrupt and fails that plane.
 - APB registers keep their values over a core reset and are sent to the core again.
@@ -137,6 +188,44 @@ synchronizer inside the block.
   are low during a core reset, and ``apb_pready`` is low during an APB reset. ``host_tx_ready`` is a
   register and falls at the first ``core_clk`` edge after ``core_rst_n`` is asserted, so a frame handed
   over at that edge is lost with the reset (Eltanin-LLR specification, section Resets).
+
+Scan
+----
+
+Every flop is a scan flop except the asynchronous-reset flops of the reset synchronizers. Chains never mix
+clock domains, and each is shifted by its own domain's clock at 200 MHz with ``scan_en`` high. The top's
+``scan_in[40:0]`` and ``scan_out[40:0]`` carry 41 chains. Lengths are from runs/18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Unit
+     - Clock
+     - Flops per chain
+   * - 0 to 7
+     - top
+     - ``core_clk``
+     - 1,504 to 1,505
+   * - 8
+     - top
+     - ``apb_clk``
+     - 634
+   * - 9+8P to 13+8P
+     - plane P, its chains 0 to 4
+     - ``core_clk``
+     - 1,317 to 1,318
+   * - 14+8P, 15+8P
+     - plane P, its chains 5 and 6
+     - ``lane2P_rx_clk``, ``lane2P+1_rx_clk``
+     - 733
+   * - 16+8P
+     - plane P, its chain 7
+     - ``planeP_tx_clk``
+     - 149
+
+The longest chain takes 1,505 shift cycles, 7.5 us at 200 MHz. Each chain meets its ports through a buffer
+at the pin. ``make scan-sim-LEVEL`` shifts a pattern through every chain of the placed netlist.
 
 Pins and floorplan
 ------------------
@@ -207,3 +296,31 @@ Link and software
   block while another plane is up, and it reports the failure like any other. Host transmit waits until
   those frames have drained, so software should let such a plane drain before it re-enables it
   (Eltanin-LLR specification, section Lap bound).
+
+Known limitations
+-----------------
+
+- The kit's SRAM views are typical only and carry a 10% derate, so every path through an SRAM, and the
+  SRAMs' share of power and IR drop, is an estimate.
+- The kit's extraction rules have one corner, whose parasitics serve the slow and the fast corner alike.
+- Power comes from an activity run without cell delays, so glitch power is left out.
+- The sign-off DRC deck runs on a sample of the die's windows, and the markers of rules that the kit's own
+  stock blocks also break are not judged.
+- With a synchronizer resolving a cycle late, the two frame buffers per plane cover the reorder write wait
+  with no cycle to spare, and the bound of that wait is checked by simulation, not proven (Eltanin-LLR
+  specification, section Reorder write slots and frame buffers). A frame refused for want of a buffer is
+  counted in ``SEQ_ERRORS`` and replayed.
+- ``OVERFLOWS`` saturation is not simulated, since a count of 65,535 needs as many overrun episodes.
+
+What was run
+------------
+
+- The plane of the current RTL was built and signed off inside a ``make signoff`` from a clean build, and
+  ended in SIGNOFF PASS, recorded in runs/signoff.csv (runs/18, ``b89e270``).
+- The top of that run stopped in its detailed route with one short left, so the current RTL has no routed
+  top, no top views and no flat timing. The last top taken to its views and sign-off is runs/15's, and the
+  last top signed off is runs/12's, both of earlier RTL.
+- The top's frame buffers changed after runs/18 (``a2a8c0d``) and were placed only in a trial.
+- ``signoff run --release`` has not run at either level.
+- The view checks (``make views-check``) last ran on runs/15's databases, where the plane's netlist predates
+  the four status ports of the receive overrun rule.

@@ -394,6 +394,17 @@ One row for each run that decided something; the record beside it gives the caus
      - 0
      - 27,224 synthesized (plane)
      - ``6d06a41``, ``d1d7f52``
+   * - 18-closing-run
+     - both
+     - ``make signoff`` from a clean build: plane SIGNOFF PASS (recorded); top stopped in detailed route with
+       one short left; placement trials of the frame buffer handoff
+     - +8.3 (plane); -68.5 (top, global route)
+     - 0 (plane); -218.6 (top, global route)
+     - +5.5 (plane, FF)
+     - 0 (top)
+     - 0 (plane); 1 (top, unfinished)
+     - 27,224 and 49,979 synthesized
+     - ``b89e270``, ``a2a8c0d``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

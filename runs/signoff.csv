@@ -2,19 +2,19 @@ name,figure,value
 llr_plane,bench_release_interval,1.2842
 llr_plane,bench_window_end_ns,7081
 llr_plane,bench_window_start_ns,1433.9
-llr_plane,cell_area_um2,5620.66
+llr_plane,cell_area_um2,5999.83
 llr_plane,core_area_um2,11380.4
 llr_plane,die_area_um2,11648
-llr_plane,excepted_endpoints,1284
-llr_plane,exceptions,12
-llr_plane,hold_slack_ns,0.005889
-llr_plane,max_delays_ns,2.745
+llr_plane,excepted_endpoints,1412
+llr_plane,exceptions,16
+llr_plane,hold_slack_ns,0.005521
+llr_plane,max_delays_ns,2.975
 llr_plane,period_ns,0.94118
-llr_plane,power_mw,27.4898
-llr_plane,setup_slack_ns,0.002573
-llr_plane,synth_cells,25386
-llr_plane,timed_endpoints,31822
-llr_plane,wire_length_um,223734
+llr_plane,power_mw,27.8008
+llr_plane,setup_slack_ns,0.008338
+llr_plane,synth_cells,27224
+llr_plane,timed_endpoints,34166
+llr_plane,wire_length_um,234137
 llr_top,bench_release_interval,1.2842
 llr_top,bench_window_end_ns,7081
 llr_top,bench_window_start_ns,1433.9
