@@ -15,43 +15,40 @@ colours, the top's own units; hatched, the northeast notch kept for the manageme
 are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
 runs/llr_top_r14.png.
 
-**Status: not signed off. Both levels' RTL changed after runs/15, for the review's faults, and neither level
-of the current RTL has been through a whole `make signoff`.** The host transmit path now drives
-`host_tx_ready` from a register (`5692b93`), and the receive lanes drop words and report an overrun when
-`core_clk` stops or runs slow (`cd1d888`). runs/17 built the plane of this RTL to GDS and views: every physical
-check of its sign-off run passes (setup +6.5 ps, hold +4.0 ps, 24 Gray buses in the block), and the run fails
-only where its clone predates the bench's updated `apb` probe and where the recorded figures changed. The top
-was taken through its ECO on runs/14's plane, to try the new clock trunk (plane pins 247.6 to 252.5 ps at SS,
-against 231.1 to 271.4 ps in runs/15), the reset bound split and the ECO's second round. Its register tree
-showed a tail of late leaves above the planes (93.6 ps of skew after routing), whose causes the clock flow now
-cuts. The last signed-off top (SIGNOFF PASS, 29 checks) is runs/12's, of the RTL before the lap bound.
+**Status: the plane is signed off, the top is not.** The closing `make signoff` of `b89e270` (runs/18) took
+the plane of the current RTL to SIGNOFF PASS (setup +8.3 ps at SS, hold +5.5 ps at FF, recorded). The top's
+detailed route kept one short to a VDD via pad beside a cell pin, and the run was stopped there, so the top
+of the current RTL has no final database, views or sign-off. `c38feaf` gives the main route the ECO's
+clean-up rounds, which have not yet run on such a database. After runs/18 the top's frame buffers changed
+(`a2a8c0d`, for the refusals that `make bench-jitter` found with four live planes, design review rows 31 to
+34), and `make bench-jitter` now passes. The last top taken to its sign-off run is runs/15's, and the last
+top signed off (SIGNOFF PASS, 29 checks) is runs/12's, both of earlier RTL.
 
 ## Targets and results
 
-Plane figures are from runs/17, the plane of the current RTL built on `6d06a41` and its whole `signoff run`
-(not recorded, since the run was not a whole `make signoff`), unless they name runs/14, the last plane signed
-off and recorded (the RTL before the overrun rule). Top and flat figures are from runs/15, the top of the RTL
-before the registered `host_tx_ready` and the overrun rule, built from `e748a32` with the ECO fix of `c06925b`,
-and the project's checks in the same run; the plane pin figures are from runs/17's trial top. Function figures
-are from `signoff run --only lock,design,bench,coverage,mutants` on commit `c2672af` at both levels.
+Plane figures are from runs/18, the `make signoff` of `b89e270` (recorded), unless they name another run.
+Top and flat figures are from runs/15, the top of the RTL before the registered `host_tx_ready` and the
+receive overrun rule, built from `e748a32` with the ECO fix of `c06925b`, and the project's checks in the
+same run. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` on commit
+`c2672af` at both levels and from runs/18's plane.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
-| Setup / hold, plane, func and scan | met at SS / FF | +6.5 ps / +4.0 ps (sign-off, extracted); runs/14: +2.6 / +5.9 ps | runs/17 |
+| Setup / hold, plane, func and scan | met at SS / FF | +8.3 ps / +5.5 ps (sign-off, extracted) | runs/18 |
 | Setup / hold, top | met at SS / FF | -13.0 ps (miss, `host_tx_ready`) / +5.9 ps; scan +221.7 ps | runs/15 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 47.2 ps (runs/17); top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/17, runs/15 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 304.3 ps (runs/17); top registers 556.9 ps; plane pins 231.1 to 271.4 ps in runs/15 and 247.6 to 252.5 ps on runs/17's trial top (share 255); flat 585.0 ps | runs/15, runs/17 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 164.1 / 19.0 ps (lane), 98.9 / 2.7 ps (tx); flat (runs/15): 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/17, runs/15 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 53.4 ps (runs/18); top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/18, runs/15 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 305.6 ps (runs/18); top registers 556.9 ps; plane pins 231.1 to 271.4 ps in runs/15 and 247.6 to 252.5 ps on runs/17's trial top (share 255); flat 585.0 ps | runs/18, runs/15, runs/17 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 165.3 / 20.0 ps (lane), 98.8 / 2.7 ps (tx) (runs/18); flat (runs/15): 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/18, runs/15 |
 | Gray pointer buses | skew 150 ps, delay 600 ps | 24 buses in the design since the receive overrun rule (see the specification, section Clocks); the plane alone has its 6, worst 24.5 ps skew and 108.3 ps delay at SS; runs/15 measured the 16 of the earlier RTL, flat, and all passed | runs/17, runs/15 |
-| SLVT share | at most 32% of cells | plane 3.78%, utilization 65.5% (runs/17); top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/17, runs/15 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.90% / 0.46%; top 1.34% / 1.20% (VDD / VSS); sum 2.24% / 1.66% | runs/15 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 37.5 ps; top 59.2 ps | runs/14, runs/15 |
+| SLVT share | at most 32% of cells | plane 3.86%, utilization 65.6% (runs/18); top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/18, runs/15 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.63% / 0.62% (runs/18); top 1.34% / 1.20% (VDD / VSS, runs/15); runs/15's sum 2.24% / 1.66% | runs/18, runs/15 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 46.5 ps (runs/18); top 59.2 ps | runs/18, runs/15 |
 | Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels | `c2672af` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 26/30 and 19/20 | `c2672af` |
-| Cells | about 112,000 planned | plane 27,224 synthesized (runs/17); top 64,748 placed (runs/15) | runs/15, runs/17 |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels | `c2672af`, runs/18 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 26/30 and 19/20 (the same in runs/18) | `c2672af`, runs/18 |
+| Cells | about 112,000 planned | plane 27,224 synthesized (runs/18); top 49,979 synthesized (runs/18) and 64,748 placed (runs/15) | runs/18, runs/15 |
 
 ## What is closed and what is open
 
@@ -82,7 +79,16 @@ Closed at this commit:
   the block has 24 Gray buses (the plane alone lists its 6 in runs/17).
 - Mutant plane 109 is caught by an early data frame and a gap sent into a handshake (`planeloss`); the plane's
   draw also runs the two-block bench.
-- The plane of the current RTL to GDS and views (runs/17): every physical check of its sign-off run passes.
+- The plane of the current RTL in a `make signoff` from a clean build: SIGNOFF PASS, 28 checks, recorded
+  (runs/18).
+- The frame buffer handoff (`81f8630`, `a2a8c0d`, reviewed, design review rows 31 to 34): a buffer takes the
+  next frame in its own write cycle when the other is busy, and `rxf_ready` is the OR of the free register
+  and the registered write decision. `make bench-jitter` passes, where `workload` and `deskew` counted refused
+  frames before (runs/16); its bad case at depth 6 still fails. A trial placement of the top showed no new
+  setup miss (runs/18).
+- The `lap` check judges a tag when the skid register is empty (`4717ecd`). It had failed on false alarms
+  for every even seed, and it still fails with the lap guard's stall disabled. The bench's lane clocks stop
+  with `tx_clk` (`d41da0b`), so the lane channel no longer repeats words during a stop.
 - The clock trunk gives each plane branch its own buffer chain (`6954133`): the plane pins of runs/17's trial
   top fall within 4.9 ps at SS (247.6 to 252.5 ps, share 255).
 - The reset bound is split in the SDC of both levels (`1d3dccf`): 230 ps in the plane, met by 41.9 ps in
@@ -100,20 +106,25 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- No whole `make signoff` of the current RTL. The closing run must build both levels from a clean checkout on
-  the committed files. Not in pending.
-- The top's register tree: on runs/17's trial top its registers spread 93.6 ps at SS after routing, with a tail
-  of late leaves in the strip above the planes. The branch cut now also takes nets with a dummy load or a
-  clock gate (`4f44dec`), and repeats until every part is within 40 um (`9d19b69`): on the same placed top,
-  skew at global route fell from 101.7 to 83.2 ps at SS and from 85.2 to 72.0 ps at FF (runs/17). On the
-  placed top of the current RTL the spread was 109.6 ps by the estimate, from a far repeater and the early
-  trees behind clock gates; `187e6fa` moves far clock buffers to their sinks and delays early leaves, for
-  87.0 ps by the estimate. Flat `core_clk` skew must keep 10 ps below its 100 ps limit at every corner, and
-  no routed top of the current scripts has shown it yet. Not in pending.
+- The top of the current RTL is not signed off. runs/18's `make signoff` of `b89e270` stopped in the top's
+  detailed route with one M3 short between `_40160_` and a VDD via pad of an M5 strap, beside pin B of a
+  cell placed under the strap. The main route now has clean-up rounds (`c38feaf`), untried on that database.
+  The next `make signoff` must run at the current head, whose top RTL differs from `b89e270` in its frame
+  buffers. Not in pending.
+- The top's register tree: runs/18's top showed 87.0 ps of `core_clk` register skew at SS by the clock tree
+  estimate and 83.0 ps at global route (70.1 and 68.2 ps at FF). No routed top of the current scripts has
+  shown the flat skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
+- runs/18's global route left setup at -68.5 ps at SS on 11 endpoints of the synchronous reset fanout from
+  `core_rst_sync_n`, whose clock pin comes 73 ps after the register mean. The ECO, which did not run, mended
+  such misses by sizing in runs/17's trial. Not in pending.
 - `llr_top:slack` and `llr_top:electrical` still stand for runs/15's top (-13.0 ps on `host_tx_ready` at SS,
   and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
   been signed off.
-- `reset_bound_split` stands until the closing run's sign-off passes with the split.
+- `reset_bound_split` stands until a top sign-off passes with the split. The plane's share is met in
+  runs/18's plane sign-off.
+- The bound of the reorder write wait with four live planes (cycle 5, which the two frame buffers cover with
+  no cycle to spare) is checked by simulation only. The round-robin pointer also moves when a head frame
+  takes a slot, and the merge model keeps the earlier buffer timing (design review row 34). Not in pending.
 - `planeloss` fails with `+replay_stop_shift` of 27 to 31 core cycles, at the check that the gap sent into
   plane 0's handshake counts nothing. `SEQ_ERRORS` of plane 0 reads 17 above its count before the gap. Plane
   0's first frames after that handshake reach the top while frames tagged with three live planes are still
@@ -140,7 +151,9 @@ Yosys equivalence proof holds it to the earlier form. The host transmit path the
 `host_tx_ready` and a skid register (`5692b93`, for the 13.0 ps setup miss of `host_tx_ready` at SS, runs/15),
 and the receive lanes the overrun rule (`cd1d888`, for the review's failing case of a stopped or slow
 `core_clk`, design review rows 20 to 30), which adds the plane outputs `sts_overflow[1:0]` and
-`sts_overrun[1:0]`.
+`sts_overrun[1:0]`. A frame buffer of the top then took the next frame in its own write cycle (`81f8630`,
+`a2a8c0d`, for the refusals of `make bench-jitter` with four live planes, design review rows 31 to 34), which
+makes the plane input `rxf_ready` the OR of two registers.
 
 ## Using the repository
 
@@ -158,8 +171,8 @@ the lane-level overrun bench and the top bench's jitter runs with their bad case
 placement with its floorplan check, the top's synthesis with its output-stage report, the bad cases of the
 project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
 and the top's synthesized netlist. A run that fails under a row of `signoff/pending` is reported as a listed
-miss and does not fail the checks. CI passed on a clean clone of `f119e9a` (19 passed,
-0 failed, 1 listed miss).
+miss and does not fail the checks. CI passed on a clean clone of `4de1e2c` (20 passed,
+0 failed, no listed miss).
 
 Other targets:
 
