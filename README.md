@@ -84,8 +84,8 @@ Closed at this commit:
 - The frame buffer handoff (`81f8630`, `a2a8c0d`, reviewed, design review rows 31 to 34): a buffer takes the
   next frame in its own write cycle when the other is busy, and `rxf_ready` is the OR of the free register
   and the registered write decision. `make bench-jitter` passes, where `workload` and `deskew` counted refused
-  frames before (runs/16); its bad case at depth 6 still fails. A trial placement of the top showed no new
-  setup miss (runs/18).
+  frames before (runs/16); its bad case at depth 6 still fails. A trial placement of the top gave the same
+  stage WNS as runs/18's own, -8.3 ps before repair (runs/18).
 - The `lap` check judges a tag when the skid register is empty (`4717ecd`). It had failed on false alarms
   for every even seed, and it still fails with the lap guard's stall disabled. The bench's lane clocks stop
   with `tx_clk` (`d41da0b`), so the lane channel no longer repeats words during a stop.
