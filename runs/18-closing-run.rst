@@ -63,7 +63,7 @@ the strap)::
 
 The stage stops the build when a violation remains, so ``make signoff`` would have ended there with no top
 views, no top sign-off and none of the project checks that need them. The run was stopped in the router's
-late passes, to land the other work, since the top's sign-off could no longer finish in time. ``ebaaeb6`` gives the main route the ECO's
+late passes, to land the other work, since the top's sign-off could no longer finish in time. ``c38feaf`` gives the main route the ECO's
 clean-up rounds, in which every signal net of a violation loses its wires and gets a new global route. Those
 rounds have run only on a stub, not on this database.
 
