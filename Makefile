@@ -5,7 +5,7 @@ THREADS ?= 4
 LEVELS := llr_plane llr_top
 
 .PHONY: all ci bench bench-jitter bench-jitter-bad-case pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case \
-  model signoff views clean views-check views-bad-cases pin-order-bad-case
+  status-counters status-counters-bad-case model signoff views clean views-check views-bad-cases pin-order-bad-case
 
 all: place-llr_plane place-llr_top
 
@@ -41,6 +41,14 @@ lane-overrun:
 
 lane-overrun-bad-case:
 	$(call expect_failure,lane-overrun: FAIL depth 6 jitter,bash scripts/lane_overrun.sh 6 jitter)
+
+# Saturation and write clears of every status counter, then a copy whose counters wrap, which must fail
+status-counters:
+	bash scripts/status_counters.sh
+
+status-counters-bad-case:
+	$(call expect_failure,FAIL saturation: CRC_ERRORS of plane 0 reads,\
+	  bash scripts/status_counters.sh tests/cases/status_counter_wrap)
 
 # PROTOCOL MODELS (outside CI)
 model:

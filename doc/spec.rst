@@ -954,6 +954,24 @@ must count none. Outside cold starts, every gap must reach the core side while t
 or within ``EB_DEPTH`` words after, long before the marker search can lock again.
 ``make lane-overrun-bad-case`` runs it at ``EB_DEPTH`` 6 with jitter, where it must fail.
 
+The top bench cannot reach saturation of the status counters in its run time, so a unit bench
+(``make status-counters``) joins ``llr_config_sync`` and ``llr_apb_regs`` and their reset synchronizers as
+the top does. It drives the event inputs of all 24 counters directly in ``core_clk`` and counts every pulse
+it sends. Registers are read over APB three rounds after the pulses stop.
+
+- Every counter first takes a count of its own below saturation, which it must read exactly. It then takes
+  65,636 to 65,797 events in all and must read 0xFFFF (each half of ``OVERFLOWS``).
+- A pulse in every cycle then takes every counter past 131,072 events while all registers are read, and
+  every read must stay at 0xFFFF.
+- Each register is cleared alone. It must read 0 while every other register keeps its value, and a write to
+  ``OVERFLOWS`` clears both lanes of its own plane only. Every cleared counter must then count on from 0.
+- With every counter saturated again, each register is cleared under a pulse in every cycle. Its count must
+  lie between the pulses sent after the write and those sent more than two rounds after it.
+
+The ports do not show the cycle in which a clear acts, so the bench does not check that an event of that
+cycle is counted. ``make status-counters-bad-case`` runs it on a copy of ``llr_config_sync`` whose counters
+wrap (``tests/cases/status_counter_wrap``), where it must fail.
+
 A second bench links two blocks plane to plane (``dut`` and ``peer``), for the cases between two ends that
 a loopback cannot show. Its sign-off runs are ``pair_traffic`` (both directions at load), ``pair_handshake``
 (the ends' handshakes end on different frames), ``pair_restart`` (an end restarted alone) and

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function checks at both levels, the lane overrun bench, the pair bench's long runs, the top
-# bench's runs with synchronizer jitter, the plane through global placement, the floorplan check, the own
-# checks' bad cases, and early constraint checks at both levels.
+# Landing checks: function checks at both levels, the lane overrun and status counter benches, the pair bench's
+# long runs, the top bench's runs with synchronizer jitter, the plane through global placement, the floorplan
+# check, the own checks' bad cases, and early constraint checks at both levels.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -57,6 +57,8 @@ function_checks() {
     step plane_function signoff run signoff/llr_plane.toml -j "$SIGNOFF_CORES" --only lock,design,bench,coverage,mutants --out build/ci/plane_function
     step lane_overrun make lane-overrun
     step lane_overrun_bad_case make lane-overrun-bad-case
+    step status_counters make status-counters
+    step status_counters_bad_case make status-counters-bad-case
 }
 
 # PAIR BENCH LONG RUNS AND JITTER RUNS

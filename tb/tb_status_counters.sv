@@ -1,0 +1,412 @@
+// Unit bench for the saturation and write clears of the APB status counters.
+`timescale 1ps/1ps
+
+module tb_status_counters;
+
+  localparam real CORE_HALF_PS = 470.59;
+  localparam real APB_HALF_PS = 2000.0;
+  localparam int  COUNTERS = 24;          // 4P + K error counters, 16 + 2P + L overrun counters
+  localparam int  REGISTERS = 20;         // 16 error counters, then OVERFLOWS of plane P
+  localparam int  FULL = 65535;
+  localparam int  ROUND_CYCLES = 8;       // apb_clk cycles of the longest handshake round
+
+  // A read may lag by two rounds and a write may take two rounds to reach the core. One round more is
+  // allowed for the event pipeline and the phase of the round in flight.
+  localparam int  READ_SETTLE = 3 * ROUND_CYCLES;
+  localparam int  CLEAR_SETTLE = 5 * ROUND_CYCLES;
+  localparam int  CLEAR_BOUND = 2 * ROUND_CYCLES;
+
+  logic          core_clk = 1'b0;
+  logic          apb_clk = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          apb_rst_n = 1'b0;
+  logic          core_rst_sync_n;
+  logic          apb_rst_sync_n;
+
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          apb_irq;
+  logic          request;
+  logic          acknowledge;
+  logic [63:0]   command;
+  logic [455:0]  snapshot;
+
+  logic [23:0]   pulse = '0;
+  logic [3:0]    sts_crc_error;
+  logic [3:0]    sts_seq_error;
+  logic [3:0]    sts_replay;
+  logic [3:0]    sts_timeout;
+  logic [3:0][1:0] sts_overflow;
+
+  logic [3:0]    live;
+  logic [3:0]    live_next;
+  logic [3:0]    failed;
+  logic [3:0]    draining;
+  logic [15:0]   cfg_replay_timeout;
+  logic [3:0]    cfg_retry_limit;
+  logic [15:0]   cfg_lock_timeout;
+  logic [3:0]    cfg_force_fail;
+  logic [3:0]    cfg_reenable;
+
+  // CLOCKS
+  always #(CORE_HALF_PS) core_clk = !core_clk;
+  always #(APB_HALF_PS) apb_clk = !apb_clk;
+
+  // DESIGN UNDER TEST
+  // The two blocks and their reset synchronizers, wired as in the top.
+  llr_reset_sync u_core_reset (
+    .clk   (core_clk),
+    .arst_n(core_rst_n),
+    .rst_n (core_rst_sync_n)
+  );
+
+  llr_reset_sync u_apb_reset (
+    .clk   (apb_clk),
+    .arst_n(apb_rst_n),
+    .rst_n (apb_rst_sync_n)
+  );
+
+  llr_apb_regs u_apb_regs (
+    .clk        (apb_clk),
+    .reset      (!apb_rst_sync_n),
+    .port_enable(apb_rst_sync_n),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq    (apb_irq),
+    .request    (request),
+    .acknowledge(acknowledge),
+    .command    (command),
+    .snapshot   (snapshot)
+  );
+
+  llr_config_sync u_config_sync (
+    .clk               (core_clk),
+    .reset             (!core_rst_sync_n),
+    .request           (request),
+    .acknowledge       (acknowledge),
+    .command           (command),
+    .snapshot          (snapshot),
+    .sts_up            (4'd0),
+    .sts_failed        (4'd0),
+    .sts_draining      (4'd0),
+    .sts_lock          (8'd0),
+    .sts_next_seq      (32'd0),
+    .sts_fail_event    (4'd0),
+    .sts_init_error    (4'd0),
+    .sts_crc_error     (sts_crc_error),
+    .sts_seq_error     (sts_seq_error),
+    .sts_replay        (sts_replay),
+    .sts_timeout       (sts_timeout),
+    .sts_overrun       (8'd0),
+    .sts_overflow      (sts_overflow),
+    .recall            (4'd0),
+    .live              (live),
+    .live_next         (live_next),
+    .failed            (failed),
+    .draining          (draining),
+    .cfg_replay_timeout(cfg_replay_timeout),
+    .cfg_retry_limit   (cfg_retry_limit),
+    .cfg_lock_timeout  (cfg_lock_timeout),
+    .cfg_force_fail    (cfg_force_fail),
+    .cfg_reenable      (cfg_reenable)
+  );
+
+  tb_apb_driver u_apb (
+    .apb_clk    (apb_clk),
+    .apb_rst_n  (apb_rst_n),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // EVENT PULSES
+  // Pulse bit i feeds counter i. Every pulse driven is counted in sent, and each input stops at its limit.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      sts_crc_error[p] = pulse[4*p];
+      sts_seq_error[p] = pulse[4*p+1];
+      sts_replay[p] = pulse[4*p+2];
+      sts_timeout[p] = pulse[4*p+3];
+      sts_overflow[p] = pulse[16+2*p +: 2];
+    end
+  end
+
+  bit          driving;
+  bit          every_cycle;
+  longint      sent[COUNTERS];
+  longint      limit[COUNTERS];
+  longint      cleared_early[COUNTERS];   // sent at the earliest and latest cycle the last clear can act
+  longint      cleared_late[COUNTERS];
+
+  always @(posedge core_clk) begin
+    logic [23:0] draw;
+    logic [23:0] next;
+    draw = every_cycle ? '1 : 24'($urandom | $urandom);
+    next = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (driving && draw[i] && sent[i] < limit[i]) begin
+        next[i] = 1'b1;
+        sent[i]++;
+      end
+    end
+    pulse <= next;
+  end
+
+  // Each counter gets its amount, drawn at random over about 75% of the cycles, then the pulses stop.
+  task automatic send_events(input longint amount[COUNTERS]);
+    bit done;
+    for (int i = 0; i < COUNTERS; i++) begin
+      limit[i] = sent[i] + amount[i];
+    end
+    every_cycle = 1'b0;
+    driving = 1'b1;
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int i = 0; i < COUNTERS; i++) begin
+        done &= (sent[i] >= limit[i]);
+      end
+    end while (!done);
+    driving = 1'b0;
+  endtask
+
+  task automatic start_stream();
+    for (int i = 0; i < COUNTERS; i++) begin
+      limit[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    every_cycle = 1'b1;
+    driving = 1'b1;
+  endtask
+
+  task automatic stop_stream();
+    driving = 1'b0;
+    @(posedge core_clk);
+  endtask
+
+  task automatic apb_cycles(input int count);
+    repeat (count) @(posedge apb_clk);
+  endtask
+
+  // MODEL
+  // A counter reads the events sent since its last clear, up to FULL. A clear under traffic acts at a cycle
+  // that is known within two rounds only, which gives a range.
+  function automatic int unsigned saturate(input longint count);
+    return (count > FULL) ? FULL : int'(count);
+  endfunction
+
+  function automatic int unsigned lowest(input int i);
+    return saturate(sent[i] - cleared_late[i]);
+  endfunction
+
+  function automatic int unsigned highest(input int i);
+    return saturate(sent[i] - cleared_early[i]);
+  endfunction
+
+  function automatic longint fewest_since_clear();
+    longint fewest = sent[0] - cleared_early[0];
+    for (int i = 1; i < COUNTERS; i++) begin
+      if (sent[i] - cleared_early[i] < fewest) begin
+        fewest = sent[i] - cleared_early[i];
+      end
+    end
+    return fewest;
+  endfunction
+
+  function automatic string register_name(input int index);
+    string kinds[4] = '{"CRC_ERRORS", "SEQ_ERRORS", "REPLAYS", "TIMEOUTS"};
+    if (index < 16) begin
+      return $sformatf("%s of plane %0d", kinds[index % 4], index / 4);
+    end
+    return $sformatf("OVERFLOWS of plane %0d", index - 16);
+  endfunction
+
+  function automatic logic [11:0] register_address(input int index);
+    return (index < 16) ? 12'(12'h040 + 4 * index) : 12'(12'h080 + 4 * (index - 16));
+  endfunction
+
+  // CHECKS
+  int misses;
+  int reads;
+  int writes;
+
+  task automatic check_half(input string step, input string name, input int i, input logic [15:0] value);
+    if (value < lowest(i) || value > highest(i)) begin
+      if (lowest(i) == highest(i)) begin
+        $display("FAIL %s: %s reads 0x%04h, expected 0x%04h after %0d events", step, name, value, lowest(i),
+                 sent[i] - cleared_early[i]);
+      end else begin
+        $display("FAIL %s: %s reads 0x%04h, expected 0x%04h to 0x%04h", step, name, value, lowest(i),
+                 highest(i));
+      end
+      misses++;
+    end
+  endtask
+
+  task automatic check_register(input string step, input int index);
+    logic [31:0] value;
+    logic        error;
+    u_apb.read(register_address(index), value, error);
+    reads++;
+    if (error) begin
+      $display("FAIL %s: %s read with pslverr", step, register_name(index));
+      misses++;
+    end
+    if (index < 16) begin
+      check_half(step, register_name(index), index, value[15:0]);
+      if (value[31:16] != 16'd0) begin
+        $display("FAIL %s: %s reads 0x%08h, bits [31:16] not 0", step, register_name(index), value);
+        misses++;
+      end
+    end else begin
+      check_half(step, {register_name(index), " lane 0"}, 2 * index - 16, value[15:0]);
+      check_half(step, {register_name(index), " lane 1"}, 2 * index - 15, value[31:16]);
+    end
+  endtask
+
+  task automatic check_all(input string step);
+    for (int index = 0; index < REGISTERS; index++) begin
+      check_register(step, index);
+    end
+  endtask
+
+  task automatic clear_register(input string step, input int index);
+    logic error;
+    u_apb.write(register_address(index), $urandom, error);
+    writes++;
+    if (error) begin
+      $display("FAIL %s: write to %s with pslverr", step, register_name(index));
+      misses++;
+    end
+  endtask
+
+  // A write clears one error counter, or both lanes of one plane's OVERFLOWS.
+  function automatic bit covers(input int index, input int i);
+    return (index < 16) ? (i == index) : (i == 2 * index - 16 || i == 2 * index - 15);
+  endfunction
+
+  // STEPS
+  initial begin
+    longint amount[COUNTERS];
+    string  step;
+
+    foreach (sent[i]) begin
+      sent[i] = 0;
+      cleared_early[i] = 0;
+      cleared_late[i] = 0;
+    end
+
+    // Reset
+    apb_cycles(6);
+    apb_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    apb_cycles(READ_SETTLE);
+    check_all("reset");
+
+    // Exact counts below saturation, a different amount on every counter
+    foreach (amount[i]) begin
+      amount[i] = 300 + 37 * i;
+    end
+    send_events(amount);
+    apb_cycles(READ_SETTLE);
+    check_all("exact counts");
+
+    // The amounts end between 65,636 and 65,797 events, where a wrapping counter reads far from 0xFFFF.
+    foreach (amount[i]) begin
+      amount[i] = 65536 + 100 + 7 * i - sent[i];
+    end
+    send_events(amount);
+    apb_cycles(READ_SETTLE);
+    check_all("saturation");
+
+    // No wrap under a pulse in every core_clk cycle, with reads during the stream and after it
+    start_stream();
+    repeat (25) begin
+      check_all("saturated under traffic");
+    end
+    while (sent[0] < 140000) begin
+      @(posedge core_clk);
+    end
+    stop_stream();
+    apb_cycles(READ_SETTLE);
+    check_all("no wrap");
+
+    // Each register cleared alone, with the others saturated or counting on, then counting from 0
+    for (int index = 0; index < REGISTERS; index++) begin
+      step = $sformatf("clear of %s", register_name(index));
+      clear_register(step, index);
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (covers(index, i)) begin
+          cleared_early[i] = sent[i];
+          cleared_late[i] = sent[i];
+        end
+      end
+      apb_cycles(CLEAR_SETTLE);
+      check_all(step);
+
+      foreach (amount[i]) begin
+        amount[i] = $urandom_range(400, 1);
+      end
+      send_events(amount);
+      apb_cycles(READ_SETTLE);
+      check_all({"count after ", step});
+    end
+
+    // Saturate again, then clear each register while every counter sees a pulse in every cycle
+    start_stream();
+    while (fewest_since_clear() < 70000) begin
+      @(posedge core_clk);
+    end
+    stop_stream();
+    apb_cycles(READ_SETTLE);
+    check_all("saturation again");
+
+    for (int index = 0; index < REGISTERS; index++) begin
+      step = $sformatf("clear under traffic of %s", register_name(index));
+      start_stream();
+      apb_cycles($urandom_range(40, 1));
+      clear_register(step, index);
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (covers(index, i)) begin
+          cleared_early[i] = sent[i];
+        end
+      end
+      apb_cycles(CLEAR_BOUND);
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (covers(index, i)) begin
+          cleared_late[i] = sent[i];
+        end
+      end
+      apb_cycles($urandom_range(200, 20));
+      stop_stream();
+      apb_cycles(READ_SETTLE);
+      check_all(step);
+    end
+
+    $display("status counters: %0d events on counter 0, %0d reads, %0d writes, %0d misses", sent[0], reads,
+             writes, misses);
+    if (misses == 0) begin
+      $display("STATUS COUNTERS PASS");
+    end else begin
+      $display("STATUS COUNTERS FAIL: %0d misses", misses);
+    end
+    $finish;
+  end
+
+endmodule
