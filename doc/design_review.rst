@@ -361,6 +361,7 @@ below (sections Top receive and merge, Reorder write slots and frame buffers).
        The round-robin pointer also moves when a head frame takes a slot, so a frame could lose two slots in a
        row.
      - minor
-     - The section now counts cycle 5 on both sides, says that the bound is not proven, and names the bench
-       check. The merge model keeps the earlier timing and its pointer rule.
-     - ``bench-jitter``, documents
+     - The section now counts cycle 5 on both sides and names the bench check. The merge model has the RTL's
+       handoff and pointer rule and holds the bound only while each plane's tags come in order. The RTL's bound
+       is not proven.
+     - ``bench-jitter``, merge model (variants ``handoff``, ``write_by`` and ``any_tag``)

@@ -618,8 +618,8 @@ or 2, and the frame can lose it only to the other plane of its bank, whose one w
 The frame is written at its next slot, two cycles later, unless the other plane's next frame is waiting by
 then and wins that slot too. That needs the two planes' frames to end within a cycle or two of each other, and
 the round-robin pointer to favour the other plane, which can happen because the pointer also moves when a head
-frame takes a slot. The bound of cycle 5 is therefore not proven. No bench run has refused a frame with four
-live planes, including the runs at line rate with synchronizer jitter.
+frame takes a slot. No bench run has refused a frame with four live planes, including the runs at line rate
+with synchronizer jitter.
 
 A buffer takes a new frame in its own write cycle, because the SRAMs take the old beats at the edge that
 stores the new first beat, and ``rxf_ready`` is high in that cycle through its second register, the write
@@ -632,6 +632,13 @@ Note that the lane rate adds no cycle here. Five words take 6.4 core cycles, but
 cycle, so the gap is 6 cycles without jitter and 5 with one cycle of synchronizer jitter. The bench must
 therefore see no refusal, and ``SEQ_ERRORS`` at 0, with four live planes, also with every synchronizer
 resolving a cycle late at random (``make bench-jitter``).
+
+The merge model (section Protocol models) has the RTL's handoff and pointer rule, with the two planes of one
+bank each sending every fourth tag in order. With reorder buffers of 16 and 24 slots it writes every frame by
+cycle 5 and refuses none. The tag order matters. When a plane may send any tag of its bank, a frame loses its
+first slot to the other plane and its second to a head frame that its own plane sent after it, while the
+pointer passes to the other plane, and the frame is still waiting in cycle 6. The model's result covers only
+its own sizes and inputs, so the bound is not proven for the RTL.
 
 Note that with three live planes, or while drained frames are being re-striped, a plane carries both tag
 parities and every live plane can write one bank. While a plane comes back, frames tagged before its return
@@ -1009,16 +1016,19 @@ Rumur outside CI. Each model must finish within five minutes, and says at its to
   started replay copy, duplicates by tag, and re-enable. A message that a state does not expect is an error.
   It checks ownership, data, order and freedom from deadlock.
 - The merge model (``model/llr_merge.m``) follows the top's merge pipeline cycle by cycle, with the frame
-  buffers, the bank phase, write-slot arbitration with the head first, the valid bitmap, the head, reads in
-  flight and the three-entry output stage with its registered count. It checks that the output stage never
-  overflows, that no frame is lost or duplicated, tag order, the six-cycle latency, and that one frame per
-  cycle is reachable.
+  buffers and their handoff in the write cycle, the bank phase, write-slot arbitration with the head first and
+  the RTL's pointer rule, the valid bitmap, the head, reads in flight and the three-entry output stage with its
+  registered count. Its two planes are those of one bank with four live planes, each sending every fourth tag
+  in order, and the other bank's bits are set in that bank's write slots. It checks that the output stage
+  never overflows, that no frame is lost or duplicated, tag order, the six-cycle latency, that no frame is
+  refused and every frame is written by cycle 5 after its last beat, and that one frame per cycle is
+  reachable.
 
 Results of ``make model`` at 2 threads, with the model's own fixes: the message model reached 3.77 million states
-in 132 s and the merge model 4.36 million in 185 s, with no violation. At one thread the merge model does not
-end within the five minutes. Each model fails with one of its rules turned off (``make -C model mutants``,
-154 s for the whole target at 2 threads). Variant ``stale_replay`` runs in a configuration of its own (see
-below).
+in 132 s with no violation. The merge model's results are in the table below. Each model fails with one of its
+rules turned off (``make -C model mutants``, 174 s for the whole target at 2 threads). Variant ``stale_replay``
+runs in a configuration of its own (see below), and ``make -C model window`` runs the merge model with 24
+reorder slots instead of 16.
 
 The message model found three faults, now rules of section Start, failure and re-enable and rows 16 to 18 of
 the design review. For two of them the RTL takes another fix than the model first did. The model follows the
@@ -1137,9 +1147,29 @@ handshake bound closes a one-tag gap after a single re-enable, not a case that t
      - 124 s
    * - ``make model``, merge model
      - no violation
-     - 4,356,760
-     - 31,635,243
-     - 183 s
+     - 472,384
+     - 2,839,992
+     - 23 s
+   * - ``make -C model window``
+     - no violation
+     - 1,195,344
+     - 7,423,192
+     - 58 s
+   * - merge model, ``HANDOFF`` false (variant ``handoff``)
+     - frame refused
+     - 6,535
+     - 19,586
+     - 0 s
+   * - merge model, ``WRITE_BY`` 4 (variant ``write_by``)
+     - frame not written by cycle 4
+     - 3,146
+     - 9,702
+     - 0 s
+   * - merge model, ``IN_ORDER`` false, 4 slots (variant ``any_tag``)
+     - frame not written by cycle 5
+     - 56,883
+     - 193,981
+     - 1 s
    * - ``make -C model lap``
      - no violation
      - 9,271,340

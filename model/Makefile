@@ -5,7 +5,7 @@ THREADS := 2
 TIME_LIMIT := 300
 MODELS := llr_link llr_merge
 
-.PHONY: model lap stale ref mutants clean
+.PHONY: model lap stale window ref mutants clean
 
 model: $(MODELS:%=$(BUILD)/%.pass)
 
@@ -68,6 +68,21 @@ $(BUILD)/llr_link_stale.m: llr_link.m
 $(BUILD)/llr_link_stale.pass: $(BUILD)/%.pass: $(BUILD)/%.m
 	$(check)
 
+# WIDER REORDER BUFFER OF THE MERGE MODEL
+
+# A plane runs ahead of a stalled head only as far as the reorder buffer
+# reaches, so this run widens it from 16 to 24 slots.
+WINDOW := -e "s/^  REORDER: 16;/  REORDER: 24;/" -e "s/^  TAGS: 32;/  TAGS: 48;/"
+
+window: $(BUILD)/llr_merge_window.pass
+
+$(BUILD)/llr_merge_window.m: llr_merge.m
+	@mkdir -p $(BUILD)
+	sed $(WINDOW) $< > $@
+
+$(BUILD)/llr_merge_window.pass: $(BUILD)/%.pass: $(BUILD)/%.m
+	$(check)
+
 # REFERENCE MODEL
 
 ref:
@@ -82,7 +97,7 @@ ref:
 # MUTANTS
 
 # Each variant drops one rule and must fail, which shows the checks can fail.
-MUTANTS := init_restart first_data stale_replay lap_bound head_first bad_crc
+MUTANTS := init_restart first_data stale_replay lap_bound head_first handoff write_by any_tag bad_crc
 
 mutants: $(MUTANTS:%=$(BUILD)/mutant_%.fail)
 
@@ -107,6 +122,25 @@ $(BUILD)/mutant_lap_bound.m: llr_link.m
 $(BUILD)/mutant_head_first.m: llr_merge.m
 	@mkdir -p $(BUILD)
 	sed "s/^  HEAD_FIRST: true;/  HEAD_FIRST: false;/" $< > $@
+
+# rxf_ready from the free register alone refuses the frame after next of a
+# frame written in cycle 5
+$(BUILD)/mutant_handoff.m: llr_merge.m
+	@mkdir -p $(BUILD)
+	sed "s/^  HANDOFF: true;/  HANDOFF: false;/" $< > $@
+
+# a frame that loses its first write slot is written in cycle 5, not 4
+$(BUILD)/mutant_write_by.m: llr_merge.m
+	@mkdir -p $(BUILD)
+	sed "s/^  WRITE_BY: 5;/  WRITE_BY: 4;/" $< > $@
+
+# Without the tag order a frame is written in cycle 7. It loses its first slot
+# to the other plane, and its second to a head frame that its own plane sent
+# after it, while the pointer passes to the other plane. It shows at four slots.
+$(BUILD)/mutant_any_tag.m: llr_merge.m
+	@mkdir -p $(BUILD)
+	sed -e "s/^  IN_ORDER: true;/  IN_ORDER: false;/" \
+	    -e "s/^  REORDER: 16;/  REORDER: 4;/" -e "s/^  TAGS: 32;/  TAGS: 8;/" $< > $@
 
 $(BUILD)/mutant_%.fail: $(BUILD)/mutant_%.m
 	@command -v rumur > /dev/null || { echo "rumur is not installed (apt-get install -y rumur)" >&2; exit 1; }

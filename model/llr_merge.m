@@ -1,28 +1,45 @@
 -- One rule is one core cycle of the top's receive side: frame buffers, bank
 -- write slots, the valid bitmap, the merge head, the read in flight and the
--- output stage. Two planes and a reorder buffer of four stand in for four and
--- 512. Tags count from the merge head, so banks are named relative to the
--- head's bank (0) and the phase bit is kept as "read slot of the head's bank".
--- Left out: frame payloads (a tag stands for its frame), more than two
--- planes (so at most two frames wait for one bank), gaps between the beats
--- of one frame (a frame takes four cycles, or ends bad at its second beat),
--- frames that arrive behind the head (the head still passes frames that
--- wait for their write slot), and starvation of frames other than the head.
+-- output stage. The two planes are the two planes that write one bank (the
+-- home bank) while four planes are live, each sending every fourth tag in
+-- order, and a reorder buffer of 16 stands in for 512. The other bank's
+-- planes only set that bank's bits in its write slots. Tags count from the
+-- merge head, so banks are named relative to the head's bank (0) and the
+-- phase bit is kept as "read slot of the head's bank". A plane sends without
+-- looking at rxf_ready, as in the RTL, so a first beat that finds it low is a
+-- refusal.
+-- Left out: frame payloads (a tag stands for its frame), planes that carry
+-- both tag parities (fewer than four live planes, re-striping, a plane coming
+-- back, where a refusal is allowed), the other bank's frame buffers and
+-- pointer, gaps between the beats of one frame (a frame takes four cycles, or
+-- ends bad at its second beat), replays after a refusal, frames that arrive
+-- behind the head, the first cycle after reset (rxf_ready low) and starvation
+-- of frames other than the head.
 
 const
   PLANES: 2;
   BUFFERS: 2;
-  REORDER: 4;
+  REORDER: 16;
   STAGE: 3;
   BEATS: 4;
   LATENCY: 6;
+  WRITE_BY: 5;  -- cycles from a frame's last beat to its write
 
   -- Twice the reorder buffer, so a frame behind the head is told from one
   -- ahead of it.
-  TAGS: 8;
+  TAGS: 32;
 
   -- Set false to see the latency bound fail
   HEAD_FIRST: true;
+
+  -- Set false for the earlier rxf_ready, the free register alone
+  HANDOFF: true;
+
+  -- Each plane sends every fourth tag in order, as the striper deals them
+  -- with four live planes. Set false to let a plane send any tag of its bank
+  -- in the reorder buffer, duplicates included.
+  IN_ORDER: true;
+  FIRST_CHOICES: IN_ORDER ? 1 : REORDER / 2;
 
 type
   plane_t: 0..PLANES-1;
@@ -32,25 +49,30 @@ type
   bit_t: 0..1;
   state_t: enum { FREE, FILL, FULL };
 
-  -- input choice of a plane in a cycle:
-  -- 0 no beat, 1 next beat (last beat good), 2 close bad, 3.. first beat of tag c-3
-  choice_t: 0..REORDER+2;
+  -- input choice of a plane in a cycle: 0 no beat, 1 next beat (last beat
+  -- good), 2 close bad, 3.. first beat of its next tag, or of the home bank's
+  -- tag 2 * (c - 3) + home with IN_ORDER false
+  choice_t: 0..FIRST_CHOICES+2;
 
   buffer_rec_t: record
     state: state_t;
     tag: tag_t;
+    wait: 0..WRITE_BY+1;  -- cycle of the frame, its last beat is cycle 0
   end;
 
 var
   phase: bit_t;                      -- 0 in the read slot of the head's bank
+  home: bit_t;                       -- bank of the two planes
   valid: array [slot_t] of boolean;  -- slot k holds tag k
   buffer: array [plane_t] of array [buffer_t] of buffer_rec_t;
   older: array [plane_t] of buffer_t;
   beats: array [plane_t] of 0..BEATS-1;  -- beats of the open frame, 0 for none
   filling: array [plane_t] of buffer_t;
-  seen1: array [plane_t] of boolean;     -- rxf_ready as the plane sees it, one
-  seen2: array [plane_t] of boolean;     -- and two cycles later
-  rr: array [bit_t] of plane_t;          -- write round-robin per bank
+  pointer: plane_t;                      -- write round-robin of the home bank
+  next_tag: array [plane_t] of tag_t;
+  release: boolean;                      -- registered write decision
+  release_plane: plane_t;
+  release_index: buffer_t;
   read_valid: boolean;
   read_tag: tag_t;
   stage: array [0..STAGE-1] of tag_t;
@@ -75,35 +97,47 @@ begin
   return t < REORDER;
 end;
 
-function any_free(p: plane_t): boolean;
+function busy(p: plane_t; i: buffer_t): boolean;
 begin
-  return exists i: buffer_t do buffer[p][i].state = FREE end;
+  return buffer[p][i].state != FREE;
 end;
 
-function first_free(p: plane_t): buffer_t;
+function released(p: plane_t; i: buffer_t): boolean;
 begin
-  for i: buffer_t do
-    if buffer[p][i].state = FREE then
-      return i;
-    endif;
-  end;
-  error "no free frame buffer";
+  return release & release_plane = p & release_index = i;
 end;
 
-function waiting(p: plane_t; i: buffer_t; b: bit_t): boolean;
+function waiting(p: plane_t; i: buffer_t): boolean;
 begin
-  return buffer[p][i].state = FULL & bank(buffer[p][i].tag) = b;
+  return buffer[p][i].state = FULL & bank(buffer[p][i].tag) = phase;
 end;
 
 function legal(p: plane_t; c: choice_t): boolean;
 begin
+  -- tags are given only inside the reorder buffer, as by the credit window
   if beats[p] = 0 then
-    return c = 0 | (c >= 3 & seen2[p]);
+    return c = 0 | (c >= 3 & (!IN_ORDER | next_tag[p] < REORDER));
   elsif beats[p] = 1 then
     return c = 1 | c = 2;
   else
     return c = 1;
   endif;
+end;
+
+function first_tag(p: plane_t; c: choice_t): tag_t;
+begin
+  if IN_ORDER then
+    return next_tag[p];
+  else
+    return 2 * (c - 3) + home;
+  endif;
+end;
+
+-- Setting only the other bank's first tag loses no behaviour of the home
+-- bank, since the head can pass that bank at full speed all the same.
+function other_write(o: boolean): boolean;
+begin
+  return !o | (phase = home & !valid[1 - home]);
 end;
 
 function last_good_head(p: plane_t; c: choice_t): boolean;
@@ -118,22 +152,22 @@ end;
 
 -- the head moved on, so every tag moves down by one
 procedure head_step();
-var q: plane_t;
 begin
   for k: 0..REORDER-2 do
     valid[k] := valid[k + 1];
   end;
   valid[REORDER-1] := false;
   phase := 1 - phase;
-  q := rr[0];
-  rr[0] := rr[1];
-  rr[1] := q;
+  home := 1 - home;
   for p: plane_t do
     for i: buffer_t do
       if buffer[p][i].state != FREE then
         tag_step(buffer[p][i].tag);
       endif;
     end;
+    if IN_ORDER then
+      tag_step(next_tag[p]);
+    endif;
   end;
   for k: 0..STAGE-1 do
     if k < occupied then
@@ -151,15 +185,20 @@ end;
 
 -- START
 
+ruleset first: plane_t do
 startstate
 begin
   undefine buffer;
+  undefine next_tag;
   undefine filling;
+  undefine release_plane;
+  undefine release_index;
   undefine stage;
   undefine read_tag;
   undefine watch_tag;
   undefine watch_cycle;
   phase := 0;
+  home := 0;
   for k: slot_t do
     valid[k] := false;
   end;
@@ -169,50 +208,75 @@ begin
     end;
     older[p] := 0;
     beats[p] := 0;
-    seen1[p] := true;
-    seen2[p] := true;
   end;
-  rr[0] := 0;
-  rr[1] := 0;
+  if IN_ORDER then
+    next_tag[first] := 0;
+    next_tag[1 - first] := 2;
+  endif;
+  pointer := 0;
+  release := false;
   read_valid := false;
   occupied := 0;
   room_count := 0;
   expect := 0;
   watching := false;
 end;
+end;
 
 -- CYCLE
 
 -- host: 0 not ready, 1 ready, 2 ready and watch the head frame ending now
-ruleset c0: choice_t; c1: choice_t; host: 0..2 do
+-- other: the other bank's planes write its first tag in the reorder buffer
+ruleset c0: choice_t; c1: choice_t; host: 0..2; other: boolean do
 rule "core cycle"
-  legal(0, c0) & legal(1, c1) & (!watching | host > 0)
+  legal(0, c0) & legal(1, c1) & other_write(other) & (!watching | host > 0)
   & (host < 2 | (!watching & (last_good_head(0, c0) | last_good_head(1, c1))))
 ==>
-var ready: boolean;
+var ready: array [plane_t] of boolean;
+var held: array [plane_t] of array [buffer_t] of boolean;
+var freed: array [plane_t] of array [buffer_t] of boolean;
+var pick: array [plane_t] of array [buffer_t] of boolean;
+var was_full: array [plane_t] of array [buffer_t] of boolean;
 var watch: boolean;
 var take: boolean;
 var read: boolean;
-var wb: bit_t;
-var chosen: boolean;
-var wp: plane_t;
-var wi: buffer_t;
+var head_ready: boolean;
+var any_waiting: boolean;
+var picked: plane_t;
+var hp: plane_t;
+var hi: buffer_t;
 var q: plane_t;
 var i: buffer_t;
 var c: choice_t;
-var free_now: array [plane_t] of boolean;
 var captured: tag_t;
 var started: boolean;
 begin
   started := false;
-  ready := host > 0;
   watch := host = 2;
+
+  -- rxf_ready, the free register or a buffer written now
   for p: plane_t do
-    free_now[p] := any_free(p);
+    for j: buffer_t do
+      held[p][j] := busy(p, j);
+      freed[p][j] := released(p, j);
+    end;
+    ready[p] := !(held[p][0] & held[p][1]);
+    if HANDOFF & (freed[p][0] | freed[p][1]) then
+      ready[p] := true;
+    endif;
+  end;
+
+  -- round-robin candidates, from the registered full bits
+  for p: plane_t do
+    for j: buffer_t do
+      was_full[p][j] := buffer[p][j].state = FULL;
+      pick[p][j] := waiting(p, j)
+        & (!waiting(p, 1 - j) | older[p] = j);
+    end;
   end;
 
   -- host port
-  take := occupied > 0 & ready;
+  take := occupied > 0 & host > 0;
   if take then
     if stage[0] != expect then
       error "host received a frame out of tag order";
@@ -228,32 +292,28 @@ begin
   -- head read, in the read slot of the head's bank only
   read := valid[0] & phase = 0 & room_count < STAGE;
 
-  -- write slot of the other bank, the head frame first
-  wb := 1 - phase;
-  chosen := false;
-  for p: plane_t do
-    for j: buffer_t do
-      if HEAD_FIRST & !chosen & waiting(p, j, wb) & buffer[p][j].tag = 0 then
-        chosen := true;
-        wp := p;
-        wi := j;
+  -- write slot of the other bank, decided in the last cycle
+  if release then
+    alias b: buffer[release_plane][release_index] do
+      if b.state != FULL | bank(b.tag) = phase then
+        error "write outside the bank's write slot";
       endif;
+      cover "frame written in cycle 5" b.wait = WRITE_BY;
+      if ahead(b.tag) then
+        if !valid[b.tag] then
+          valid[b.tag] := true;
+        endif;
+      elsif b.tag < TAGS / 2 then
+        error "frame beyond the reorder buffer";
+      endif;
+      b.state := FREE;
+      undefine b.tag;
+      undefine b.wait;
     end;
-  end;
-  for k: 0..PLANES-1 do
-    q := (rr[wb] + k) % PLANES;
-    if !chosen then
-      if waiting(q, older[q], wb) then
-        chosen := true;
-        wp := q;
-        wi := older[q];
-      elsif waiting(q, 1 - older[q], wb) then
-        chosen := true;
-        wp := q;
-        wi := 1 - older[q];
-      endif;
-    endif;
-  end;
+  endif;
+  if other then
+    valid[1 - home] := true;
+  endif;
 
   -- plane beats
   for p: plane_t do
@@ -263,12 +323,22 @@ begin
       c := c1;
     endif;
     if beats[p] = 0 & c >= 3 then
-      if !free_now[p] then
-        error "plane forwarded a frame while no frame buffer was free";
+      if !ready[p] then
+        error "frame refused with four live planes";
       endif;
-      i := first_free(p);
+      if !held[p][0] then
+        i := 0;
+      elsif !held[p][1] | !freed[p][0] then
+        i := 1;
+      else
+        i := 0;
+      endif;
+      if buffer[p][i].state != FREE then
+        error "frame taken into a buffer in use";
+      endif;
+      cover "frame taken into the buffer written now" held[p][0] & held[p][1];
       buffer[p][i].state := FILL;
-      buffer[p][i].tag := c - 3;
+      buffer[p][i].tag := first_tag(p, c);
       filling[p] := i;
       beats[p] := 1;
     elsif beats[p] > 0 & c = 1 & beats[p] < BEATS - 1 then
@@ -276,10 +346,9 @@ begin
     elsif beats[p] > 0 & c = 1 then
       i := filling[p];
       buffer[p][i].state := FULL;
-      if buffer[p][1 - i].state = FULL & !(chosen & wp = p & wi = 1 - i) then
-        older[p] := 1 - i;
-      else
-        older[p] := i;
+      buffer[p][i].wait := 0;
+      if IN_ORDER then
+        next_tag[p] := buffer[p][i].tag + 4;
       endif;
       if watch & buffer[p][i].tag = 0 then
         watching := true;
@@ -297,20 +366,47 @@ begin
     endif;
   end;
 
-  -- write or drop
-  if chosen then
-    alias b: buffer[wp][wi] do
-      if ahead(b.tag) then
-        if !valid[b.tag] then
-          valid[b.tag] := true;
+  -- next write of the bank read now, the head frame first
+  head_ready := false;
+  if HEAD_FIRST & phase = 0 & !read then
+    for p: plane_t do
+      for j: buffer_t do
+        if !head_ready & buffer[p][j].state = FULL & buffer[p][j].tag = 0 then
+          head_ready := true;
+          hp := p;
+          hi := j;
         endif;
-      elsif b.tag < TAGS / 2 then
-        error "frame beyond the reorder buffer";
-      endif;
-      b.state := FREE;
-      undefine b.tag;
+      end;
     end;
-    rr[wb] := (wp + 1) % PLANES;
+  endif;
+
+  -- The pointer follows the round-robin pick even when the head frame takes
+  -- the slot instead, as in the RTL.
+  any_waiting := false;
+  for k: 0..PLANES-1 do
+    q := (pointer + k) % PLANES;
+    if !any_waiting & (pick[q][0] | pick[q][1]) then
+      any_waiting := true;
+      picked := q;
+    endif;
+  end;
+  if any_waiting then
+    pointer := (picked + 1) % PLANES;
+  endif;
+  cover "head frame takes the slot of another waiting frame"
+    head_ready & any_waiting & !(hp = picked & pick[hp][hi]);
+  if head_ready then
+    release := true;
+    release_plane := hp;
+    release_index := hi;
+  elsif any_waiting then
+    release := true;
+    release_plane := picked;
+    release_index := pick[picked][1] ? 1 : 0;
+  else
+    release := false;
+    undefine release_plane;
+    undefine release_index;
   endif;
 
   -- output stage
@@ -353,20 +449,27 @@ begin
 
   -- older only matters while both buffers wait
   for p: plane_t do
-    if buffer[p][0].state = FULL & buffer[p][1].state != FULL then
-      older[p] := 0;
-    elsif buffer[p][1].state = FULL & buffer[p][0].state != FULL then
-      older[p] := 1;
-    elsif buffer[p][0].state != FULL & buffer[p][1].state != FULL then
+    if buffer[p][0].state = FULL & buffer[p][1].state = FULL then
+      if !was_full[p][0] then
+        older[p] := 1;
+      elsif !was_full[p][1] then
+        older[p] := 0;
+      endif;
+    else
       older[p] := 0;
     endif;
   end;
 
-  phase := 1 - phase;
+  -- age of every waiting frame
   for p: plane_t do
-    seen2[p] := seen1[p];
-    seen1[p] := free_now[p];
+    for j: buffer_t do
+      if buffer[p][j].state = FULL & buffer[p][j].wait <= WRITE_BY then
+        buffer[p][j].wait := buffer[p][j].wait + 1;
+      endif;
+    end;
   end;
+
+  phase := 1 - phase;
 
   -- latency of the watched head frame
   if watching & !started then
@@ -387,6 +490,13 @@ invariant "host expects the oldest frame still in the pipeline"
   (occupied > 0 -> stage[0] = expect)
   & (occupied = 0 & read_valid -> read_tag = expect)
   & (occupied = 0 & !read_valid -> expect = 0);
+
+-- counted from the last beat at the plane port as cycle 0, so a frame still
+-- waiting at the start of cycle 6 has missed its write slot
+invariant "every frame is written or dropped by cycle 5 after its last beat"
+  forall p: plane_t do forall j: buffer_t do
+    buffer[p][j].state = FULL -> buffer[p][j].wait <= WRITE_BY
+  end end;
 
 -- a frame in the stage, one in flight, and the head reads this cycle and the
 -- next, which is the pattern of one frame per cycle

@@ -123,8 +123,9 @@ Open (each stands in `signoff/pending` unless said otherwise):
 - `reset_bound_split` stands until a top sign-off passes with the split. The plane's share is met in
   runs/18's plane sign-off.
 - The bound of the reorder write wait with four live planes (cycle 5, which the two frame buffers cover with
-  no cycle to spare) is checked by simulation only. The round-robin pointer also moves when a head frame
-  takes a slot, and the merge model keeps the earlier buffer timing (design review row 34). Not in pending.
+  no cycle to spare) is checked by simulation only. The merge model, with the RTL's handoff and pointer rule,
+  holds it at 16 and 24 reorder slots while each plane sends its tags in order, and leaves a frame waiting in
+  cycle 6 when a plane may send any tag of its bank (design review row 34). Not in pending.
 - `planeloss` fails with `+replay_stop_shift` of 27 to 31 core cycles, at the check that the gap sent into
   plane 0's handshake counts nothing. `SEQ_ERRORS` of plane 0 reads 17 above its count before the gap. Plane
   0's first frames after that handshake reach the top while frames tagged with three live planes are still
