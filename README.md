@@ -133,8 +133,10 @@ Open (each stands in `signoff/pending` unless said otherwise):
   first, so plane 0's first frame is written 8 cycles after its last beat and its third frame is refused, with
   the gaps behind it counted too. The specification allows a refusal while frames tagged with three live planes
   are in flight, and the check expects none. The sign-off runs use shift 0 and pass. Not in pending.
-- `OVERFLOWS` saturation is not tested. A count of 65,535 needs as many episodes, several milliseconds of
-  simulated time, far beyond the bench's 40 s. Not in pending.
+- The status counters' saturation is tested on the register units alone (`make status-counters`), not in
+  the top bench, which cannot reach 65,535 overrun episodes in its run time. That bench does not check that
+  an event in the cycle of a clear is counted, since the ports do not show the cycle in which a clear acts.
+  Not in pending.
 - Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
   databases in runs/17; the closing run's table needs its own. Not in pending.
 
