@@ -5,7 +5,8 @@ THREADS ?= 4
 LEVELS := llr_plane llr_top
 
 .PHONY: all ci bench bench-jitter bench-jitter-bad-case pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case \
-  status-counters status-counters-bad-case model signoff views clean views-check views-bad-cases pin-order-bad-case
+  status-counters status-counters-bad-case status-counters-clear-bad-case model signoff views clean views-check \
+  views-bad-cases pin-order-bad-case
 
 all: place-llr_plane place-llr_top
 
@@ -42,13 +43,18 @@ lane-overrun:
 lane-overrun-bad-case:
 	$(call expect_failure,lane-overrun: FAIL depth 6 jitter,bash scripts/lane_overrun.sh 6 jitter)
 
-# Saturation and write clears of every status counter, then a copy whose counters wrap, which must fail
+# Saturation, write clears and the clear cycle of every status counter. Copies whose counters wrap, or whose
+# clears drop the event of their own cycle, must fail.
 status-counters:
 	bash scripts/status_counters.sh
 
 status-counters-bad-case:
 	$(call expect_failure,FAIL saturation: CRC_ERRORS of plane 0 reads,\
 	  bash scripts/status_counters.sh tests/cases/status_counter_wrap)
+
+status-counters-clear-bad-case:
+	$(call expect_failure,FAIL event in the clear cycle: CRC_ERRORS of plane 0 reads 0x0000,\
+	  bash scripts/status_counters.sh tests/cases/status_counter_clear_drops_event)
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -327,7 +327,8 @@ Requests that meet
      - Both are taken. A force fail of a failed plane does nothing; a re-enable restarts it.
    * - ``IRQ_STATUS`` write-1-to-clear in the round in which a new event of that bit arrives
      - The event wins and the bit stays set.
-   * - A counter clear and a counted event in one round
-     - The clear acts first, so the counter reads 1.
+   * - A counter clear and a counted event in one ``core_clk`` cycle
+     - The clear acts first, so the counter reads 1. Events earlier in the round of the clear are cleared
+       with the count.
    * - ``credit_valid`` from several planes in one cycle
      - The one furthest ahead of the current credit is taken.

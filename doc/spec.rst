@@ -975,9 +975,14 @@ it sends. Registers are read over APB three rounds after the pulses stop.
 - With every counter saturated again, each register is cleared under a pulse in every cycle. Its count must
   lie between the pulses sent after the write and those sent more than two rounds after it.
 
-The ports do not show the cycle in which a clear acts, so the bench does not check that an event of that
-cycle is counted. ``make status-counters-bad-case`` runs it on a copy of ``llr_config_sync`` whose counters
-wrap (``tests/cases/status_counter_wrap``), where it must fail.
+- Each counter is then cleared with one event placed near the clear. The ports do not show the cycle in
+  which a clear acts, so this step takes it from the clear vector inside ``llr_config_sync``. An event one
+  cycle before the clear must be lost, and one in the clear cycle or one cycle after it must read 1. Every
+  counter must see all three placements.
+
+``make status-counters-bad-case`` runs the bench on a copy of ``llr_config_sync`` whose counters wrap
+(``tests/cases/status_counter_wrap``), and ``make status-counters-clear-bad-case`` on a copy whose clear
+drops the event of its own cycle (``tests/cases/status_counter_clear_drops_event``). Both must fail.
 
 A second bench links two blocks plane to plane (``dut`` and ``peer``), for the cases between two ends that
 a loopback cannot show. Its sign-off runs are ``pair_traffic`` (both directions at load), ``pair_handshake``

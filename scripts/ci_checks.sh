@@ -59,6 +59,7 @@ function_checks() {
     step lane_overrun_bad_case make lane-overrun-bad-case
     step status_counters make status-counters
     step status_counters_bad_case make status-counters-bad-case
+    step status_counters_clear_bad_case make status-counters-clear-bad-case
 }
 
 # PAIR BENCH LONG RUNS AND JITTER RUNS

@@ -1,4 +1,4 @@
-// Unit bench for the saturation and write clears of the APB status counters.
+// Unit bench for the saturation, write clears and clear cycle of the APB status counters.
 `timescale 1ps/1ps
 
 module tb_status_counters;
@@ -15,6 +15,9 @@ module tb_status_counters;
   localparam int  READ_SETTLE = 3 * ROUND_CYCLES;
   localparam int  CLEAR_SETTLE = 5 * ROUND_CYCLES;
   localparam int  CLEAR_BOUND = 2 * ROUND_CYCLES;
+  localparam int  EVENT_DELAY_MAX = 11;   // core_clk cycles from the clearing command to a single event
+  localparam int  EVENT_SPREAD = 3;       // random delays per counter before the aimed ones
+  localparam int  EVENT_TRIALS = 32;      // clears per counter at most
 
   logic          core_clk = 1'b0;
   logic          apb_clk = 1'b0;
@@ -38,6 +41,7 @@ module tb_status_counters;
   logic [455:0]  snapshot;
 
   logic [23:0]   pulse = '0;
+  logic [23:0]   probe = '0;            // single events placed around a clear
   logic [3:0]    sts_crc_error;
   logic [3:0]    sts_seq_error;
   logic [3:0]    sts_replay;
@@ -140,11 +144,11 @@ module tb_status_counters;
   // Pulse bit i feeds counter i. Every pulse driven is counted in sent, and each input stops at its limit.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      sts_crc_error[p] = pulse[4*p];
-      sts_seq_error[p] = pulse[4*p+1];
-      sts_replay[p] = pulse[4*p+2];
-      sts_timeout[p] = pulse[4*p+3];
-      sts_overflow[p] = pulse[16+2*p +: 2];
+      sts_crc_error[p] = pulse[4*p] | probe[4*p];
+      sts_seq_error[p] = pulse[4*p+1] | probe[4*p+1];
+      sts_replay[p] = pulse[4*p+2] | probe[4*p+2];
+      sts_timeout[p] = pulse[4*p+3] | probe[4*p+3];
+      sts_overflow[p] = pulse[16+2*p +: 2] | probe[16+2*p +: 2];
     end
   end
 
@@ -204,6 +208,26 @@ module tb_status_counters;
     repeat (count) @(posedge apb_clk);
   endtask
 
+  // CLEAR CYCLE
+  // The ports do not show the cycle in which a clear acts, so the bench takes it from the clear vector of
+  // llr_config_sync. The status inputs are registered once, so a probe sampled at one edge reaches the
+  // counter at the next.
+  longint cycle;
+  longint clear_cycle[COUNTERS];
+  longint event_cycle[COUNTERS];
+
+  always @(posedge core_clk) begin
+    cycle++;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (u_config_sync.clear[i]) begin
+        clear_cycle[i] = cycle;
+      end
+      if (probe[i]) begin
+        event_cycle[i] = cycle + 1;
+      end
+    end
+  end
+
   // MODEL
   // A counter reads the events sent since its last clear, up to FULL. A clear under traffic acts at a cycle
   // that is known within two rounds only, which gives a range.
@@ -235,6 +259,10 @@ module tb_status_counters;
       return $sformatf("%s of plane %0d", kinds[index % 4], index / 4);
     end
     return $sformatf("OVERFLOWS of plane %0d", index - 16);
+  endfunction
+
+  function automatic string counter_name(input int i);
+    return (i < 16) ? register_name(i) : $sformatf("%s lane %0d", register_name(8 + i / 2), i % 2);
   endfunction
 
   function automatic logic [11:0] register_address(input int index);
@@ -301,10 +329,82 @@ module tb_status_counters;
     return (index < 16) ? (i == index) : (i == 2 * index - 16 || i == 2 * index - 15);
   endfunction
 
+  // EVENT NEAR A CLEAR
+  int hits[COUNTERS][3];                // events one cycle before, in and one cycle after the clear cycle
+
+  function automatic string placement(input longint offset);
+    if (offset == 0) begin
+      return "event in the clear cycle";
+    end else if (offset == -1) begin
+      return "event one cycle before the clear";
+    end else if (offset == 1) begin
+      return "event one cycle after the clear";
+    end else if (offset < 0) begin
+      return $sformatf("event %0d cycles before the clear", -offset);
+    end
+    return $sformatf("event %0d cycles after the clear", offset);
+  endfunction
+
+  // Counter i takes one event, delay core_clk cycles after the command that clears it reaches the core side.
+  // An event before the clear cycle is lost, and one in or after it is counted.
+  task automatic event_near_clear(input int i, input int delay, output longint offset, output bit seen);
+    int index = (i < 16) ? i : 8 + i / 2;
+
+    clear_cycle[i] = 0;
+    event_cycle[i] = 0;
+    clear_register("event near a clear", index);
+    do begin
+      @(posedge core_clk);
+    end while (!command[44 + index]);
+    repeat (delay) @(posedge core_clk);
+    probe[i] <= 1'b1;
+    sent[i]++;
+    @(posedge core_clk);
+    probe[i] <= 1'b0;
+    apb_cycles(READ_SETTLE);
+
+    seen = (clear_cycle[i] != 0 && event_cycle[i] != 0);
+    if (!seen) begin
+      $display("FAIL event near a clear: %s saw no clear or no event", counter_name(i));
+      misses++;
+      return;
+    end
+    offset = event_cycle[i] - clear_cycle[i];
+    for (int lane = 0; lane < COUNTERS; lane++) begin
+      if (covers(index, lane)) begin
+        cleared_early[lane] = sent[lane];
+        cleared_late[lane] = sent[lane];
+      end
+    end
+    if (offset >= 0) begin
+      cleared_early[i]--;
+      cleared_late[i]--;
+    end
+    if (offset >= -1 && offset <= 1) begin
+      hits[i][offset + 1]++;
+    end
+    check_register(placement(offset), index);
+  endtask
+
+  function automatic int fewest_hits(input int slot);
+    int fewest = hits[0][slot];
+    for (int i = 1; i < COUNTERS; i++) begin
+      if (hits[i][slot] < fewest) begin
+        fewest = hits[i][slot];
+      end
+    end
+    return fewest;
+  endfunction
+
   // STEPS
   initial begin
     longint amount[COUNTERS];
     string  step;
+    longint offset;
+    bit     seen;
+    int     delay;
+    int     target;
+    int     trials;
 
     foreach (sent[i]) begin
       sent[i] = 0;
@@ -398,6 +498,30 @@ module tb_status_counters;
       apb_cycles(READ_SETTLE);
       check_all(step);
     end
+
+    // One event per clear, first at random delays, then aimed at the cycles around the clear not yet hit.
+    // The clear cycle moves by a cycle with the phase of the two clocks, so an aimed trial can miss.
+    for (int i = 0; i < COUNTERS; i++) begin
+      trials = 0;
+      do begin
+        if (trials < EVENT_SPREAD) begin
+          delay = $urandom_range(EVENT_DELAY_MAX, 0);
+        end else begin
+          target = (hits[i][1] == 0) ? 0 : (hits[i][0] == 0) ? -1 : 1;
+          delay = delay - int'(offset) + target;
+          delay = (delay < 0) ? 0 : (delay > EVENT_DELAY_MAX) ? EVENT_DELAY_MAX : delay;
+        end
+        event_near_clear(i, delay, offset, seen);
+        trials++;
+      end while (seen && trials < EVENT_TRIALS && (hits[i][0] == 0 || hits[i][1] == 0 || hits[i][2] == 0));
+      if (hits[i][0] == 0 || hits[i][1] == 0 || hits[i][2] == 0) begin
+        $display("FAIL clear cycle coverage: %s had %0d events one cycle before the clear, %0d in it, %0d after it",
+                 counter_name(i), hits[i][0], hits[i][1], hits[i][2]);
+        misses++;
+      end
+    end
+    $display("status counters: at least %0d, %0d and %0d events one cycle before, in and after the clear cycle",
+             fewest_hits(0), fewest_hits(1), fewest_hits(2));
 
     $display("status counters: %0d events on counter 0, %0d reads, %0d writes, %0d misses", sent[0], reads,
              writes, misses);

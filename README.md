@@ -134,9 +134,9 @@ Open (each stands in `signoff/pending` unless said otherwise):
   the gaps behind it counted too. The specification allows a refusal while frames tagged with three live planes
   are in flight, and the check expects none. The sign-off runs use shift 0 and pass. Not in pending.
 - The status counters' saturation is tested on the register units alone (`make status-counters`), not in
-  the top bench, which cannot reach 65,535 overrun episodes in its run time. That bench does not check that
-  an event in the cycle of a clear is counted, since the ports do not show the cycle in which a clear acts.
-  Not in pending.
+  the top bench, which cannot reach 65,535 overrun episodes in its run time. The unit bench finds the cycle
+  in which a clear acts from a signal inside `llr_config_sync`, since the ports do not show it. Not in
+  pending.
 - Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
   databases in runs/17; the closing run's table needs its own. Not in pending.
 
@@ -201,7 +201,7 @@ Other targets:
 | `make bench` | sign-off's lock, design and bench checks at both levels |
 | `make bench-jitter` | the top bench's `workload` and `deskew` runs with `LLR_SYNC_JITTER` defined, which sign-off cannot define for single runs (`make bench-jitter-bad-case` must see them fail with the plane's `EB_DEPTH` at 6, `tests/cases/bench_jitter_depth6`) |
 | `make lane-overrun` | one receive lane through steady traffic, `core_clk` stops and slowdowns and cold starts, with and without `LLR_SYNC_JITTER` (`make lane-overrun-bad-case` must see it fail at `EB_DEPTH` 6) |
-| `make status-counters` | every error counter and both halves of every `OVERFLOWS` register taken past saturation, read, and cleared over APB, on `llr_config_sync` and `llr_apb_regs` alone (`make status-counters-bad-case` must see it fail on counters that wrap, `tests/cases/status_counter_wrap`) |
+| `make status-counters` | every error counter and both halves of every `OVERFLOWS` register taken past saturation, read, and cleared over APB, on `llr_config_sync` and `llr_apb_regs` alone and an event placed one cycle before, in and after the cycle of a clear (`make status-counters-bad-case` and `make status-counters-clear-bad-case` must see it fail on counters that wrap and on a clear that drops the event of its cycle) |
 | `make pair-long` | the pair bench's `pair_lap` and `pair_outage` runs, too long for sign-off, on the RTL with the SRAM and clock-gate models of `tb/models` (`make pair-long-bad-case` must see them fail on `tests/cases/pair_long_bad`) |
 
 `build/` holds every result. A stage reruns when the content of its inputs changes. A miss of a project
