@@ -138,6 +138,36 @@ foreach entry $srams {
   set x [expr {$x + $sram_width + ([lindex $entry 0] % 2 ? 0.0 : $channel)}]
 }
 
+# Back to back, two SRAMs stand 0.128 um apart, since the width is not a multiple of the grid.
+# The detailed router took that sliver for a channel and left M4 spacing violations against
+# both macros, so it is closed on every layer that the SRAM obstructs.
+set sram_layers {}
+foreach obstruction [$sram_master getObstructions] {
+  set layer [$obstruction getTechLayer]
+  if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && $layer ni $sram_layers} {
+    lappend sram_layers $layer
+  }
+}
+set boxes {}
+foreach entry $srams {
+  set box [[lindex $entry 1] getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set boxes [lsort -integer -index 0 $boxes]
+set slivers 0
+for {set i 1} {$i < [llength $boxes]} {incr i} {
+  lassign [lindex $boxes [expr {$i - 1}]] west_x0 west_y0 west_x1 west_y1
+  lassign [lindex $boxes $i] east_x0 east_y0 east_x1 east_y1
+  if {$east_x0 > $west_x1 && $east_x0 - $west_x1 < $::flow(macro_halo) * $dbu} {
+    foreach layer $sram_layers {
+      odb::dbObstruction_create [flow_block] $layer $west_x1 [expr {max($west_y0, $east_y0)}] \
+        $east_x0 [expr {min($west_y1, $east_y1)}]
+    }
+    incr slivers
+  }
+}
+puts "FLOW closed $slivers slivers between SRAMs on [llength $sram_layers] layers"
+
 foreach inst [[flow_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
