@@ -38,6 +38,7 @@ foreach net [[flow_block] getNets] {
 
 # GLOBAL ROUTE
 # Without -verbose the router prints no congestion table.
+flow_step "global route"
 global_route -allow_congestion -verbose -congestion_report_file $::flow(reports)/5_1_groute_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -56,11 +57,15 @@ set hold_margin [expr {[info exists ::flow(hold_margin)] ? $::flow(hold_margin) 
 # at 10% a net to an SRAM write-data pin still ended 1% over (runs/08). A level may keep more
 # slew margin (slew_margin).
 set slew_margin [expr {[info exists ::flow(slew_margin)] ? $::flow(slew_margin) : 15}]
+flow_step "repair design"
 repair_design -slew_margin $slew_margin -cap_margin 20
+flow_step "repair setup"
 repair_timing -setup -setup_margin 0 -repair_tns 100
 allow_delay_cells
+flow_step "repair hold"
 repair_timing -hold -hold_margin $hold_margin
 
+flow_step "incremental route"
 global_route -start_incremental
 detailed_placement {*}$place_args
 global_route -end_incremental -allow_congestion
@@ -68,14 +73,17 @@ global_route -end_incremental -allow_congestion
 # Buffers that repair puts on nets across an SRAM land over it, and legalizing moves them up
 # to 17 um, which undoes part of the repair. A second pass resizes only, so that nothing new
 # needs a place, and keeps every buffer, since the ones that it removed were hold buffers.
+flow_step "resize"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # The resize pass speeds up cells on short paths too: after it the plane's port inputs missed
 # hold by 3.6 ps at FF, which the Vt swaps after routing could not mend (runs/08). Hold is
 # repaired once more, with small buffers that the legalizer places near their loads.
+flow_step "second hold repair"
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
 
+flow_step "second incremental route"
 global_route -start_incremental
 detailed_placement {*}$place_args
 global_route -end_incremental -allow_congestion
@@ -84,8 +92,10 @@ global_route -end_incremental -allow_congestion
 # over the slew limit after the last incremental route, and 414 after detailed routing
 # (runs/09). Slew and capacitance are repaired again on these routes, and only then is the
 # route final.
+flow_step "last design repair"
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
+flow_step "last incremental route"
 global_route -start_incremental
 detailed_placement {*}$place_args
 utl::teeStringBegin
@@ -94,6 +104,7 @@ set overflow [write_congestion_report [utl::teeStringEnd]]
 check_placement -verbose
 
 # TIMING
+flow_step "reports"
 estimate_parasitics -global_routing
 report_clock_insertion $corners
 report_corner_slack $corners

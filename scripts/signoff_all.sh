@@ -10,6 +10,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 SIGNOFF_CORES=${SIGNOFF_CORES:-8}
 PLANE_CORES=${PLANE_CORES:-3}
+CHECK_CORES=${CHECK_CORES:-3}
 log=build/signoff_all
 rm -rf "$log"
 mkdir -p "$log"
@@ -51,16 +52,24 @@ plane_job=$!
 
 step views make views THREADS="$THREADS"
 wait "$plane_job"
-step views_check make views-check THREADS="$THREADS"
 
 # TOP
-step signoff_top signoff run signoff/llr_top.toml -j "$SIGNOFF_CORES" --record
+# The checks that read only the built databases and views run beside the top's sign-off, on
+# CHECK_CORES of its cores. The timing reports read the netlists and parasitics that the
+# sign-off writes, so they follow it.
+top_checks() {
+    step views_check make views-check THREADS="$CHECK_CORES"
+    step scan_top make scan-sim-llr_top
+    step four_state make four-state
+    step cell_mix_top make cell-mix-llr_top
+}
+top_checks &
+checks_job=$!
+step signoff_top signoff run signoff/llr_top.toml -j "$((SIGNOFF_CORES - CHECK_CORES))" --record
+wait "$checks_job"
 grep -h 'SIGNOFF' "$log"/signoff_*.log | tail -n 2
 
 # PROJECT CHECKS
-step scan_top make scan-sim-llr_top
-step four_state make four-state
-step cell_mix_top make cell-mix-llr_top
 step ir_sum make ir-sum
 step flat_timing make flat-timing
 step gray_buses make gray-report

@@ -22,6 +22,11 @@ proc flow_begin {stage} {
   puts "FLOW $::flow(level) $stage, $threads threads"
 }
 
+# Elapsed time at a step of a long stage, for the log
+proc flow_step {name} {
+  puts [format "FLOW %s at %.0f s" $name [expr {([clock milliseconds] - $::flow(started)) / 1000.0}]]
+}
+
 proc flow_end {} {
   set seconds [expr {([clock milliseconds] - $::flow(started)) / 1000.0}]
   set handle [open $::flow(reports)/$::flow(stage).time w]
