@@ -405,6 +405,17 @@ One row for each run that decided something; the record beside it gives the caus
      - 0 (plane); 1 (top, unfinished)
      - 27,224 and 49,979 synthesized
      - ``b89e270``, ``a2a8c0d``
+   * - 19-sram-sliver
+     - both
+     - ``make signoff`` from a clean build: plane SIGNOFF PASS (recorded) and release PASS; top stopped in
+       detailed route on an SRAM sliver
+     - +8.3 (plane); +2.0 (top, global route)
+     - 0 (plane); 0 (top, global route)
+     - +5.5 (plane, FF); +2.9 (top, FF, global route)
+     - 0 (top)
+     - 0 (plane); 3 (top)
+     - 27,224 and 50,525 synthesized
+     - ``6bfae1e``, ``a9acd60``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

@@ -10,7 +10,7 @@ llr_plane,exceptions,16
 llr_plane,hold_slack_ns,0.005521
 llr_plane,max_delays_ns,2.975
 llr_plane,period_ns,0.94118
-llr_plane,power_mw,27.8008
+llr_plane,power_mw,27.8003
 llr_plane,setup_slack_ns,0.008338
 llr_plane,synth_cells,27224
 llr_plane,timed_endpoints,34166

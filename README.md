@@ -15,18 +15,20 @@ colours, the top's own units; hatched, the northeast notch kept for the manageme
 are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
 runs/llr_top_r14.png.
 
-**Status: the plane is signed off, the top is not.** The closing `make signoff` of `b89e270` (runs/18) took
-the plane of the current RTL to SIGNOFF PASS (setup +8.3 ps at SS, hold +5.5 ps at FF, recorded). The top's
-detailed route kept one short to a VDD via pad beside a cell pin, and the run was stopped there, so the top
-of the current RTL has no final database, views or sign-off. `c38feaf` gives the main route the ECO's
-clean-up rounds, which have not yet run on such a database. After runs/18 the top's frame buffers changed
-(`a2a8c0d`, for the refusals that `make bench-jitter` found with four live planes, design review rows 31 to
-34), and `make bench-jitter` now passes. The last top taken to its sign-off run is runs/15's, and the last
-top signed off (SIGNOFF PASS, 29 checks) is runs/12's, both of earlier RTL.
+**Status: the plane is signed off, the top is not.** The closing `make signoff` of `6bfae1e` (runs/19) took
+the plane of the current RTL to SIGNOFF PASS (setup +8.3 ps at SS, hold +5.5 ps at FF, recorded), and
+`signoff run --release` passed on the same plane (29 checks). The top's global route had no overflow and met
+setup (+2.0 ps at SS) and hold (+2.9 ps at FF), but its detailed route kept three M4 spacing violations on
+one SRAM write-data net in the 0.128 um sliver between two SRAMs that stand back to back, through both
+clean-up rounds, and the build stopped there. `a9acd60` closes those slivers on the SRAM's layers; no whole
+run has used it yet. The top of the current RTL therefore has no final database, views or sign-off. The last
+top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is runs/12's,
+both of earlier RTL.
 
 ## Targets and results
 
 Plane figures are from runs/18, the `make signoff` of `b89e270` (recorded), unless they name another run.
+runs/19, the `make signoff` of `6bfae1e`, gave the same plane figures.
 Top and flat figures are from runs/15, the top of the RTL before the registered `host_tx_ready` and the
 receive overrun rule, built from `e748a32` with the ECO fix of `c06925b`, and the project's checks in the
 same run. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` on commit
@@ -80,7 +82,7 @@ Closed at this commit:
 - Mutant plane 109 is caught by an early data frame and a gap sent into a handshake (`planeloss`); the plane's
   draw also runs the two-block bench.
 - The plane of the current RTL in a `make signoff` from a clean build: SIGNOFF PASS, 28 checks, recorded
-  (runs/18).
+  (runs/18, and again in runs/19), and `signoff run --release` on runs/19's plane: SIGNOFF PASS, 29 checks.
 - The frame buffer handoff (`81f8630`, `a2a8c0d`, reviewed, design review rows 31 to 34): a buffer takes the
   next frame in its own write cycle when the other is busy, and `rxf_ready` is the OR of the free register
   and the registered write decision. `make bench-jitter` passes, where `workload` and `deskew` counted refused
@@ -106,22 +108,23 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The top of the current RTL is not signed off. runs/18's `make signoff` of `b89e270` stopped in the top's
-  detailed route with one M3 short between `_40160_` and a VDD via pad of an M5 strap, beside pin B of a
-  cell placed under the strap. The main route now has clean-up rounds (`c38feaf`), untried on that database.
-  The next `make signoff` must run at the current head, whose top RTL differs from `b89e270` in its frame
-  buffers. Not in pending.
-- The top's register tree: runs/18's top showed 87.0 ps of `core_clk` register skew at SS by the clock tree
-  estimate and 83.0 ps at global route (70.1 and 68.2 ps at FF). No routed top of the current scripts has
+- The top of the current RTL is not signed off. runs/19's `make signoff` of `6bfae1e` stopped in the top's
+  detailed route with three M4 spacing violations on `u_reorder.g_bank[0].g_beat[0].u_sram.wdata[96]` in the
+  sliver between two back-to-back SRAMs, which both clean-up rounds left in place. The floorplan closes those
+  slivers since `a9acd60`, untried in a whole run. runs/18's short to a VDD via pad did not recur. Not in
+  pending.
+- The top's register tree: runs/19's top showed 78.4 ps of `core_clk` register skew at SS by the clock tree
+  estimate and 87.3 ps at global route (58.0 and 54.9 ps at FF). No routed top of the current scripts has
   shown the flat skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
-- runs/18's global route left setup at -68.5 ps at SS on 11 endpoints of the synchronous reset fanout from
-  `core_rst_sync_n`, whose clock pin comes 73 ps after the register mean. The ECO, which did not run, mended
-  such misses by sizing in runs/17's trial. Not in pending.
+- The top's `make signoff` takes longer than a working session allows once anything fails: runs/19 reached
+  the top's detailed route after 3 hours and 10 minutes, of which the global route took 54 minutes, mostly in
+  a hold repair that works through 2,665 endpoints within its margin and places 19 buffers (runs/19). Not in
+  pending.
 - `llr_top:slack` and `llr_top:electrical` still stand for runs/15's top (-13.0 ps on `host_tx_ready` at SS,
   and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
   been signed off.
 - `reset_bound_split` stands until a top sign-off passes with the split. The plane's share is met in
-  runs/18's plane sign-off.
+  runs/18's and runs/19's plane sign-offs, and the top's share met by 23.3 ps at runs/19's global route.
 - The bound of the reorder write wait with four live planes (cycle 5, which the two frame buffers cover with
   no cycle to spare) is checked by simulation only. The merge model, with the RTL's handoff and pointer rule,
   holds it at 16 and 24 reorder slots while each plane sends its tags in order, and leaves a frame waiting in
