@@ -310,17 +310,18 @@ Known limitations
   with no cycle to spare, and the bound of that wait is checked by simulation, not proven (Eltanin-LLR
   specification, section Reorder write slots and frame buffers). A frame refused for want of a buffer is
   counted in ``SEQ_ERRORS`` and replayed.
-- ``OVERFLOWS`` saturation is not simulated, since a count of 65,535 needs as many overrun episodes.
+- ``OVERFLOWS`` saturation is simulated on the status register units alone, not in the top-level
+  testbench, since a count of 65,535 needs as many overrun episodes.
 
 What was run
 ------------
 
 - The plane of the current RTL was built and signed off inside a ``make signoff`` from a clean build, and
-  ended in SIGNOFF PASS, recorded in runs/signoff.csv (runs/18, ``b89e270``).
-- The top of that run stopped in its detailed route with one short left, so the current RTL has no routed
-  top, no top views and no flat timing. The last top taken to its views and sign-off is runs/15's, and the
-  last top signed off is runs/12's, both of earlier RTL.
-- The top's frame buffers changed after runs/18 (``a2a8c0d``) and were placed only in a trial.
-- ``signoff run --release`` has not run at either level.
+  ended in SIGNOFF PASS, recorded in runs/signoff.csv (runs/18, ``b89e270``, and runs/19, ``6bfae1e``, with
+  the same figures). ``signoff run --release`` passed on runs/19's plane.
+- The top of runs/19 stopped in its detailed route with three violations beside two SRAMs, so the current
+  RTL has no routed top, no top views and no flat timing. The last top taken to its views and sign-off is
+  runs/15's, and the last top signed off is runs/12's, both of earlier RTL.
+- ``signoff run --release`` has not run at the top.
 - The view checks (``make views-check``) last ran on runs/15's databases, where the plane's netlist predates
   the four status ports of the receive overrun rule.
