@@ -177,7 +177,7 @@ the lane-level overrun bench and the top bench's jitter runs with their bad case
 placement with its floorplan check, the top's synthesis with its output-stage report, the bad cases of the
 project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
 and the top's synthesized netlist. A run that fails under a row of `signoff/pending` is reported as a listed
-miss and does not fail the checks. CI passed on a clean clone of `c38feaf` (20 passed,
+miss and does not fail the checks. CI passed on a clean clone of `1b4d5cf` (23 passed,
 0 failed, no listed miss).
 
 Other targets:
