@@ -71,6 +71,14 @@ Fix
 routing layer that the SRAM obstructs (M1 to M4). The floorplan finds three gaps and writes the same power grid
 as before (119,348 special shapes in both databases).
 
+A trial on this run's routed database added the same three obstructions, removed the wires of ``wdata[96]``,
+routed it again globally and ran the detailed router at 12 threads: 17 violations after its first pass and 0
+after its second (2,875 s in all)::
+
+   FLOW sliver trial: 0 violations
+
+The trial's script was not committed, and its database went no further. The fix has not run in a whole build.
+
 Global route step times
 -----------------------
 

@@ -20,8 +20,9 @@ the plane of the current RTL to SIGNOFF PASS (setup +8.3 ps at SS, hold +5.5 ps 
 `signoff run --release` passed on the same plane (29 checks). The top's global route had no overflow and met
 setup (+2.0 ps at SS) and hold (+2.9 ps at FF), but its detailed route kept three M4 spacing violations on
 one SRAM write-data net in the 0.128 um sliver between two SRAMs that stand back to back, through both
-clean-up rounds, and the build stopped there. `a9acd60` closes those slivers on the SRAM's layers; no whole
-run has used it yet. The top of the current RTL therefore has no final database, views or sign-off. The last
+clean-up rounds, and the build stopped there. `a9acd60` closes those slivers on the SRAM's layers. On runs/19's
+routed database the same obstructions and a new route of that net left no violation; no whole run has used
+the fix yet. The top of the current RTL therefore has no final database, views or sign-off. The last
 top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is runs/12's,
 both of earlier RTL.
 
@@ -111,7 +112,8 @@ Open (each stands in `signoff/pending` unless said otherwise):
 - The top of the current RTL is not signed off. runs/19's `make signoff` of `6bfae1e` stopped in the top's
   detailed route with three M4 spacing violations on `u_reorder.g_bank[0].g_beat[0].u_sram.wdata[96]` in the
   sliver between two back-to-back SRAMs, which both clean-up rounds left in place. The floorplan closes those
-  slivers since `a9acd60`, untried in a whole run. runs/18's short to a VDD via pad did not recur. Not in
+  slivers since `a9acd60`, which routed that net clean in a trial on runs/19's database but has not run in a
+  whole build. runs/18's short to a VDD via pad did not recur. Not in
   pending.
 - The top's register tree: runs/19's top showed 78.4 ps of `core_clk` register skew at SS by the clock tree
   estimate and 87.3 ps at global route (58.0 and 54.9 ps at FF). No routed top of the current scripts has
