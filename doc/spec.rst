@@ -259,25 +259,24 @@ logic.
 Top transmit
 ------------
 
-Host frames enter through two 512-bit entries, the host transmit register and a skid register behind it.
-A frame is taken at the port in a cycle with ``host_tx_valid`` and ``host_tx_ready`` high. It goes into the
-host transmit register when that register is empty or is striped in the same cycle, and otherwise into the
-skid register. The host transmit register takes the skid register's frame first, so frames leave in the
-order the host gave them.
+Host frames enter through two 512-bit host transmit entries, which are written and read in turn. A frame
+is taken at the port in a cycle with ``host_tx_valid`` and ``host_tx_ready`` high and goes into the entry
+after the one last written. The striper takes the frames in the same order, so frames leave in the order the
+host gave them.
 
 ``host_tx_ready`` is a register at the pin, and the striper's take reaches only its input. It is low in a
 cycle when the next frame would have no entry:
 
-- the skid register holds a frame, or
-- the host transmit register holds a frame and ``t - C`` (below) is 510 or more, so the window has no room
-  for a second untagged frame.
+- both entries hold a frame, or
+- one entry holds a frame and ``t - C`` (below) is 510 or more, so the window has no room for a second
+  untagged frame.
 
-Ready therefore falls in the cycle after a frame is left in the skid register, or after the window closes
-to within two tags, and rises in the cycle after the striper takes the waiting frame. At line rate the
-striper takes a frame in every cycle that one waits, the skid register stays empty and the port takes one
+Ready therefore falls in the cycle after a frame is left waiting behind another, or after the window closes
+to within two tags, and rises in the cycle after the striper takes the oldest frame. At line rate the
+striper takes a frame in every cycle that one waits, no frame waits behind another and the port takes one
 frame per cycle. With the window closed the block holds one untagged frame, as it would with one entry.
 
-The striper gives the frame that it takes from the host transmit register the next tag ``t``, but only while
+The striper gives the frame that it takes from the host transmit entries the next tag ``t``, but only while
 ``t - C`` is below 512 (modulo 2^16), where ``C`` is the newest credit received from any live plane. Credits
 compare modulo 2^16: a credit replaces ``C`` when it is ahead of it by less than 32768. Every frame in flight
 then has a free slot in the far reorder buffer. After a core reset the next tag, ``C`` and the merge head
@@ -868,7 +867,7 @@ counts from the time it leaves on a lane with a good CRC until a good frame that
 receive pins of the same plane, or until its drained copy leaves on another plane. The block holds each of
 these frames at least as long, so in every run no tag of quarter ``q`` may be taken while the count has a
 frame of quarter ``q + 1``. The port does not show when the striper takes a frame from the host transmit
-register. In a cycle with ``host_tx_ready`` high the skid register is empty, so every frame handed over
+entries. In a cycle with ``host_tx_ready`` high at most one entry holds a frame, so every frame handed over
 before that cycle but the last has its tag. The bench therefore judges a tag in the cycle before the first
 such cycle after the next frame is handed over. That is the cycle of the take while the host offers a frame
 in every cycle and the credit window is open, and a later one otherwise.

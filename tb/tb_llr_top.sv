@@ -210,8 +210,8 @@ module tb_llr_top;
   bit          held_reset = 1'b0;
 
   // TAGS GIVEN OUT
-  // The striper gives a frame its tag when it takes it from the host transmit register, which the port does not
-  // show. In a cycle with host_tx_ready high the skid register is empty, so every frame handed over before that
+  // The striper gives a frame its tag when it takes it from the host transmit entries, which the port does not
+  // show. In a cycle with host_tx_ready high at most one entry holds a frame, so every frame handed over before that
   // cycle but the last has its tag. A tag is judged against the counts of the cycle before the first such cycle
   // after the next frame is handed over, the latest in which it can have been given out. While the host offers a
   // frame in every cycle and the credit window is open, that is the cycle of the take.

@@ -15,18 +15,15 @@ module llr_tx_host (
 
   logic         accept;
   logic         ready;
-  logic         load_frame;
-  logic         load_skid;
-  logic         skid_full;
-  logic         skid_empty;            // a copy of !skid_full for the frame register's source select
-  logic         skid_full_next;
-  logic         skid_room;
+  logic         pair_full;             // both entries hold a frame
+  logic         pair_full_next;
+  logic         pair_room;
   logic         full_next;
-  logic         frame_clk;
-  logic         skid_clk;
-  logic [511:0] held;              // tag field unused, the tag is inserted
-  logic [511:0] skid;              // tag field unused
-  logic [511:0] source;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   entry_clk;
+  logic [1:0][511:0] entry;            // tag field unused, the tag is inserted
+  logic [511:0] oldest;
   logic [15:0]  tag;
   logic [15:0]  window_used;
   logic         below_511;
@@ -35,64 +32,51 @@ module llr_tx_host (
 
   // READY
   // The port sees only the ready register, and take reaches only its input. A frame that comes
-  // while the frame register stays full waits in the skid register, and ready is low until the
-  // striper takes. The skid register is used only while the window has room for both frames, so
-  // that with the window closed the block holds one untagged frame at most, as with one entry.
+  // while the oldest frame stays waits in the second entry, and ready is low until the striper
+  // takes. The second entry is used only while the window has room for both frames, so that with
+  // the window closed the block holds one untagged frame at most, as with one entry.
   assign host_tx_ready = ready;
   assign accept = host_tx_valid & ready;
-  assign skid_room = (window_used < 16'd510);
-  assign full_next = (full & !take) | skid_full | accept;
-  assign skid_full_next = full & !take & (skid_full | accept);
+  assign pair_room = (window_used < 16'd510);
+  assign full_next = (full & !take) | pair_full | accept;
+  assign pair_full_next = full & !take & (pair_full | accept);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       full <= 1'b0;
-      skid_full <= 1'b0;
-      skid_empty <= 1'b1;
+      pair_full <= 1'b0;
       ready <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
       full <= full_next;
-      skid_full <= skid_full_next;
-      skid_empty <= !skid_full_next;
-      ready <= !full_next | (skid_room & !skid_full_next);
+      pair_full <= pair_full_next;
+      ready <= !full_next | (pair_room & !pair_full_next);
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ take;
     end
   end
 
-  // FRAME REGISTER
-  // The frame register feeds the striper. It takes the skid register's frame first, so frames
-  // leave in the order the host gave them.
-  assign load_frame = (take | !full) & (skid_full | accept);
+  // ENTRIES
+  // Two entries are written and read in turn. While ready is high the entry at the write pointer
+  // is free, so it is clocked in every such cycle and the gate's enable comes from registers
+  // alone. The gate's clock runs ahead of the registers' by its own subtree, and the port's
+  // valid or the striper's take at its enable missed setup by up to 62.7 ps at SS after routing.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    llr_icg u_gate (
+      .clk    (clk),
+      .enable (ready & (write_pointer == 1'(e))),
+      .scan_en(scan_en),
+      .gclk   (entry_clk[e])
+    );
 
-  llr_icg u_gate (
-    .clk    (clk),
-    .enable (load_frame),
-    .scan_en(scan_en),
-    .gclk   (frame_clk)
-  );
-
-  assign source = ({512{skid_full}} & skid) | ({512{skid_empty}} & host_tx_data);
-
-  always_ff @(posedge frame_clk) begin
-    held[511:48] <= source[511:48];
-    held[31:0] <= source[31:0];
+    always_ff @(posedge entry_clk[e]) begin
+      entry[e] <= host_tx_data;
+    end
   end
 
-  assign held[47:32] = tag;
-  assign frame = held;
-
-  // SKID REGISTER
-  assign load_skid = accept & full & !take;
-
-  llr_icg u_skid_gate (
-    .clk    (clk),
-    .enable (load_skid),
-    .scan_en(scan_en),
-    .gclk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid <= host_tx_data;
-  end
+  assign oldest = read_pointer ? entry[1] : entry[0];
+  assign frame = {oldest[511:48], tag, oldest[31:0]};
 
   // TAG COUNTER
   always_ff @(posedge clk) begin
