@@ -50,10 +50,15 @@ set ::flow(cut_pitch_m8_m9) 0.114
 set ::flow(layer_adjustments) {M2 0.35 M3 0.25 M4 0.1 M5 0.1 M6 0.1 M7 0.1}   ;# 7,515 overflows at the plane's 0.6 to 0.15
 set ::flow(max_layer) M7                ;# M8 and M9 carry the supply mesh only
 # 414 pins ended over the slew limit after detailed routing, against 92 at global route
-# (runs/09), so slew keeps more margin at global route. Hold keeps the default 12 ps: at 20 ps,
-# hold repair at global route had 6,647 endpoints to mend and had not ended after 35 minutes
-# (runs/10). The inputs that lost hold after global route get their margin in the SDC.
+# (runs/09), so slew keeps more margin at global route.
 set ::flow(slew_margin) 30              ;# percent
+# Hold keeps 4 ps at global route, where the plane keeps 12. At 12 ps the first hold repair
+# worked through 2,664 endpoints for 2,054 s, placed 8 buffers and ended short of its margin
+# (RSZ-0064). 2,522 of those endpoints lay between 4 and 12 ps at FF. At 4 ps the repair took
+# 217 s and 15 buffers and left two endpoints below 0, where 12 ps left -4.6 ps (runs/20). The
+# ECO repairs hold again on the extracted parasitics, and the inputs that lost hold after global
+# route get their margin in the SDC.
+set ::flow(hold_margin) 4               ;# ps
 # ECO on the routed top. The Vt swaps aim at 6 ps of hold and 14 ps of setup: flat timing times
 # the host ports from the mean clock arrival of every core_clk register, planes' included, 11.1
 # ps later than the top's own mean, and read host_rx_ready's path 11.2 ps worse than the top
