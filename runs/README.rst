@@ -416,6 +416,17 @@ One row for each run that decided something; the record beside it gives the caus
      - 0 (plane); 3 (top)
      - 27,224 and 50,525 synthesized
      - ``6bfae1e``, ``a9acd60``
+   * - 20-host-entry-gate
+     - both
+     - ``make signoff`` from a clean build: plane SIGNOFF PASS (recorded); top routed clean, stopped in its
+       ECO on a setup miss at the host transmit gate; hold margin trial at global route
+     - +8.3 (plane); -18.2 (top, global route); -62.7 (top, ECO after the Vt swaps)
+     - 0 (plane); -99.9 (top, global route)
+     - +5.5 (plane, FF); -4.9 (top, FF, global route)
+     - 0 (top)
+     - 0 (plane); 0 (top)
+     - 27,224 and 50,525 synthesized
+     - ``ccd1193``, ``38f7c87``, ``1de5f6a``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

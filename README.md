@@ -15,21 +15,19 @@ colours, the top's own units; hatched, the northeast notch kept for the manageme
 are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
 runs/llr_top_r14.png.
 
-**Status: the plane is signed off, the top is not.** The closing `make signoff` of `6bfae1e` (runs/19) took
-the plane of the current RTL to SIGNOFF PASS (setup +8.3 ps at SS, hold +5.5 ps at FF, recorded), and
-`signoff run --release` passed on the same plane (29 checks). The top's global route had no overflow and met
-setup (+2.0 ps at SS) and hold (+2.9 ps at FF), but its detailed route kept three M4 spacing violations on
-one SRAM write-data net in the 0.128 um sliver between two SRAMs that stand back to back, through both
-clean-up rounds, and the build stopped there. `a9acd60` closes those slivers on the SRAM's layers. On runs/19's
-routed database the same obstructions and a new route of that net left no violation; no whole run has used
-the fix yet. The top of the current RTL therefore has no final database, views or sign-off. The last
-top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is runs/12's,
-both of earlier RTL.
+**Status: the plane is signed off, the top is not.** The closing `make signoff` of `ccd1193` (runs/20) took
+the plane to SIGNOFF PASS again (setup +8.3 ps at SS, hold +5.5 ps at FF, recorded). The top, with the
+obstructions over the SRAM slivers of `a9acd60`, routed with no violation, but its ECO found a setup miss at
+the host transmit register's clock gate (-62.7 ps at SS after the Vt swaps, -24.5 ps after sizing), and the
+run was stopped in the ECO so that the work could land. `38f7c87` takes the striper's take and the port's
+valid off the host entries' gates, and `1de5f6a` cuts the top's first hold repair at global route from
+2,054 s to 217 s. Neither has run in a whole build yet. The last top taken to its sign-off run is runs/15's,
+and the last top signed off (SIGNOFF PASS, 29 checks) is runs/12's, both of earlier RTL.
 
 ## Targets and results
 
 Plane figures are from runs/18, the `make signoff` of `b89e270` (recorded), unless they name another run.
-runs/19, the `make signoff` of `6bfae1e`, gave the same plane figures.
+runs/19 and runs/20, the `make signoff` runs of `6bfae1e` and `ccd1193`, gave the same plane figures.
 Top and flat figures are from runs/15, the top of the RTL before the registered `host_tx_ready` and the
 receive overrun rule, built from `e748a32` with the ECO fix of `c06925b`, and the project's checks in the
 same run. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` on commit
@@ -71,9 +69,10 @@ Closed at this commit:
   since the lap bound alone keeps the stale frame out while the reorder buffer is at most a quarter of the
   tag space. No run covers the RTL's sizes.
 - `host_tx_ready` from a register and its output inverter, with a skid register as the second frame entry
-  (`5692b93`); the release interval stays 1.2842. `make output-stages` lists the register and the cells
-  behind every host and APB output of the synthesized top, and the interface document gives the reason for
-  each output with logic after its register.
+  (`5692b93`); the release interval stays 1.2842. Since `38f7c87` the two entries are written and read in
+  turn, and their clock gates are enabled from registers alone. `make output-stages` lists the register and
+  the cells behind every host and APB output of the synthesized top, and the interface document gives the
+  reason for each output with logic after its register.
 - The receive overrun rule (`cd1d888`, reviewed first, design review rows 20 to 30): `EB_DEPTH` 10, words
   dropped while the writer's view is full, one event per episode through a request and acknowledge handshake
   that holds the lane's lock clear, `OVERFLOWS`, `IRQ_STATUS[11:8]` and `PLANE_STATUS[6:5]`. The top bench's
@@ -109,19 +108,19 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The top of the current RTL is not signed off. runs/19's `make signoff` of `6bfae1e` stopped in the top's
-  detailed route with three M4 spacing violations on `u_reorder.g_bank[0].g_beat[0].u_sram.wdata[96]` in the
-  sliver between two back-to-back SRAMs, which both clean-up rounds left in place. The floorplan closes those
-  slivers since `a9acd60`, which routed that net clean in a trial on runs/19's database but has not run in a
-  whole build. runs/18's short to a VDD via pad did not recur. Not in
-  pending.
+- The top of the current RTL is not signed off. runs/20's `make signoff` of `ccd1193` routed the top clean and
+  stopped in its ECO with setup at -24.5 ps on the host transmit gate's enable after sizing. The RTL fix
+  (`38f7c87`) and the global route's hold margin (`1de5f6a`) have run only in a trial top, not in a whole
+  build. In that trial the host entries no longer appear among the setup paths, but the write data of one
+  reorder SRAM (`u_reorder.g_bank[0].g_beat[2]`) misses setup by 44.6 ps at SS and hold by 36.6 ps at FF
+  at the clock tree stage, and its global route hold repair ends at -35.5 ps (runs/20). Not in pending.
 - The top's register tree: runs/19's top showed 78.4 ps of `core_clk` register skew at SS by the clock tree
   estimate and 87.3 ps at global route (58.0 and 54.9 ps at FF). No routed top of the current scripts has
   shown the flat skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
-- The top's `make signoff` takes longer than a working session allows once anything fails: runs/19 reached
-  the top's detailed route after 3 hours and 10 minutes, of which the global route took 54 minutes, mostly in
-  a hold repair that works through 2,665 endpoints within its margin and places 19 buffers (runs/19). Not in
-  pending.
+- The top's `make signoff` takes longer than a working session allows. In runs/20 the plane's views took 54
+  minutes (with CI beside them), the top reached its clock tree 15 minutes later, its global route took 68
+  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. The global route's
+  hold margin saves about half an hour (runs/20). Not in pending.
 - `llr_top:slack` and `llr_top:electrical` still stand for runs/15's top (-13.0 ps on `host_tx_ready` at SS,
   and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
   been signed off.
@@ -161,7 +160,9 @@ and the receive lanes the overrun rule (`cd1d888`, for the review's failing case
 `core_clk`, design review rows 20 to 30), which adds the plane outputs `sts_overflow[1:0]` and
 `sts_overrun[1:0]`. A frame buffer of the top then took the next frame in its own write cycle (`81f8630`,
 `a2a8c0d`, for the refusals of `make bench-jitter` with four live planes, design review rows 31 to 34), which
-makes the plane input `rxf_ready` the OR of two registers.
+makes the plane input `rxf_ready` the OR of two registers. The two host transmit entries were then made
+equal, written and read in turn (`38f7c87`, for the 62.7 ps setup miss at the enable of the host transmit
+register's clock gate, runs/20), with no change at the port.
 
 ## Using the repository
 
@@ -179,7 +180,7 @@ the lane-level overrun bench and the top bench's jitter runs with their bad case
 placement with its floorplan check, the top's synthesis with its output-stage report, the bad cases of the
 project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
 and the top's synthesized netlist. A run that fails under a row of `signoff/pending` is reported as a listed
-miss and does not fail the checks. CI passed on a clean clone of `1b4d5cf` (23 passed,
+miss and does not fail the checks. CI passed on a clean clone of `1de5f6a` (23 passed,
 0 failed, no listed miss).
 
 Other targets:
