@@ -20,8 +20,8 @@ the plane to SIGNOFF PASS again (setup +8.3 ps at SS, hold +5.5 ps at FF, record
 obstructions over the SRAM slivers of `a9acd60`, routed with no violation, but its ECO found a setup miss at
 the host transmit register's clock gate (-62.7 ps at SS after the Vt swaps, -24.5 ps after sizing), and the
 run was stopped in the ECO so that the work could land. `38f7c87` takes the striper's take and the port's
-valid off the host entries' gates, and `1de5f6a` cuts the top's first hold repair at global route from
-2,054 s to 217 s. Neither has run in a whole build yet. The last top taken to its sign-off run is runs/15's,
+valid off the host entries' gates, and `1de5f6a` cut the top's first hold repair at global route from
+2,054 s to 217 s on runs/20's database. Neither has run in a whole build yet. The last top taken to its sign-off run is runs/15's,
 and the last top signed off (SIGNOFF PASS, 29 checks) is runs/12's, both of earlier RTL.
 
 ## Targets and results
@@ -119,8 +119,9 @@ Open (each stands in `signoff/pending` unless said otherwise):
   shown the flat skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
 - The top's `make signoff` takes longer than a working session allows. In runs/20 the plane's views took 54
   minutes (with CI beside them), the top reached its clock tree 15 minutes later, its global route took 68
-  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. The global route's
-  hold margin saves about half an hour (runs/20). Not in pending.
+  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. The 4 ps hold
+  margin at global route took the first hold repair from 2,054 s to 217 s on runs/20's database, and to
+  954 s on the trial top, where one SRAM's write data misses hold (runs/20). Not in pending.
 - `llr_top:slack` and `llr_top:electrical` still stand for runs/15's top (-13.0 ps on `host_tx_ready` at SS,
   and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
   been signed off.
