@@ -135,7 +135,33 @@ among the setup paths of the clock tree stage. Its worst paths are now the write
 The global route's first hold repair at 4 ps then found 676 endpoints, with -61.7 ps on that SRAM's
 ``wd_in[38]``, and ended at -35.5 ps after 954 s, with 22 cells resized and 2 buffers: the same pins are
 short of setup, so the repair can't add delay there. The write data of that SRAM is both hold and setup
-critical after this placement, which the next run must mend at its cause before a whole build.
+critical after this placement. The whole stage took 2,905 s, against 4,108 s in this run:
+
+.. list-table:: Global route, ``core_clk``
+   :header-rows: 1
+
+   * - Figure
+     - this run (``ccd1193``, 12 ps)
+     - trial (``1de5f6a``, 4 ps)
+   * - Stage time, first and second hold repair
+     - 4,108 s; 2,054 s and 319 s
+     - 2,905 s; 954 s and 208 s
+   * - Overflow
+     - none (19.87%)
+     - none (20.33%)
+   * - Setup at SS
+     - -18.2 ps on 11 endpoints (host entry gate)
+     - -13.2 ps on 2 endpoints (that SRAM's write data)
+   * - Hold at FF
+     - -4.9 ps on 2 endpoints
+     - -29.4 ps on 23 endpoints (that SRAM's write data)
+   * - Register insertion at SS, min / mean / max, and skew
+     - 481.8 / 517.3 / 563.8 ps, 82.1 ps
+     - 489.1 / 525.1 / 595.9 ps, 106.7 ps
+
+The trial's register tree also came out worse: its latest register is 0.9 ps past the 595 ps insertion
+limit, and its skew is over the 100 ps flat limit before the planes are counted. Both the SRAM's write data
+and the tree must be mended at their cause, and judged at global route, before a whole build.
 
 Not run
 -------
@@ -143,4 +169,5 @@ Not run
 - The rest of the top's ECO, its final stage, GDS, views and sign-off, and the flat timing, Gray-bus, clock
   and IR reports of this RTL at the top.
 - The new host transmit entries and the 4 ps margin in a whole build, and the trial top past its global
-  route.
+  route. Why this placement leaves that SRAM's write data short of both setup and hold, and why its register
+  tree spreads by 106.7 ps, was not examined.

@@ -113,7 +113,9 @@ Open (each stands in `signoff/pending` unless said otherwise):
   (`38f7c87`) and the global route's hold margin (`1de5f6a`) have run only in a trial top, not in a whole
   build. In that trial the host entries no longer appear among the setup paths, but the write data of one
   reorder SRAM (`u_reorder.g_bank[0].g_beat[2]`) misses setup by 44.6 ps at SS and hold by 36.6 ps at FF
-  at the clock tree stage, and its global route hold repair ends at -35.5 ps (runs/20). Not in pending.
+  at the clock tree stage. At global route it ends with setup -13.2 ps at SS, hold -29.4 ps at FF on that
+  SRAM's write data, and a register skew of 106.7 ps at SS with the latest register at 595.9 ps (runs/20).
+  Both must be mended at their cause before a whole build. Not in pending.
 - The top's register tree: runs/19's top showed 78.4 ps of `core_clk` register skew at SS by the clock tree
   estimate and 87.3 ps at global route (58.0 and 54.9 ps at FF). No routed top of the current scripts has
   shown the flat skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
