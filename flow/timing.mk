@@ -36,5 +36,6 @@ timing_case = rm -rf build/sta/cases/$(2) && \
 
 timing-cases:
 	$(call timing_case,flat_timing,flat_timing_lane_setup,,^flat_timing_SS_setup .* on lane0_rx_clk )
+	$(call timing_case,flat_timing,flat_timing_clock_pair,,^flat_timing_clock_pairs .* core_clk to lane0_rx_clk )
 	$(call timing_case,gray_report,gray_bus_skew,--top "",^gray_bus_skew .* on u_tx_eb wr )
 	$(call timing_case,clock_report,clock_core_skew,--level plane,^clock_skew_core_clk_plane .*u_rd_gray_sync.meta.0.)

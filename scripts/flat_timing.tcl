@@ -21,7 +21,33 @@ if {[info exists ::session]} {
   set paths [file rootname [session_value result]].paths
   report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 > $paths
   report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 >> $paths
-  finish_session [dict create groups $groups]
+
+  # CLOCK PAIRS
+  # Every clock is asynchronous to every other, so each path between two clocks must end in a
+  # maximum delay exception. A clock-to-clock check here means that an exception of a level was
+  # not applied in the flat run.
+  set pairs {}
+  if {[session_value role] eq "flat"} {
+    set clocks {}
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        lappend clocks $clock
+      }
+    }
+    foreach from $clocks {
+      foreach to $clocks {
+        if {$from eq $to} {
+          continue
+        }
+        foreach end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] {
+          if {![$end is_path_delay] && ![$end is_unconstrained]} {
+            lappend pairs [list [get_name $from] [get_name $to] [get_full_name [$end pin]]]
+          }
+        }
+      }
+    }
+  }
+  finish_session [dict create groups $groups pairs $pairs]
   return
 }
 
@@ -81,9 +107,13 @@ proc worse {first second} {
 set rows {}
 set misses {}
 set apart {}
+set pairs {}
 foreach mode $modes {
   foreach corner $corners {
     set flat [dict get [dict get $results flat_${mode}_$corner] groups]
+    foreach pair [dict get [dict get $results flat_${mode}_$corner] pairs] {
+      lappend pairs [list $mode $corner {*}$pair]
+    }
     set top [dict get [dict get $results top_${mode}_$corner] groups]
     set plane [dict get [dict get $results plane_${mode}_$corner] groups]
     set hierarchical {}
@@ -153,6 +183,11 @@ foreach entry $apart {
   puts $handle [format "%-44s %s" "" $hier_end]
 }
 puts $handle ""
+puts $handle "Clock-to-clock checks between asynchronous clocks in the flat run: [llength $pairs]"
+foreach pair $pairs {
+  puts $handle [format "%-5s %-3s %s to %s at %s" {*}$pair]
+}
+puts $handle ""
 foreach mode $modes {
   foreach corner $corners {
     puts $handle "Worst paths of the flat run: $out/sessions/flat_${mode}_$corner.paths"
@@ -176,7 +211,14 @@ foreach corner $corners {
     }
   }
 }
-if {[dict size $misses]} {
+if {[llength $pairs]} {
+  lassign [lindex $pairs 0] mode corner from to endpoint
+  record_pending $pending flat_timing_clock_pairs \
+    "[llength $pairs] clock-to-clock checks between asynchronous clocks, the first $from to $to in $mode at $corner ($endpoint)"
+} else {
+  clear_pending $pending flat_timing_clock_pairs
+}
+if {[dict size $misses] || [llength $pairs]} {
   puts "FAIL flat timing, see $report"
   exit 1
 }

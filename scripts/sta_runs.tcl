@@ -346,16 +346,43 @@ proc plane_clock_map {instance} {
 
 # PLANE CONSTRAINTS IN A FLAT RUN
 # The top's SDC names only the top's ports and its own leaf pins, so it applies flat as it is.
-# The plane's internal exceptions are applied per instance: the GRAY POINTERS and ELASTIC
-# BUFFER DATA sections of the plane's async SDC are read with current_instance on each plane,
-# so that their pin patterns match inside that plane only, and with the plane's clock names
-# replaced by the top clocks that feed it. A lane or transmit clock reaches one plane only, so
-# its clock-to-clock bounds stay inside that plane (this is checked). The RESETS section is left
-# out: the plane's reset ports are nets here, and the top's reset bounds end at the same
-# synchronizer stages. The DERATES section is read once, for the replay SRAMs.
+# The plane's internal exceptions are applied per instance: every section of the plane's async
+# SDC that the top does not cover is read with current_instance on each plane, so that its pin
+# patterns match inside that plane only, and with the plane's clock names replaced by the top
+# clocks that feed it. A lane or transmit clock reaches one plane only, so its clock-to-clock
+# bounds stay inside that plane (this is checked). The DERATES section of the mode's SDC is read
+# once, for the replay SRAMs.
+set ::runs(top_covers) {
+  RESETS "the plane's reset ports are nets here, and the top's reset bounds end at the same synchronizer stages"
+}
+
+# The capitals headings of an SDC, in order
+proc sdc_titles {file} {
+  set handle [open $::runs(root)/$file]
+  set titles {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^# ([A-Z][A-Z ]+)$} $line -> title]} {
+      lappend titles $title
+    }
+  }
+  close $handle
+  return $titles
+}
+
 proc apply_plane_constraints {mode} {
   set async constraints/llr_plane.async.sdc
-  set sections [list [sdc_section $async "GRAY POINTERS"] [sdc_section $async "ELASTIC BUFFER DATA"]]
+  set titles [sdc_titles $async]
+  dict for {title reason} $::runs(top_covers) {
+    if {$title ni $titles} {
+      error "$async has no section $title, which the flat run leaves to the top"
+    }
+  }
+  set sections {}
+  foreach title $titles {
+    if {![dict exists $::runs(top_covers) $title]} {
+      lappend sections [sdc_section $async $title]
+    }
+  }
   foreach instance $::runs(instances) {
     set names [plane_clock_map $instance]
     foreach {plane_name top_name} $names {
