@@ -124,9 +124,11 @@ Open (each stands in `signoff/pending` unless said otherwise):
   minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. The 4 ps hold
   margin at global route took the first hold repair from 2,054 s to 217 s on runs/20's database, and to
   954 s on the trial top, where one SRAM's write data misses hold (runs/20). Not in pending.
-- `llr_top:slack` and `llr_top:electrical` still stand for runs/15's top (-13.0 ps on `host_tx_ready` at SS,
-  and 391.5 ps of slew at `wire15426/A`). The RTL and the ECO now address both; no top of the current RTL has
-  been signed off.
+- No row of `signoff/pending` covers a check of the top's sign-off, so the next top sign-off judges every
+  timing and electrical item at full strength. runs/15's two misses, `host_tx_ready` setup (-13.0 ps at SS)
+  and slew at the ECO buffer `wire15426/A` (391.5 ps), are of an earlier RTL and ECO. The port is now driven
+  from a register, and the ECO repairs slew on extracted parasitics. Neither has been measured on a signed-off
+  top of the current RTL.
 - `reset_bound_split` stands until a top sign-off passes with the split. The plane's share is met in
   runs/18's and runs/19's plane sign-offs, and the top's share met by 23.3 ps at runs/19's global route.
 - The bound of the reorder write wait with four live planes (cycle 5, which the two frame buffers cover with
