@@ -167,22 +167,26 @@ synchronizer inside the block.
      - ``core_clk``
    * - ``laneN_rx_rst_n``
      - 16 cycles
-     - ``laneN_rx_clk``
+     - ``laneN_rx_clk`` and ``core_clk``
    * - ``planeP_tx_rst_n``
      - 16 cycles
-     - ``planeP_tx_clk``
+     - ``planeP_tx_clk`` and ``core_clk``
    * - ``apb_rst_n``
      - 8 cycles
      - ``apb_clk``
 
 - The length is counted in the domain's own clock, which must run during the reset, because the
-  synchronizers have no reset and flush only while their clock runs.
+  synchronizers have no reset and flush only while their clock runs. A lane or transmit reset also clears the
+  core side of its buffer, so ``core_clk`` must run too.
 - At power-up, assert every reset and start every clock, and release the resets in any order. Each
   release reaches its registers two cycles of its clock later.
 - A lane reset also empties the lane's elastic buffer on the core side, and each lane takes the AND of its
   own reset and ``core_rst_n``, so a core reset alone restarts every lane.
 - A core reset clears the link state of all four planes. The far end of each link must be reset too,
-  otherwise it takes the new init frames as an error, reports an interrupt and fails that plane.
+  otherwise it takes the new init frames as an error, reports an interrupt and fails that plane. After a
+  core reset of one end, reset the other end's core too, and re-enable no plane of either end until both
+  resets have been released. A plane that comes up in between keeps the far end's tags and credit from
+  before its reset, and host traffic can then stop or take old frames.
 - APB registers keep their values over a core reset and are sent to the core again.
 - No port accepts a transfer while the logic behind it is in reset. ``host_tx_ready`` and ``host_rx_valid``
   are low during a core reset, and ``apb_pready`` is low during an APB reset. ``host_tx_ready`` is a
@@ -291,7 +295,8 @@ Link and software
   that (the reset value is 4096).
 - After a failure the block drains the plane by itself. A failed plane comes back only when both ends of its
   link are re-enabled through ``CONTROL``. An end that is still up when the other end's init arrives fails
-  and reports an init while up, and must then be re-enabled as well.
+  and reports an init while up, and must then be re-enabled as well. This holds for a failure, not for a
+  core reset, after which both ends are reset before any plane is re-enabled (section Resets).
 - A plane that is not up and still holds frames 32,769 or more tags behind the next tag can be failed by the
   block while another plane is up, and it reports the failure like any other. Host transmit waits until
   those frames have drained, so software should let such a plane drain before it re-enables it

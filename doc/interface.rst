@@ -27,7 +27,7 @@ Top ports
      - 1, 1, 512
      - core_clk
      - host transmit frames; a frame is taken in a cycle with both valid and ready high, and
-       ``host_tx_ready`` is registered
+       ``host_tx_ready`` is registered; ``host_tx_valid`` may fall before the frame is taken
    * - ``host_rx_valid``, ``host_rx_ready``, ``host_rx_data``
      - out, in, out
      - 1, 1, 512
@@ -228,7 +228,8 @@ two registers of the top (see the specification, section Top receive and merge).
 Registers
 ---------
 
-APB transfers complete with no wait state. An address that is not listed reads 0 and sets ``apb_pslverr``.
+APB transfers complete with no wait state. An access to an address that is not listed sets ``apb_pslverr``,
+and a read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -252,17 +253,19 @@ APB transfers complete with no wait state. An address that is not listed reads 0
      - ``REPLAY_TIMEOUT``
      - rw
      - 1024
-     - [15:0] core cycles without ack progress before a rewind; values below 64 act as 64
+     - [15:0] core cycles without ack progress before a rewind; values below 64 act as 64 and read back as
+       written
    * - 0x00C
      - ``RETRY_LIMIT``
      - rw
      - 4
-     - [3:0] replays in a row without ack progress; 0 acts as 1
+     - [3:0] replays in a row without ack progress; 0 acts as 1 and reads back as written
    * - 0x010
      - ``LOCK_TIMEOUT``
      - rw
      - 4096
-     - [15:0] core cycles out of lock before the plane fails; values below 1024 act as 1024
+     - [15:0] core cycles out of lock before the plane fails; values below 1024 act as 1024 and read back
+       as written
    * - 0x014
      - ``IRQ_STATUS``
      - rw1c
@@ -330,5 +333,9 @@ Requests that meet
    * - A counter clear and a counted event in one ``core_clk`` cycle
      - The clear acts first, so the counter reads 1. Events earlier in the round of the clear are cleared
        with the count.
+   * - An error, then the expected frame accepted before the nack is sent
+     - The nack is not sent, and the next frame carries the ack.
+   * - A nack and a replay timeout of one plane in one cycle
+     - One rewind, counted in ``REPLAYS`` only.
    * - ``credit_valid`` from several planes in one cycle
      - The one furthest ahead of the current credit is taken.

@@ -36,7 +36,7 @@ and beat 0 is sent first. Byte ``n`` of the frame is frame bits ``[8n+7:8n]``. L
      - acknowledgement kind: 0 none, 1 ack, 2 nack, 3 init acknowledge
      - plane
    * - [23:18]
-     - reserved
+     - reserved, sent as 0, ignored on receive
      - plane
    * - [31:24]
      - acknowledgement sequence number
@@ -73,8 +73,10 @@ The receiver of each lane searches for the marker word. It declares lock after t
 and keeps lock while markers stay in place. Three missed markers in a row, no word from the lane's elastic
 buffer for 8 core cycles (a stopped lane clock), a reset of the lane, or an overrun of the lane drop lock
 and restart the search. Deskew aligns the two lanes on their markers. It absorbs up to 4 words of skew in
-either direction (4.8 ns at the lane rate). If the two lanes' markers are more than 4 words apart, both lanes
-drop lock. Beats are formed only while both lanes are locked and aligned.
+either direction (4.8 ns at the lane rate). A marker that waits in its deskew buffer with six words behind it
+makes both lanes drop lock. The two crossings into ``core_clk`` and the pairing stage add up to two words to
+that count, and the crossings can also take one off (section Deskew buffer), so lanes more than 4 words apart
+may still lock, and lanes 8 or more words apart never do. Beats are formed only while both lanes are locked and aligned.
 
 A lane overruns when its elastic buffer has no room for a word, which happens only while ``core_clk`` is
 stopped or runs slower than the lane (a core PLL that relocks or is set wrong). The lane side then drops the
@@ -105,7 +107,9 @@ Normal operation
 - Transmit gives each new data frame the next sequence number and holds it in the replay memory until it is
   acknowledged. At most 64 frames are unacknowledged.
 - Every frame sent, data, idle or init, carries the current acknowledgement state and the credit. When
-  nothing can be sent, the plane sends an idle frame, so acknowledgements and credit always flow.
+  nothing can be sent, the plane sends an idle frame, so acknowledgements and credit always flow. A new
+  acknowledgement state, a nack included, is carried by every frame whose first beat leaves the transmit pins
+  more than 150 ns after the last beat of the frame that caused it reached the receive pins.
 - Receive accepts a data frame only when its CRC is good, the plane is up, its sequence number is the expected
   one, and the top took the frame (``rxf_ready`` high at its first beat). The expected number then advances and
   the acknowledgement state becomes ack of that number.
@@ -118,7 +122,10 @@ Errors and replay
 ~~~~~~~~~~~~~~~~~
 
 - A data frame with a bad CRC, a frame of invalid kind, a data frame ahead of the expected number (a gap),
-  or a data frame that the top refused is an error. The first error after the expected number last changed
+  or a data frame that the top refused is an error. Every frame with a bad CRC or of invalid kind counts in
+  ``CRC_ERRORS``, whatever the plane's state. A sequence error counts, and a nack is raised, only while the
+  plane is up or for a data frame taken as if up (section Start, failure and re-enable). The first error after
+  the expected number last changed
   makes the next frame sent carry a nack of the expected number, in that one frame only. Later frames carry
   the acknowledgement state from before the nack. Further errors for the same expected number send no nack,
   and the replay timeout covers a lost nack or a lost replay.
@@ -131,8 +138,9 @@ Errors and replay
   oldest outstanding frame is freed) and every rewind clear it. When it reaches ``replay_timeout`` the send
   pointer rewinds to the oldest outstanding frame.
 - Every rewind, by nack or timeout, counts one replay. Ack progress clears the count. A rewind that would make
-  the count exceed ``retry_limit`` fails the plane instead, and is not counted. With ``retry_limit`` at its
-  minimum of 1, a single error is therefore recovered. A timeout rewind counts in both ``REPLAYS`` and
+  the count exceed ``retry_limit`` fails the plane instead, and is not counted. A lost frame whose nack
+  arrives after its timeout replay has ended takes two rewinds, so a ``retry_limit`` of 1 can fail the plane
+  there, and 2 recovers a single error. A timeout rewind counts in both ``REPLAYS`` and
   ``TIMEOUTS``. Duplicates are not counted. A frame of invalid kind counts in ``CRC_ERRORS``.
 - Frames lost to a lane overrun are recovered like any other error. The open frame closes as bad, the lane
   relocks and deskew aligns both lanes again (the other lane drops words up to its next marker), and the first data
@@ -173,14 +181,19 @@ Start, failure and re-enable
   cycles while the plane is up or in its handshake, on a handshake that has not ended ``lock_timeout`` core
   cycles after it started, on an init frame as above, when software forces it, or when the top recalls it.
   A failed plane stays failed until software re-enables it. A re-enable of a plane that is not failed does
-  nothing. A core reset needs both ends of the link to be reset.
+  nothing. A core reset needs both ends of the link to be reset. After a core reset of one end, the other
+  end's core is reset too, and no plane of either end is re-enabled until both resets have been released. A
+  plane that comes up in between keeps the far end's tags and credit from before its reset, and host traffic
+  can then stop or take old frames.
 - The handshake bound does not limit how far the tags move while a plane holds frames that it will replay
   or drain, because software can re-enable the plane again before each drain. The limit is a tag distance
   instead. The top gives out no tag of a quarter of the tag space while a frame of the following quarter is
   still held anywhere in the block, and while another plane is live it recalls a plane that holds such a
   frame and is not live, so that the frame drains. Section Top transmit derives the margins.
 - A failed plane sends idle frames with no acknowledgement, takes no acknowledgement, credit or data from
-  received frames, closes any open ``rxf`` frame as bad, and drains.
+  received frames, closes any open ``rxf`` frame as bad, and drains. Data frames that the plane is sending
+  when it fails are cut and leave with their CRC inverted, so the far end drops them as bad. Idle frames
+  follow.
 
 Drain
 ~~~~~
@@ -250,7 +263,7 @@ Header fill writes kind, sequence number, acknowledgement and credit (``head_tag
 insertion writes the CRC into beat 3, and marker insertion adds a marker beat after every 64 frames. One
 128-bit elastic buffer of ``TX_EB_DEPTH`` entries carries the beats into ``tx_clk``, where each beat is split
 over the two lanes and leaves from output registers at the pins. While the buffer is full, the core side
-stalls. When there is no data frame to start, an idle frame (or an init frame during the handshake) goes out.
+stalls. While the transmit elastic buffer is empty, as when ``core_clk`` stops, both lanes send words of 0. When there is no data frame to start, an idle frame (or an init frame during the handshake) goes out.
 The payload of idle and init frames is sent as 0 and ignored on receive.
 
 The replay read pointer's next value, rewind on nack or timeout or the next address, is one core cycle of
@@ -366,8 +379,10 @@ most 8 ``apb_clk`` cycles (32 ns). The planes see only the top's ``core_clk`` co
 
 The error counters count in ``core_clk``, one for each event, so they are exact up to saturation. During a
 core reset ``PLANE_STATUS`` shows the last snapshot, and for up to two rounds after it. A ``CONTROL`` command
-written during a core reset acts in the first round after it. Writes to read-only registers are ignored
-without ``apb_pslverr``, and ``apb_paddr[1:0]`` is ignored.
+written during a core reset acts in the first round after it. A command written less than two rounds before
+an APB reset may be lost. After an APB reset the counters and ``PLANE_STATUS`` read 0 until the next round,
+and then the values kept in the core. Writes to read-only registers are ignored without ``apb_pslverr``, and
+``apb_paddr[1:0]`` is ignored.
 
 Clocks and modes
 ----------------
@@ -439,7 +454,8 @@ reports no overrun.
 
 While a domain is in reset, its ports accept nothing: ``host_tx_ready`` and ``host_rx_valid`` are low during a
 core reset, and ``apb_pready`` is low during an APB reset. ``host_tx_ready`` is cleared by the synchronized
-reset at the first ``core_clk`` edge after ``core_rst_n`` falls, and it rises one cycle after the release. A
+reset at the first ``core_clk`` edge after ``core_rst_n`` falls, and it rises at the third ``core_clk`` edge
+after ``core_rst_n`` rises. A
 frame handed over at that first edge is lost with the other frames that the reset clears.
 
 Memories
@@ -539,7 +555,7 @@ Transmit elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``tx_clk`` side reads one 128-bit beat every cycle, one word per lane, and must never find the buffer
-empty. The core side can write one beat every core cycle, so the buffer runs near full and the core side
+empty while ``core_clk`` runs. The core side can write one beat every core cycle, so the buffer runs near full and the core side
 stalls on it. What matters is the pointer loop from a read that frees an entry to the read of the beat that
 refills it. Both flags are registered: ``wr_full`` on the core side and ``rd_valid`` on the ``tx_clk`` side.
 
@@ -1237,7 +1253,9 @@ The run is one of the pair bench's long runs
 
 Where the specification was silent the model decides as follows:
 
-- A receiver that is not up counts no errors and sends no nack.
+- A receiver that is not up counts no errors and sends no nack. The RTL differs (section Errors and replay):
+  it counts bad CRCs and frames of invalid kind in every state, and treats a data frame that carries the init
+  acknowledge of its own start number as if the plane were up.
 - A frame's kind is processed before its acknowledgement fields.
 - A frame started at failure is drained first, as the oldest.
 - Drained frames and a failed plane's queued frame use the same round-robin over the live planes, and host
