@@ -375,7 +375,9 @@ Configuration and status
 Registers sit on APB in ``apb_clk``. A single request/acknowledge handshake carries every configuration value
 into ``core_clk`` and a snapshot of status and events back. It repeats continuously, so a write takes effect
 in the core within two handshake rounds, and a read returns status at most two rounds old. A round takes at
-most 8 ``apb_clk`` cycles (32 ns). The planes see only the top's ``core_clk`` copies.
+most 8 ``apb_clk`` cycles (32 ns). The planes see only the top's ``core_clk`` copies. A plane's timeout acts
+once its count has reached its limit or passed it, so a ``REPLAY_TIMEOUT`` or ``LOCK_TIMEOUT`` lowered below a
+count that is already running acts as soon as the write takes effect.
 
 The error counters count in ``core_clk``, one for each event, so they are exact up to saturation. During a
 core reset ``PLANE_STATUS`` shows the last snapshot, and for up to two rounds after it. A ``CONTROL`` command

@@ -55,7 +55,7 @@ module llr_link_ctrl
   logic        lock_expired;
 
   assign lock_lost = (rx_lock != 2'b11);
-  assign lock_expired = lock_lost && (lock_count == cfg_lock_timeout);
+  assign lock_expired = lock_lost && (lock_count >= cfg_lock_timeout);
 
   always_ff @(posedge clk) begin
     if (reset || restart || link_failed || !lock_lost) begin
@@ -69,7 +69,7 @@ module llr_link_ctrl
   logic [15:0] handshake_count;
   logic        handshake_expired;
 
-  assign handshake_expired = !link_up && (handshake_count == cfg_lock_timeout);
+  assign handshake_expired = !link_up && (handshake_count >= cfg_lock_timeout);
 
   always_ff @(posedge clk) begin
     if (reset || restart || link_up || link_failed) begin
@@ -85,7 +85,7 @@ module llr_link_ctrl
   logic        timeout_hit;
 
   assign timeout_counting = link_up && outstanding;
-  assign timeout_hit = timeout_counting && (timeout_count == timeout_last);
+  assign timeout_hit = timeout_counting && (timeout_count >= timeout_last);
 
   always_ff @(posedge clk) begin
     if (reset || !timeout_counting || ack_progress || timeout_hit || nack_request) begin
