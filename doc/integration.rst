@@ -179,7 +179,8 @@ synchronizer inside the block.
   synchronizers have no reset and flush only while their clock runs. A lane or transmit reset also clears the
   core side of its buffer, so ``core_clk`` must run too.
 - At power-up, assert every reset and start every clock, and release the resets in any order. Each
-  release reaches its registers two cycles of its clock later.
+  release reaches the registers that it clears two cycles of its clock later. The core side of a plane's
+  transmit path and the lock of each lane resume two ``core_clk`` cycles after that.
 - A lane reset also empties the lane's elastic buffer on the core side, and each lane takes the AND of its
   own reset and ``core_rst_n``, so a core reset alone restarts every lane.
 - A core reset clears the link state of all four planes. The far end of each link must be reset too,

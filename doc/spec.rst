@@ -421,7 +421,12 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer in its
-domain. Logic behind the synchronizer uses synchronous resets.
+domain. Logic behind the synchronizer uses synchronous resets. The synchronizer's output falls at any phase of
+its clock, so it never reaches the data or enable of a register that the reset does not clear. Logic whose
+outputs reach such registers takes a copy of it retimed by two more stages of the same clock, which is asserted
+and released two cycles later. The core side of the transmit path holds on this copy of the transmit elastic
+buffer's write-side reset, and the lock and overrun logic of each receive lane are cleared by this copy of the
+lane's core-side reset.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +447,8 @@ domain. Logic behind the synchronizer uses synchronous resets.
    * - ``planeP_tx_rst_n``
      - 16 lane cycles
      - the transmit elastic buffer, both sides, and the lane output registers. Beats in the buffer are lost and
-       recovered by replay at the far end's request.
+       recovered by replay at the far end's request, and so are up to three beats that the core side writes
+       before its hold takes effect.
    * - ``apb_rst_n``
      - 8 APB cycles
      - APB registers to their reset values and the APB side of the handshake. The core takes the reset values at

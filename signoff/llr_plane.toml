@@ -105,4 +105,4 @@ reason = "elastic buffer words, read only at addresses behind the synchronized w
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n", "tx_rst_n"]
-reason = "each reset is asserted asynchronously and released through the reset synchronizer of every domain it reaches"
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of every domain it reaches. The synchronizer's output is the synchronous reset of the registers that the reset clears, and registers that it does not clear see it only through a copy retimed by two more stages of the same clock"

@@ -83,12 +83,16 @@ module llr_eb #(
     if (wr_reset) begin
       wr_count <= '0;
       wr_gray <= to_gray('0);
-      wr_full <= 1'b0;
     end else begin
       wr_count <= wr_count_next;
       wr_gray <= to_gray(wr_count_next);
-      wr_full <= (wr_count_next == full_count);
     end
+  end
+
+  // The full flag follows the pointers and takes no reset of its own. The writer's enable depends on
+  // it, and the reset is asserted at any phase of wr_clk.
+  always_ff @(posedge wr_clk) begin
+    wr_full <= (wr_count_next == full_count);
   end
 
   llr_sync #(

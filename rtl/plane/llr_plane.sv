@@ -64,8 +64,10 @@ module llr_plane #(
   logic core_reset;
   logic eb_arst_n;
   logic eb_write_rst_n;
+  logic eb_write_retimed_rst_n;
   logic eb_read_rst_n;
   logic eb_write_reset;
+  logic eb_write_hold;
   logic tx_reset;
 
   llr_reset_sync u_core_reset_sync (
@@ -91,7 +93,17 @@ module llr_plane #(
     .rst_n (eb_read_rst_n)
   );
 
+  // The transmit pipeline holds on a copy of the write-side reset that two more core_clk stages
+  // retime. The reset falls at any phase of core_clk, and the pipeline's registers keep their state
+  // through it, so they must all see its assertion at the same edge.
+  llr_sync u_eb_write_reset_retime (
+    .clk(core_clk),
+    .d  (eb_write_rst_n),
+    .q  (eb_write_retimed_rst_n)
+  );
+
   assign eb_write_reset = !eb_write_rst_n;
+  assign eb_write_hold = !eb_write_retimed_rst_n;
   assign tx_reset = !eb_read_rst_n;
 
   // INPUT REGISTERS
@@ -425,7 +437,7 @@ module llr_plane #(
   logic [127:0] eb_data;
 
   // The pipeline holds while the buffer is full or its write side is in reset.
-  assign advance = !eb_full && !eb_write_reset;
+  assign advance = !eb_full && !eb_write_hold;
 
   /* verilator lint_off PINCONNECTEMPTY */
   llr_eb #(

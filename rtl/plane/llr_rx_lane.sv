@@ -10,7 +10,7 @@ module llr_rx_lane #(
   input  logic        scan_en,
   output logic        word_valid,
   output logic [63:0] word_data,
-  output logic        lane_reset,     // core side of the lane reset
+  output logic        lane_reset,     // core side of the lane reset, retimed
   output logic        overrun,        // core side, high while an overrun is reported
   output logic        overrun_event   // core side, one cycle at the start of an overrun
 );
@@ -21,7 +21,9 @@ module llr_rx_lane #(
   logic both_rst_n;
   logic lane_side_rst_n;
   logic core_side_rst_n;
+  logic core_retimed_rst_n;
   logic capture_reset;
+  logic read_reset;
 
   assign both_rst_n = lane_rst_n & core_rst_n;
 
@@ -37,8 +39,18 @@ module llr_rx_lane #(
     .rst_n (core_side_rst_n)
   );
 
+  // Only the buffer's read side takes the core-side reset as it is. The overrun handshake and outputs
+  // and the lane's lock take a copy that two more core_clk stages retime, because the reset falls at
+  // any phase of core_clk and they reach registers that it does not clear.
+  llr_sync u_core_reset_retime (
+    .clk(core_clk),
+    .d  (core_side_rst_n),
+    .q  (core_retimed_rst_n)
+  );
+
   assign capture_reset = ~lane_side_rst_n;
-  assign lane_reset = ~core_side_rst_n;
+  assign read_reset = ~core_side_rst_n;
+  assign lane_reset = ~core_retimed_rst_n;
 
   // CAPTURE
   logic [63:0] capture_data;
@@ -69,7 +81,7 @@ module llr_rx_lane #(
     .wr_used      (write_used),
     .wr_read_count(read_count),
     .rd_clk       (core_clk),
-    .rd_reset     (lane_reset),
+    .rd_reset     (read_reset),
     .rd_pop       (word_valid),
     .rd_valid     (word_valid),
     .rd_data      (word_data),
