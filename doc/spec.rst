@@ -78,6 +78,11 @@ makes both lanes drop lock. The two crossings into ``core_clk`` and the pairing 
 that count, and the crossings can also take one off (section Deskew buffer), so lanes more than 4 words apart
 may still lock, and lanes 8 or more words apart never do. Beats are formed only while both lanes are locked and aligned.
 
+The search keeps a match flag for each of the last 257 words and counts only the words received since it
+started, so any number of payload words equal to the marker word may lie between two markers, and lock comes
+at the second marker after the start. Two payload words of the marker's value exactly 257 words apart look
+like markers to the search and can take lock in their place.
+
 A lane overruns when its elastic buffer has no room for a word, which happens only while ``core_clk`` is
 stopped or runs slower than the lane (a core PLL that relocks or is set wrong). The lane side then drops the
 word and never overwrites a row that has not been read, so every word that reaches the core is one that

@@ -4,6 +4,7 @@ module llr_rx_lock (
   input  logic        reset,
   input  logic        lane_reset,
   input  logic        restart,        // lanes too far apart to deskew
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [63:0] word_data,
   output logic        out_valid,
@@ -15,11 +16,11 @@ module llr_rx_lock (
   import llr_pkg::*;
 
   localparam logic [8:0] LAST_POSITION = 9'd256;  // marker slots are 257 words apart
+  localparam logic [8:0] SEARCH_READY = 9'd257;   // a whole marker period searched
   localparam logic [1:0] MISS_LIMIT = 2'd3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     SEARCH,
-    CONFIRM,
     LOCKED
   } lock_state_t;
 
@@ -62,16 +63,26 @@ module llr_rx_lock (
   end
 
   // LOCK STATE
-  lock_state_t state;
-  lock_state_t state_next;
-  logic [8:0]  position;
-  logic [8:0]  position_next;
-  logic [1:0]  misses;
-  logic [1:0]  misses_next;
-  logic        at_slot;
-  logic        emit;
+  // In the search, position counts the words since the search began, up to SEARCH_READY. Locked, it
+  // counts the words since the last marker slot.
+  lock_state_t  state;
+  lock_state_t  state_next;
+  logic [8:0]   position;
+  logic [8:0]   position_next;
+  logic [1:0]   misses;
+  logic [1:0]   misses_next;
+  logic         at_slot;
+  logic         search_ready;
+  logic         pair_found;
+  logic         emit;
+  logic [256:0] history;
 
   assign at_slot = (position == LAST_POSITION);
+  assign search_ready = (position == SEARCH_READY);
+
+  // A marker word pairs with the marker word 257 words before it. Words from before the search began
+  // never pair, so a stale flag from before a lane reset or a stopped lane clock is never used.
+  assign pair_found = search_ready && in_match && history[256];
 
   always_comb begin
     state_next = state;
@@ -84,21 +95,12 @@ module llr_rx_lock (
 
       case (state)
         SEARCH: begin
-          if (in_match) begin
-            state_next = CONFIRM;
-            position_next = '0;
-          end
-        end
-
-        CONFIRM: begin
-          if (at_slot && in_match) begin
+          position_next = search_ready ? position : position + 1'b1;
+          if (pair_found) begin
             state_next = LOCKED;
+            position_next = '0;
             misses_next = '0;
             emit = 1'b1;
-          end else if (at_slot) begin
-            state_next = SEARCH;
-          end else if (in_match) begin
-            position_next = '0;
           end
         end
 
@@ -117,8 +119,10 @@ module llr_rx_lock (
       endcase
     end
 
+    // A word that arrives as the silence ends is the first of the new search.
     if (idle_expired || restart) begin
       state_next = SEARCH;
+      position_next = {8'd0, in_valid};
       emit = 1'b0;
     end
   end
@@ -135,8 +139,25 @@ module llr_rx_lock (
       position <= position_next;
       misses <= misses_next;
       out_valid <= emit;
-      out_marker <= at_slot;
+      out_marker <= at_slot || pair_found;
     end
+  end
+
+  // MATCH HISTORY
+  // One match flag for each of the last 257 words, so that any number of payload words equal to the
+  // marker word can lie between two markers. history[i] belongs to the word i + 1 places before the
+  // current one. It holds while locked, and every word that the search counts is shifted in.
+  logic history_clk;
+
+  llr_icg u_history_icg (
+    .clk    (clk),
+    .enable (in_valid && (state_next == SEARCH)),
+    .scan_en(scan_en),
+    .gclk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history <= {history[255:0], in_match};
   end
 
   always_ff @(posedge clk) begin
