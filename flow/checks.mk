@@ -8,7 +8,8 @@ CHECKS_OUT := build/checks
 
 STA ?= sta
 
-.PHONY: four-state four-state-netlist ir-sum checks-bad-cases cell-mix-% output-stages output-stages-bad-case
+.PHONY: four-state four-state-netlist ir-sum checks-bad-cases cell-mix-% output-stages output-stages-bad-case \
+  reset-cones-bad-case
 
 # $(call expect_failure,finding,command)
 expect_failure = output=$$($(2) 2>&1); status=$$?; echo "$$output"; \
@@ -43,11 +44,25 @@ ir-sum:
 output-stages: synth-llr_top
 	$(if $(OUTPUT_STAGES_EDIT),OUTPUT_STAGES_EDIT=$(OUTPUT_STAGES_EDIT)) $(STA) -no_init -no_splash -exit scripts/output_stages.tcl
 
+# Registers, clock gates, macro inputs and output ports in the fan-out of a reset synchronizer's
+# output that its reset does not clear, in a level's synthesized netlist
+reset-cones-%: synth-%
+	RESET_CONES_LEVEL=$* $(STA) -no_init -no_splash -exit scripts/reset_cones.tcl
+
 # BAD CASES
 # The output-stage case needs the top's netlist, so it stands apart from checks-bad-cases.
 output-stages-bad-case: synth-llr_top
 	$(call expect_failure,FAIL no timed path ends at host_tx_ready,\
 	  env OUTPUT_STAGES_EDIT=tests/cases/output_stages_no_driver/edit.tcl $(STA) -no_init -no_splash -exit scripts/output_stages.tcl)
+
+# The reset cone case is synthesized from its own RTL with the plane's cells, in a few seconds.
+RESET_CONES_CASE := $(CHECKS_OUT)/reset_cones/reset_cone_enable.v
+reset-cones-bad-case:
+	@mkdir -p $(CHECKS_OUT)/reset_cones
+	OUT=$(RESET_CONES_CASE) $(YOSYS) -q -l $(CHECKS_OUT)/reset_cones/synth.log -c tests/cases/reset_cone_enable/synth.tcl
+	$(call expect_failure,-> held\[0\][^ ]*/D .register,\
+	  env RESET_CONES_LEVEL=llr_plane RESET_CONES_NETLIST=$(RESET_CONES_CASE) RESET_CONES_TOP=reset_cone_enable \
+	  $(STA) -no_init -no_splash -exit scripts/reset_cones.tcl)
 
 # The SLVT case edits the plane's placed database in memory, so it needs no final one.
 checks-bad-cases:
