@@ -38,7 +38,7 @@ module tb_status_counters;
   logic          request;
   logic          acknowledge;
   logic [63:0]   command;
-  logic [455:0]  snapshot;
+  logic [456:0]  snapshot;
 
   logic [23:0]   pulse = '0;
   logic [23:0]   probe = '0;            // single events placed around a clear

@@ -15,7 +15,7 @@ module llr_apb_regs (
   output logic              request,          // toggles to start a round
   input  logic              acknowledge,      // core side toggle, not yet synchronized
   output logic [63:0]       command,          // held for the core while a round runs
-  input  logic [455:0]      snapshot          // held by the core between rounds
+  input  logic [456:0]      snapshot          // held by the core between rounds, [456] served in reset
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4C4C_5201;
@@ -33,6 +33,8 @@ module llr_apb_regs (
   logic              acknowledge_sync;
   logic              launch;
   logic              round_done;
+  logic              fresh;            // the round brings status served out of reset
+  logic              returned;         // the round was served in reset, so its one-shot bits are sent again
   logic              ready;
   logic              access;
   logic              capture;
@@ -41,6 +43,9 @@ module llr_apb_regs (
   logic              overflow_word;
   logic [31:0]       read_value;
   logic              read_error;
+  logic [3:0]        force_next;
+  logic [3:0]        reenable_next;
+  logic [19:0]       clear_next;
   logic [3:0]        force_after;
   logic [3:0]        reenable_after;
   logic [19:0]       clear_after;
@@ -51,7 +56,9 @@ module llr_apb_regs (
 
   // HANDSHAKE
   // A finished round delivers the snapshot and loads the next command. The request toggles one cycle
-  // after the command, so the command is settled when the core sees the toggle.
+  // after the command, so the command is settled when the core sees the toggle. The reset leaves a round
+  // to launch, because the acknowledge may already equal the request, with a snapshot from before the
+  // reset or, after power-up, none.
   llr_sync u_acknowledge_sync (
     .clk(clk),
     .d  (acknowledge),
@@ -59,11 +66,13 @@ module llr_apb_regs (
   );
 
   assign round_done = !launch & (acknowledge_sync == request);
+  assign fresh = round_done & !snapshot[456];
+  assign returned = round_done & snapshot[456];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request <= 1'b0;
-      launch <= 1'b0;
+      launch <= 1'b1;
     end else begin
       launch <= round_done;
       if (launch) begin
@@ -77,11 +86,15 @@ module llr_apb_regs (
       command <= {20'd0, 4'd0, 4'd0, 16'd4096, 4'd4, 16'd1024};
       plane_status <= '0;
       counter <= '0;
-    end else if (round_done) begin
-      command <= {clear_pending, reenable_pending & ~force_pending, force_pending, lock_timeout, retry_limit,
-                  replay_timeout};
-      plane_status <= snapshot[59:0];
-      counter <= snapshot[443:60];
+    end else begin
+      if (round_done) begin
+        command <= {clear_next, reenable_next & ~force_next, force_next, lock_timeout, retry_limit,
+                    replay_timeout};
+      end
+      if (fresh) begin
+        plane_status <= snapshot[59:0];
+        counter <= snapshot[443:60];
+      end
     end
   end
 
@@ -166,10 +179,14 @@ module llr_apb_regs (
   end
 
   // Commands written in one round go out at the next start. A re-enable written with a force fail waits
-  // one more round so that the force acts first. A later force fail cancels an earlier re-enable.
+  // one more round so that the force acts first. A later force fail cancels an earlier re-enable. The
+  // bits of a round served in reset count as written before the pending ones.
   always_comb begin
+    force_next = force_pending | ({4{returned}} & command[39:36]);
+    reenable_next = reenable_pending | ({4{returned}} & command[43:40] & ~force_pending);
+    clear_next = clear_pending | ({20{returned}} & command[63:44]);
     force_after = round_done ? 4'd0 : force_pending;
-    reenable_after = round_done ? (reenable_pending & force_pending) : reenable_pending;
+    reenable_after = round_done ? (reenable_next & force_next) : reenable_pending;
     clear_after = round_done ? 20'd0 : clear_pending;
   end
 
@@ -197,7 +214,7 @@ module llr_apb_regs (
       reenable_pending <= (reenable_after & ~(force_write & ~reenable_write)) | reenable_write;
       clear_pending <= clear_after | clear_write;
       // A new event wins over a clear in the same cycle.
-      irq_status <= (irq_status & ~irq_clear) | ({12{round_done}} & snapshot[455:444]);
+      irq_status <= (irq_status & ~irq_clear) | ({12{fresh}} & snapshot[455:444]);
     end
   end
 

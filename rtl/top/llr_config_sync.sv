@@ -5,7 +5,7 @@ module llr_config_sync (
   input  logic              request,          // APB side toggle, not yet synchronized
   output logic              acknowledge,
   input  logic [63:0]       command,
-  output logic [455:0]      snapshot,
+  output logic [456:0]      snapshot,         // [456] served in reset
   input  logic [3:0]        sts_up,           // plane pins
   input  logic [3:0]        sts_failed,
   input  logic [3:0]        sts_draining,
@@ -33,6 +33,8 @@ module llr_config_sync (
 
   logic              request_sync;
   logic              serve;
+  logic              reset_held;      // the reset one cycle late
+  logic              take;            // a round served out of reset
   logic [3:0]        up;
   logic [3:0][1:0]   lock;
   logic [3:0][7:0]   next_seq;
@@ -82,27 +84,28 @@ module llr_config_sync (
   assign live_next = sts_up & ~sts_failed;
 
   // HANDSHAKE
-  // The command is stable from before the request toggles until the acknowledge returns. In reset the
-  // acknowledge is held opposite to the request, so the APB side keeps its snapshot and a command that is
-  // waiting acts in the first round after the reset.
+  // The command is stable from before the request toggles until the acknowledge returns. The acknowledge
+  // follows the request in reset too. A round served in reset is marked in the snapshot, and the APB side
+  // then keeps its status and sends the round's one-shot bits again. The mark, and whether a round acts,
+  // come from the reset registered once, because the snapshot has no reset and the synchronizer output is
+  // asserted at any phase of the clock.
   llr_sync u_request_sync (
     .clk(clk),
     .d  (request),
     .q  (request_sync)
   );
 
-  // A plane's overrun clear covers both of its lanes.
   assign serve = (request_sync != acknowledge);
-  assign clear = {24{serve}} & {{2{command[63]}}, {2{command[62]}}, {2{command[61]}}, {2{command[60]}},
-                                command[59:44]};
+  assign take = serve & !reset_held;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= !request_sync;
-    end else begin
-      acknowledge <= request_sync;
-    end
+    acknowledge <= request_sync;
+    reset_held <= reset;
   end
+
+  // A plane's overrun clear covers both of its lanes.
+  assign clear = {24{take}} & {{2{command[63]}}, {2{command[62]}}, {2{command[61]}}, {2{command[60]}},
+                               command[59:44]};
 
   // CONFIGURATION
   // Values below the minimum act as the minimum, because the plane counters assume it.
@@ -118,13 +121,13 @@ module llr_config_sync (
       cfg_force_fail <= '0;
       cfg_reenable <= '0;
     end else begin
-      if (serve) begin
+      if (take) begin
         cfg_replay_timeout <= (command_replay_timeout < 16'd64) ? 16'd64 : command_replay_timeout;
         cfg_retry_limit <= (command_retry_limit == 4'd0) ? 4'd1 : command_retry_limit;
         cfg_lock_timeout <= (command_lock_timeout < 16'd1024) ? 16'd1024 : command_lock_timeout;
       end
-      cfg_force_fail <= ({4{serve}} & command[39:36]) | recall;
-      cfg_reenable <= {4{serve}} & command[43:40];
+      cfg_force_fail <= ({4{take}} & command[39:36]) | recall;
+      cfg_reenable <= {4{take}} & command[43:40];
     end
   end
 
@@ -142,20 +145,24 @@ module llr_config_sync (
     end
   end
 
-  // EVENTS AND SNAPSHOT
+  // EVENTS
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | take) begin
       events <= '0;
-      snapshot <= '0;
-    end else if (serve) begin
-      events <= '0;
+    end else begin
+      events <= events | {overrun_event, init_error, fail_event};
+    end
+  end
+
+  // SNAPSHOT
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      snapshot[456] <= reset_held;
       snapshot[455:444] <= events | {overrun_event, init_error, fail_event};
       snapshot[443:60] <= counter;
       for (int p = 0; p < 4; p++) begin
         snapshot[15*p +: 15] <= {next_seq[p], overrun[p], lock[p], draining[p], failed[p], up[p]};
       end
-    end else begin
-      events <= events | {overrun_event, init_error, fail_event};
     end
   end
 

@@ -113,7 +113,7 @@ module llr_top (
   logic                   request;
   logic                   acknowledge;
   logic [63:0]            command;
-  logic [455:0]           snapshot;
+  logic [456:0]           snapshot;
 
   logic [15:0]            credit;
   logic                   host_full;
