@@ -188,7 +188,9 @@ synchronizer inside the block.
   core reset of one end, reset the other end's core too, and re-enable no plane of either end until both
   resets have been released. A plane that comes up in between keeps the far end's tags and credit from
   before its reset, and host traffic can then stop or take old frames.
-- APB registers keep their values over a core reset and are sent to the core again.
+- APB registers keep their values over a core reset and are sent to the core again. A ``CONTROL`` command
+  written during a core reset acts in the first round after it, and status read during a core reset is the
+  last status from before it.
 - No port accepts a transfer while the logic behind it is in reset. ``host_tx_ready`` and ``host_rx_valid``
   are low during a core reset, and ``apb_pready`` is low during an APB reset. ``host_tx_ready`` is a
   register and falls at the first ``core_clk`` edge after ``core_rst_n`` is asserted, so a frame handed
@@ -318,6 +320,10 @@ Known limitations
   counted in ``SEQ_ERRORS`` and replayed.
 - ``OVERFLOWS`` saturation is simulated on the status register units alone, not in the top-level
   testbench, since a count of 65,535 needs as many overrun episodes.
+- The first round after an APB reset waits for an acknowledge that the core gives after seeing the reset
+  value of the request. If ``core_clk`` is stopped through the whole APB reset, that round can complete on an
+  acknowledge from before the reset, and the first status and interrupts taken after the reset are then
+  from before it.
 
 What was run
 ------------

@@ -384,12 +384,19 @@ most 8 ``apb_clk`` cycles (32 ns). The planes see only the top's ``core_clk`` co
 once its count has reached its limit or passed it, so a ``REPLAY_TIMEOUT`` or ``LOCK_TIMEOUT`` lowered below a
 count that is already running acts as soon as the write takes effect.
 
-The error counters count in ``core_clk``, one for each event, so they are exact up to saturation. During a
-core reset ``PLANE_STATUS`` shows the last snapshot, and for up to two rounds after it. A ``CONTROL`` command
-written during a core reset acts in the first round after it. A command written less than two rounds before
-an APB reset may be lost. After an APB reset the counters and ``PLANE_STATUS`` read 0 until the next round,
-and then the values kept in the core. Writes to read-only registers are ignored without ``apb_pslverr``, and
-``apb_paddr[1:0]`` is ignored.
+The error counters count in ``core_clk``, one for each event, so they are exact up to saturation. Writes to
+read-only registers are ignored without ``apb_pslverr``, and ``apb_paddr[1:0]`` is ignored.
+
+The core side acknowledges every round, in reset as well, and marks each round that it serves in reset. The
+APB side takes no status or event from a marked round and sends the round's force fail, re-enable and counter
+clear bits again in the next command. During a core reset ``PLANE_STATUS`` and the error counters therefore
+show the last snapshot, and for up to two rounds after it, and ``IRQ_STATUS`` takes no new event. A
+``CONTROL`` command written during a core reset acts in the first round after it. A round that the core
+serves in the cycle in which its reset is asserted counts as served before the reset, and its force fail,
+re-enable and counter clear bits are cleared with the rest of the core. After its own reset the APB side
+launches a round before it takes status, so the first snapshot that it takes was served after that reset.
+Until then the counters and ``PLANE_STATUS`` read 0, and then the values kept in the core. A command written
+less than two rounds before an APB reset may be lost.
 
 Clocks and modes
 ----------------
@@ -427,11 +434,12 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer in its
 domain. Logic behind the synchronizer uses synchronous resets. The synchronizer's output falls at any phase of
-its clock, so it never reaches the data or enable of a register that the reset does not clear. Logic whose
-outputs reach such registers takes a copy of it retimed by two more stages of the same clock, which is asserted
-and released two cycles later. The core side of the transmit path holds on this copy of the transmit elastic
-buffer's write-side reset, and the lock and overrun logic of each receive lane are cleared by this copy of the
-lane's core-side reset.
+its clock, so it never reaches the data or enable of a register that the reset does not clear. In a plane,
+logic whose outputs reach such registers takes a copy of it retimed by two more stages of the same clock, which
+is asserted and released two cycles later. The core side of the transmit path holds on this copy of the
+transmit elastic buffer's write-side reset, and the lock and overrun logic of each receive lane are cleared by
+this copy of the lane's core-side reset. The core side of the configuration handshake takes a copy of the core
+reset registered once.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +451,7 @@ lane's core-side reset.
      - 32 core cycles
      - all core logic of the top and the planes: link state, replay pointers, transmit FIFOs, frame buffers,
        bitmap, head, tags, credit, queues; the core side of every elastic buffer and, through synchronizers, its
-       lane side; the core side of the configuration handshake. APB registers keep their values and are sent
+       lane side; the core's copies of the configuration. APB registers keep their values and are sent
        again.
    * - ``laneN_rx_rst_n``
      - 16 lane cycles
