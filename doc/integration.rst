@@ -192,9 +192,10 @@ synchronizer inside the block.
   written during a core reset acts in the first round after it, and status read during a core reset is the
   last status from before it.
 - No port accepts a transfer while the logic behind it is in reset. ``host_tx_ready`` and ``host_rx_valid``
-  are low during a core reset, and ``apb_pready`` is low during an APB reset. ``host_tx_ready`` is a
-  register and falls at the first ``core_clk`` edge after ``core_rst_n`` is asserted, so a frame handed
-  over at that edge is lost with the reset (Eltanin-LLR specification, section Resets).
+  are low during a core reset, and ``apb_pready`` is low during an APB reset. Each is a register output that
+  falls at the first edge of its clock after the reset is asserted, never between edges, so a frame handed
+  over at that edge is lost with the reset, a frame taken there is delivered, and an APB write that
+  completes there is lost (Eltanin-LLR specification, section Resets).
 
 Scan
 ----

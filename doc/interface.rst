@@ -95,10 +95,10 @@ pin. A bus is given by its worst bit. The figures come from ``make output-stages
      - 1
      - none, the cell is the register's output inverter
    * - ``host_rx_valid``
-     - ``core_rst_sync_n`` (``u_core_reset``), and ``u_out_stage.held``
-     - 2
-     - The valid flag is gated by the core reset synchronizer's output, so that it falls as soon as
-       ``core_rst_n`` is asserted and not at the next clock edge.
+     - ``u_out_stage.held``
+     - 1
+     - The valid flag is the OR of the two bits of the output stage's entry count, one NAND of the registers'
+       inverted outputs.
    * - ``host_rx_data[511:0]``
      - ``u_out_stage.slice_select``, the read select copy of the bit's slice
      - 4
@@ -107,14 +107,12 @@ pin. A bus is given by its worst bit. The figures come from ``make output-stages
        add a cycle to the six-cycle merge latency (Eltanin-LLR specification, section Merge latency).
    * - ``apb_prdata[31:0]``
      - ``u_apb_regs.apb_prdata``
-     - 2
-     - An inverter and a buffer. Bits 18 and 19 read the same value in every register, so synthesis keeps
-       one register for both and buffers it to the second pin. Ten bits are constant 0.
-   * - ``apb_pready``
-     - ``apb_rst_sync_n`` (``u_apb_reset``), and ``u_apb_regs.ready``
      - 1
-     - As for ``host_rx_valid``, the APB reset synchronizer's output holds ready low from the assertion of
-       ``apb_rst_n``.
+     - none, the cell is the register's output inverter
+   * - ``apb_pready``
+     - ``u_apb_regs.ready``
+     - 1
+     - none, the cell is the register's output inverter
    * - ``apb_pslverr``
      - ``u_apb_regs.apb_pslverr``
      - 1
@@ -124,6 +122,8 @@ pin. A bus is given by its worst bit. The figures come from ``make output-stages
      - 3
      - The level interrupt is the OR of ``IRQ_STATUS & IRQ_ENABLE``, formed after both registers so that a
        write to either shows on the pin in the next cycle. At synthesis the path has 1.7 ns of slack.
+
+Every bit of ``apb_prdata`` can read 1, since ``OVERFLOWS`` carries lane 1's count in bits [31:16].
 
 Plane ports
 -----------

@@ -79,7 +79,6 @@ module tb_status_counters;
   llr_apb_regs u_apb_regs (
     .clk        (apb_clk),
     .reset      (!apb_rst_sync_n),
-    .port_enable(apb_rst_sync_n),
     .apb_psel   (apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite (apb_pwrite),

@@ -2,7 +2,6 @@
 module llr_apb_regs (
   input  logic              clk,
   input  logic              reset,
-  input  logic              port_enable,      // low while the APB side is in reset
   input  logic              apb_psel,
   input  logic              apb_penable,
   input  logic              apb_pwrite,
@@ -114,7 +113,7 @@ module llr_apb_regs (
     end
   end
 
-  assign apb_pready = port_enable & ready;
+  assign apb_pready = ready;
   assign access = apb_psel & apb_penable & apb_pready;
   assign capture = apb_psel & !access;
 

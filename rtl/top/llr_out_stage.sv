@@ -4,7 +4,6 @@ module llr_out_stage #(
 ) (
   input  logic         clk,
   input  logic         reset,
-  input  logic         port_enable,     // low while the core is in reset
   input  logic         advance,         // a read is issued this cycle
   input  logic         arriving,        // read data of the last cycle is on read_data
   input  logic [511:0] read_data,
@@ -89,6 +88,6 @@ module llr_out_stage #(
 
   // PORT
   assign host_rx_data = selected[0] | selected[1] | selected[2];
-  assign host_rx_valid = port_enable & (held != 2'd0);
+  assign host_rx_valid = (held != 2'd0);
 
 endmodule

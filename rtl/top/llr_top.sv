@@ -394,7 +394,6 @@ module llr_top (
   llr_apb_regs u_apb_regs (
     .clk        (apb_clk),
     .reset      (apb_reset),
-    .port_enable(apb_rst_sync_n),
     .apb_psel   (apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite (apb_pwrite),
@@ -605,7 +604,6 @@ module llr_top (
   llr_out_stage u_out_stage (
     .clk          (core_clk),
     .reset        (core_reset),
-    .port_enable  (core_rst_sync_n),
     .advance      (advance),
     .arriving     (advanced),
     .read_data    (read_data),
