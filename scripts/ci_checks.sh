@@ -76,7 +76,7 @@ pair_long() {
 # The top is synthesized against the plane's Liberty view, so it follows the plane's placement.
 plane_flow() {
     step plane_gplace make gplace-llr_plane THREADS="$THREADS"
-    step plane_reset_cones listed_miss plane_reset_cones make reset-cones-llr_plane
+    step plane_reset_cones make reset-cones-llr_plane
     step reset_cones_bad_case make reset-cones-bad-case
     step plane_floorplan_check make check-floorplan-llr_plane
     step plane_floorplan_bad_case expect_failure 'FAIL  *pins ' make check-floorplan-llr_plane CHECK_SETTINGS=tests/cases/floorplan_pin_side/setup.tcl
@@ -91,7 +91,7 @@ plane_flow() {
 # TOP SYNTHESIS
 top_synth() {
     step top_synth make synth-llr_top
-    step top_reset_cones listed_miss top_reset_cones make reset-cones-llr_top
+    step top_reset_cones make reset-cones-llr_top
     step top_output_stages make output-stages
     step top_output_stages_bad_case make output-stages-bad-case
     step top_early signoff run signoff/llr_top.toml -j 2 --early build/llr_top/1_synth.v --out build/ci/top_early
