@@ -32,6 +32,13 @@ set ::flow(pin_timed) {rx0_clk rx1_clk tx_clk}
 # one track (15 for 14) through every repair route, with M3 at 56% of its derated capacity.
 set ::flow(layer_adjustments) {M2 0.6 M3 0.40 M4 0.2 M5 0.15 M6 0.15}
 set ::flow(max_layer) M6
+# Hold keeps 4 ps at global route, as at the top. At 12 ps the plane with the marker history ran its
+# first hold repair for more than 50 minutes without ending the first iteration. After the clock
+# tree stage, 3,198 endpoints lay below 12 ps at FF, 2,701 of them scan inputs of the elastic
+# buffers, the transmit FIFO and the deskew buffers, which that stage had left at 6 ps or more. On
+# the RTL before, the same repair took 435 s, placed 4 buffers and still ended at -5.1 ps
+# (RSZ-0064). The ECO repairs hold again on the extracted parasitics.
+set ::flow(hold_margin) 4               ;# ps
 
 # ECO
 # The nets with a pin within 15% of the slew or 20% of the capacitance limit on the extraction
