@@ -81,7 +81,7 @@ Output registers
 Each host and APB output comes from a register of the top. The table gives the register that starts the
 worst path to the port in the synthesized netlist and the number of cells between that register and the
 pin. A bus is given by its worst bit. The figures come from ``make output-stages`` on the netlist of
-``make synth-llr_top``. An output with logic after its register has the reason in the last column.
+``make synth-llr_top`` at commit ``a8770cf``. An output with logic after its register has the reason in the last column.
 
 .. list-table::
    :header-rows: 1
