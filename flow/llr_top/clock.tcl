@@ -251,6 +251,95 @@ proc delay_early_leaves {master step margin} {
   return $added
 }
 
+# MACRO TRUNK
+# The reorder SRAMs stand in one row above the planes with their clock pins on its south edge,
+# where the register tree has few leaves. Hung on the register leaf nearest to each pin, as in the
+# plane, the trial top of 92ef7b0 clocked the four SRAMs whose leaf lay 28 to 48 um away 25 to 47 ps
+# after the register mean at SS: one BUFx12 drove the whole wire, 89 ps from its input to the pin,
+# with an 82 ps edge there at FF. Their write data then missed hold by up to 53 ps at FF before
+# repair (the SRAMs ask 50 ps of hold), and the hold buffers cost setup. Taps higher in the register
+# tree loaded its upper nets and put its latest registers 27 ps later. So the SRAMs get a trunk of
+# their own from the port buffer: a chain a trunk step apart to the middle of the row, a buffer for
+# each half of the row and one at each clock pin. Delay buffers at the head of the chain and ahead
+# of each pin's buffer then bring every SRAM to offset ps from the register mean at SS. The delay
+# buffers that later hold back the register tree sit ahead of this trunk too. Returns the count of
+# delay buffers.
+proc macro_trunk {root pins master delay_master step offset} {
+  set block [flow_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set located [lsort -real -index 1 [lmap iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  }]]
+  set row_y [expr {[tcl::mathop::+ {*}[lmap pin $located {lindex $pin 2}]] / [llength $located]}]
+  set row_x [expr {[tcl::mathop::+ {*}[lmap pin $located {lindex $pin 1}]] / [llength $located]}]
+  lassign [[[$root getFirstOutput] getInst] getLocation] port_x port_y
+  set port_x [expr {$port_x / double($dbu)}]
+  set port_y [expr {$port_y / double($dbu)}]
+
+  # CHAIN AND BRANCHES
+  set steps [expr {int(ceil(hypot($row_x - $port_x, $row_y - $port_y) / $::flow(trunk_step)))}]
+  set net $root
+  for {set k 1} {$k <= $steps} {incr k} {
+    set net [insert_clock_buffer $net {} $master clkbuf_macro_trunk_$k \
+      [expr {$port_x + ($row_x - $port_x) * $k / $steps}] [expr {$port_y + ($row_y + 4.0 - $port_y) * $k / $steps}]]
+  }
+  set half [expr {[llength $located] / 2}]
+  set pin_buffers {}
+  foreach side {0 1} group [list [lrange $located 0 [expr {$half - 1}]] [lrange $located $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+    set side_net [insert_clock_buffer $net {} $master clkbuf_macro_side_$side $x [expr {$row_y + 4.0}]]
+    foreach pin $group {
+      lassign $pin iterm x y
+      set name clkbuf_macro_pin_[llength $pin_buffers]
+      insert_clock_buffer $side_net [list $iterm] $master $name $x [expr {$y + 2.0}]
+      lappend pin_buffers [$block findInst $name] $iterm
+    }
+  }
+  detailed_placement
+
+  # BALANCE
+  # The head's delay brings the latest SRAM to the target, and each pin's own delay the others.
+  set added 0
+  foreach stage {head pins} {
+    estimate_parasitics -placement
+    worst_slack -max
+    set registers [clock_pin_latencies core_clk SS registers]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set early {}
+    foreach {buffer iterm} $pin_buffers {
+      lappend early [expr {$mean + $offset - [pin_clock_latency [$iterm getName] core_clk SS]}]
+    }
+    if {$stage eq "head"} {
+      set count [expr {max(int([tcl::mathfunc::min {*}$early] / $step + 0.5), 0)}]
+      set head [lindex [lmap iterm [$root getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getInst] getName] eq "clkbuf_macro_trunk_1" ? $iterm : [continue]}
+      }] 0]
+      for {set k 0} {$k < $count} {incr k} {
+        insert_clock_buffer [$head getNet] [list $head] $delay_master clkbuf_macro_delay_$added $port_x [expr {$port_y - 2.0}]
+        incr added
+      }
+      puts [format "FLOW macro trunk: register mean %.1f ps, SRAMs %.1f to %.1f ps early of the target, %d delay buffers at its head" \
+        $mean [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $count]
+      detailed_placement
+      continue
+    }
+    foreach {buffer iterm} $pin_buffers lead $early {
+      set count [expr {max(int($lead / $step + 0.5), 0)}]
+      puts [format "FLOW %s at %.1f ps from the register mean, %d delay buffers" [$iterm getName] [expr {$offset - $lead}] $count]
+      lassign [$buffer getLocation] x y
+      set input [$buffer findITerm A]
+      for {set k 0} {$k < $count} {incr k} {
+        insert_clock_buffer [$input getNet] [list $input] $delay_master clkbuf_macro_delay_$added \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        incr added
+      }
+    }
+  }
+  detailed_placement
+  return $added
+}
+
 # CLOCK TREES
 if {$::env(CTS_STEP) eq "tree"} {
   flow_begin 4_1_cts
@@ -270,8 +359,8 @@ if {$::env(CTS_STEP) eq "tree"} {
   clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable \
     -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets
 
-  # The reorder SRAMs hang on the register tree as in the plane. The planes' lane and
-  # transmit clocks have no other sink and go back on their port nets.
+  # The reorder SRAMs get a trunk of their own once the port is buffered (MACRO TRUNK). The
+  # planes' lane and transmit clocks have no other sink and go back on their port nets.
   set srams {}
   set plane_pins {}
   foreach {iterm net} $detached {
@@ -291,8 +380,10 @@ if {$::env(CTS_STEP) eq "tree"} {
   puts "FLOW [split_wide_branches $buffer 40.0] branch buffers"
   puts "FLOW [move_far_drivers 30.0] clock buffers moved"
   detailed_placement
-  puts "FLOW [delay_early_leaves [kit_cell BUFx2 SLVT] 15.0 20.0] delay buffers at early leaves"
-  attach_macro_clocks $srams $buffer 2
+  # Leaves more than 8 ps early get delay. With 20 ps, the registers of the trial top of 92ef7b0
+  # spread from 37 ps before the mean to 61 ps after it at SS (98.3 ps); with 8, the earliest came
+  # 24 ps before it (83.5 ps), and the root's delay buffers then set the same latest register.
+  puts "FLOW [delay_early_leaves [kit_cell BUFx2 SLVT] 15.0 8.0] delay buffers at early leaves"
   buffer_clock_ports $buffer
   set root [[[$block findInst clkbuf_port_core_clk] findITerm Y] getNet]
 
@@ -334,6 +425,8 @@ if {$::env(CTS_STEP) eq "tree"} {
   }
   detailed_placement
   set_propagated_clock [all_clocks]
+  set sram_pins [lmap {iterm net} $srams {set iterm}]
+  puts "FLOW [macro_trunk $root $sram_pins $buffer [kit_cell BUFx2 SLVT] $::flow(delay_step) $::flow(macro_offset)] delay buffers on the macro trunk"
 
   # REGISTER TREE DELAY
   # The top's registers should see the clock when the planes' registers do: at the plane

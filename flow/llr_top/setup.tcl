@@ -107,3 +107,7 @@ set ::flow(max_delay_buffers) 24
 # block went from -28 to +2 ps; the aim of 8 ps puts the routed offset inside the window for
 # any drift between -25 and 0 ps, and the insertion some 15 ps lower.
 set ::flow(register_offset) 8.0         ;# ps
+# The reorder SRAMs are clocked this far from the top's register mean at SS (flow/llr_top/clock.tcl,
+# MACRO TRUNK). On the trial top of 92ef7b0 the two SRAMs clocked 32 ps before the mean kept +23 and
+# +41 ps of hold on their write data and +32 ps of setup, and the one 11 ps before it +8 and +95.
+set ::flow(macro_offset) -20.0          ;# ps
