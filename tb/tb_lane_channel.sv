@@ -15,6 +15,7 @@ module tb_lane_channel
   input  int          delay1,
   input  logic        cut,
   input  logic        spoil,           // one payload bit flipped in every frame
+  input  logic        hold_ack,        // every frame keeps the acknowledgement fields of the first one held
 
   input  int          inject_request,  // raised by one for each new request
   input  int          inject_mode,
@@ -55,6 +56,10 @@ module tb_lane_channel
   logic [511:0] replacement = '0;
   logic [63:0] credit_mask = '0;
   logic [511:0] sent_frame = '0;
+  logic [511:0] wire_frame = '0;     // the frame as it leaves, before spoil
+  bit          rewrite = 1'b0;       // CRC to be written again at beat 3
+  bit          holding = 1'b0;
+  logic [15:0] held_ack = '0;
   logic [63:0] pin0_words [DEPTH];
   logic [63:0] pin1_words [DEPTH];
   longint      pin0_index [DEPTH];
@@ -190,6 +195,29 @@ module tb_lane_channel
       if (beat == 3) begin
         active = 1'b0;
         inject_done = inject_done + 1;
+      end
+    end
+
+    // HELD ACKNOWLEDGEMENTS
+    // A rewritten frame gets its CRC again at beat 3, with the error of the frame as sent kept in it, so a
+    // frame cut short by a failure stays bad.
+    if (beat == 0) begin
+      if (!hold_ack) begin
+        holding = 1'b0;
+      end else if (!holding) begin
+        holding = 1'b1;
+        held_ack = word0[31:16];
+      end
+      if (holding) begin
+        word0[31:16] = held_ack;
+      end
+      rewrite = holding;
+    end
+    if (beat >= 0 && beat < 4) begin
+      wire_frame[128*beat +: 128] = {word1, word0};
+      if (beat == 3 && rewrite) begin
+        word1[63:32] = frame_crc(wire_frame) ^ sent_frame[511:480] ^ frame_crc(sent_frame);
+        rewrite = 1'b0;
       end
     end
 

@@ -64,6 +64,7 @@ module tb_llr_top;
   int          lane_delay [8] = '{3, 5, 6, 2, 4, 4, 2, 6};
   logic [3:0]  cut = '0;
   logic [3:0]  spoil = '0;
+  logic [3:0]  hold_ack = '0;
   logic        wire_check = 1'b0;
   int          inject_request [4] = '{0, 0, 0, 0};
   int          inject_mode [4] = '{0, 0, 0, 0};
@@ -154,6 +155,7 @@ module tb_llr_top;
       .delay1        (lane_delay[2*p+1]),
       .cut           (cut[p]),
       .spoil         (spoil[p]),
+      .hold_ack      (hold_ack[p]),
       .inject_request(inject_request[p]),
       .inject_mode   (inject_mode[p]),
       .inject_match  (inject_match[p]),
@@ -188,6 +190,34 @@ module tb_llr_top;
         lane_markers[n] <= lane_markers[n] + 1;
       end
       rx_beat_last[n] <= rx_beat[n];
+    end
+  end
+
+  // REWINDS AND ACKNOWLEDGEMENTS
+  // A data frame on the lanes whose number does not follow the last one starts a replay.
+  longint      rewinds [4] = '{default: 0};
+  real         rewind_ns [4] = '{default: 0.0};
+  longint      ack_changed [4] = '{default: 0};  // core cycle of the last new acknowledgement at the receive pins
+  logic [7:0]  seq_seen [4] = '{default: 8'd0};
+  logic [15:0] ack_seen [4] = '{default: 16'd0};
+  longint      ack_frames [4] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (tx_seq[p] != seq_seen[p]) begin
+        if (tx_seq[p] != seq_seen[p] + 8'd1) begin
+          rewinds[p]++;
+          rewind_ns[p] = $realtime;
+        end
+        seq_seen[p] = tx_seq[p];
+      end
+      if (rx_frames[p] != ack_frames[p]) begin
+        if (rx_header[p][31:16] != ack_seen[p]) begin
+          ack_changed[p] = cycles;
+          ack_seen[p] = rx_header[p][31:16];
+        end
+        ack_frames[p] = rx_frames[p];
+      end
     end
   end
 
@@ -2177,6 +2207,267 @@ module tb_llr_top;
     finish_run(3000);
   endtask
 
+  // CONFIGURATION ROUNDS
+  // A round takes at most 32 ns, a write takes effect in the core within two rounds, and a read returns status
+  // at most two rounds old. A plane adds the registers at its ports, and the top its status register.
+  localparam real ROUND_NS = 32.0;
+  localparam real WRITE_EFFECT_NS = 2.0 * ROUND_NS;
+  localparam real STATUS_AGE_NS = 2.0 * ROUND_NS;
+  localparam real APB_PERIOD_NS = 4.0;
+  localparam int PORT_CYCLES = 4;  // plane input register, the decision, plane output register, top status register
+
+  function automatic int draw(inout logic [31:0] state, input int low, input int high);
+    state = xorshift(state);
+    return low + int'(state % 32'(high - low + 1));
+  endfunction
+
+  // A failure raised by the core at the latest when the write has taken effect reaches apb_irq within two more
+  // rounds, sampled at the next APB edge.
+  function automatic real failure_bound_ns();
+    return WRITE_EFFECT_NS + real'(PORT_CYCLES) * core_period_ns + STATUS_AGE_NS + APB_PERIOD_NS;
+  endfunction
+
+  task automatic expect_failure_within(input int plane, input real from_ns, input real bound_ns, input string from_what,
+                                     input string what);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    while (!apb_irq && $realtime - from_ns <= bound_ns) begin
+      @(posedge apb_clk);
+    end
+    if (!apb_irq) begin
+      reg_read(REG_IRQ_STATUS, irq_status);
+      reg_read(status_addr(plane), status);
+      $error("%s: plane %0d not failed %0.1f ns after %s (IRQ_STATUS %03h, PLANE_STATUS %04h), expected %s", what,
+             plane, $realtime - from_ns, from_what, irq_status, status,
+             $sformatf("its interrupt within %0.1f ns", bound_ns));
+      return;
+    end
+    $display("%s: plane %0d interrupt %0.1f ns after %s, bound %0.1f ns", what, plane, $realtime - from_ns,
+             from_what, bound_ns);
+    reg_expect(REG_IRQ_STATUS, 32'(1 << plane), what);
+  endtask
+
+  task automatic expect_failed(input int plane, input string what);
+    logic [31:0] status;
+    reg_read(status_addr(plane), status);
+    if (!status[1]) begin
+      $error("%s: plane %0d PLANE_STATUS %08h after its interrupt, expected failed", what, plane, status);
+    end
+  endtask
+
+  task automatic expect_not_failed(input int plane, input string what);
+    logic [31:0] status;
+    reg_read(status_addr(plane), status);
+    if (status[1] || apb_irq) begin
+      $error("%s: plane %0d failed before the write (PLANE_STATUS %08h, apb_irq %0b)", what, plane, status, apb_irq);
+    end
+  endtask
+
+  // LOWERED LIMITS
+  // A limit written below a count that is already past it acts as soon as the write has taken effect. Every
+  // plane has its replay timeout lowered while its far end keeps the last acknowledgement state, lanes lose
+  // their clock under a lowered lock timeout, the retry limit falls below the rewinds already counted, and
+  // planes re-enabled against a far end that never answers have their handshake bound lowered. The values and
+  // the count at the write are drawn by seed.
+  localparam int LIMITS_RETRY_LIMIT = 15;
+
+  // The replay leaves the lanes behind at most the rest of a frame and a marker beat (5 beats), the 10 entries
+  // of the transmit elastic buffer and the output register, one lane cycle each, and the replay memory's read
+  // and capture.
+  function automatic real rewind_bound_ns();
+    return WRITE_EFFECT_NS + real'(PORT_CYCLES + 2) * core_period_ns + 16.0 * LANE_PERIOD_NS;
+  endfunction
+
+  task automatic lowered_replay_timeout(input int plane, input int old_value, input int new_value,
+                                        input int idle_cycles);
+    string what;
+    longint rewinds_before;
+    longint start;
+    logic [31:0] timeouts;
+    logic [31:0] replays;
+    real write_ns;
+    real bound_ns;
+    what = $sformatf("REPLAY_TIMEOUT %0d lowered to %0d after %0d core cycles without ack progress", old_value,
+                     new_value, idle_cycles);
+    reg_write(REG_REPLAY_TIMEOUT, 32'(old_value));
+    wait_cycles(100);
+    reg_read(counter_addr(REG_TIMEOUTS, plane), timeouts);
+    reg_read(counter_addr(REG_REPLAYS, plane), replays);
+    rewinds_before = rewinds[plane];
+    hold_ack[plane] = 1'b1;
+    start = cycles;
+    while (cycles - ack_changed[plane] < longint'(idle_cycles)) begin
+      @(posedge core_clk);
+      if (cycles - start > longint'(idle_cycles) + 2000) begin
+        $error("%s: plane %0d still sees its acknowledgements change %0d core cycles after the hold", what, plane,
+               cycles - start);
+        break;
+      end
+    end
+    if (rewinds[plane] != rewinds_before) begin
+      $error("%s: plane %0d rewound before the write, %0d core cycles after the acknowledgements stopped", what,
+             plane, cycles - start);
+    end
+
+    reg_write(REG_REPLAY_TIMEOUT, 32'(new_value));
+    write_ns = $realtime;
+    bound_ns = rewind_bound_ns();
+    while (rewinds[plane] == rewinds_before && $realtime - write_ns <= bound_ns) begin
+      @(posedge core_clk);
+    end
+    if (rewinds[plane] == rewinds_before) begin
+      $error("%s: plane %0d no rewind %0.1f ns after the write, expected one within %0.1f ns", what, plane,
+             $realtime - write_ns, bound_ns);
+    end
+    $display("%s: plane %0d rewound %0.1f ns after the write, bound %0.1f ns", what, plane,
+             rewind_ns[plane] - write_ns, bound_ns);
+    hold_ack[plane] = 1'b0;
+
+    // One timeout rewind, counted in both counters
+    wait_cycles(200);
+    reg_expect(counter_addr(REG_TIMEOUTS, plane), timeouts + 32'd1, what);
+    reg_expect(counter_addr(REG_REPLAYS, plane), replays + 32'd1, what);
+  endtask
+
+  task automatic lowered_lock_timeout(input int lane, input int old_value, input int new_value,
+                                      input int stopped_cycles);
+    string what;
+    int plane;
+    longint start;
+    real write_ns;
+    plane = lane / 2;
+    what = $sformatf("LOCK_TIMEOUT %0d lowered to %0d after %0d core cycles without the clock of lane %0d",
+                     old_value, new_value, stopped_cycles, lane);
+    reg_write(REG_LOCK_TIMEOUT, 32'(old_value));
+    wait_cycles(100);
+    rx_run[lane] = 1'b0;
+    start = cycles;
+    while (cycles - start < longint'(stopped_cycles)) begin
+      @(posedge core_clk);
+    end
+    expect_not_failed(plane, what);
+    reg_write(REG_LOCK_TIMEOUT, 32'(new_value));
+    write_ns = $realtime;
+    expect_failure_within(plane, write_ns, failure_bound_ns(), "the write", what);
+    expect_failed(plane, what);
+    rx_run[lane] = 1'b1;
+    recover_plane(plane, what);
+  endtask
+
+  task automatic lowered_handshake_bound(input int plane, input int old_value, input int new_value,
+                                         input int handshake_cycles);
+    string what;
+    logic [3:0] mask;
+    longint start;
+    real write_ns;
+    mask = 4'(1 << plane);
+    what = $sformatf("LOCK_TIMEOUT %0d lowered to %0d after %0d core cycles of a handshake that never ends",
+                     old_value, new_value, handshake_cycles);
+    reg_write(REG_LOCK_TIMEOUT, 32'(old_value));
+    force_fail(mask);
+    wait_failed(mask, 500, what);
+    wait_drained(mask, 3000, what);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    spoil[plane] = 1'b1;
+    wait_cycles(50);
+    reenable(mask);
+    start = cycles;
+    wait_status(mask, 1, 1'b0, 500, what);
+    while (cycles - start < longint'(handshake_cycles)) begin
+      @(posedge core_clk);
+    end
+    expect_not_failed(plane, what);
+    reg_write(REG_LOCK_TIMEOUT, 32'(new_value));
+    write_ns = $realtime;
+    expect_failure_within(plane, write_ns, failure_bound_ns(), "the write", what);
+    expect_failed(plane, what);
+    spoil[plane] = 1'b0;
+    recover_plane(plane, what);
+  endtask
+
+  // The retry count is checked at the next timeout rewind, which can come just before the write takes effect.
+  localparam int RETRY_TIMEOUT = 200;
+
+  task automatic lowered_retry_limit(input int plane, input int rewind_count, input int new_value);
+    string what;
+    longint rewinds_before;
+    longint start;
+    real write_ns;
+    real bound_ns;
+    what = $sformatf("RETRY_LIMIT %0d lowered to %0d after %0d timeout rewinds", LIMITS_RETRY_LIMIT, new_value,
+                     rewind_count);
+    reg_write(REG_REPLAY_TIMEOUT, 32'(RETRY_TIMEOUT));
+    wait_cycles(100);
+    rewinds_before = rewinds[plane];
+    hold_ack[plane] = 1'b1;
+    start = cycles;
+    while (rewinds[plane] - rewinds_before < longint'(rewind_count)) begin
+      @(posedge core_clk);
+      if (cycles - start > longint'((rewind_count + 2) * 2 * RETRY_TIMEOUT)) begin
+        $error("%s: plane %0d rewound %0d times in %0d core cycles without ack progress, REPLAY_TIMEOUT is %0d",
+               what, plane, rewinds[plane] - rewinds_before, cycles - start, RETRY_TIMEOUT);
+        break;
+      end
+    end
+    expect_not_failed(plane, what);
+    reg_write(REG_RETRY_LIMIT, 32'(new_value));
+    write_ns = $realtime;
+    bound_ns = failure_bound_ns() + real'(RETRY_TIMEOUT) * core_period_ns;
+    expect_failure_within(plane, write_ns, bound_ns, "the write", what);
+    expect_failed(plane, what);
+    hold_ack[plane] = 1'b0;
+    recover_plane(plane, what);
+    reg_write(REG_RETRY_LIMIT, 32'(LIMITS_RETRY_LIMIT));
+  endtask
+
+  task automatic run_limits();
+    logic [31:0] random_value;
+    int old_value;
+    int new_value;
+    int rewind_count;
+    watchdog_ns = 60000.0;
+    bring_up(1024, LIMITS_RETRY_LIMIT, 4096);
+    reg_write(REG_IRQ_ENABLE, 32'h0F);
+    wait_cycles(300);
+    random_value = mix32(seed + 11);
+
+    // Replay timeout on every plane
+    for (int i = 0; i < 4; i++) begin
+      old_value = draw(random_value, 2000, 4000);
+      new_value = draw(random_value, 200, 800);
+      lowered_replay_timeout((i + int'(seed)) % 4, old_value, new_value,
+                             draw(random_value, new_value + 200, new_value + 800));
+      wait_cycles(200);
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+
+    // Lock timeout with a lane clock stopped
+    for (int i = 0; i < 2; i++) begin
+      old_value = draw(random_value, 6000, 9000);
+      new_value = draw(random_value, 1024, 2000);
+      lowered_lock_timeout(draw(random_value, 0, 7), old_value, new_value,
+                           draw(random_value, new_value + 300, new_value + 1000));
+    end
+
+    // Retry limit
+    for (int i = 0; i < 2; i++) begin
+      rewind_count = draw(random_value, 4, 10);
+      lowered_retry_limit(draw(random_value, 0, 3), rewind_count, draw(random_value, 1, rewind_count - 2));
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+
+    // Handshake bound
+    for (int i = 0; i < 2; i++) begin
+      old_value = draw(random_value, 6000, 9000);
+      new_value = draw(random_value, 1024, 1500);
+      lowered_handshake_bound(draw(random_value, 0, 3), old_value, new_value,
+                              draw(random_value, new_value + 300, new_value + 1200));
+    end
+    reg_write(REG_LOCK_TIMEOUT, 32'd4096);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "limits");
+    finish_run(2000);
+  endtask
+
   // RUN SELECTION
   initial begin : main
     $timeformat(-9, 1, " ns", 0);
@@ -2199,6 +2490,7 @@ module tb_llr_top;
       "apb": run_apb();
       "lap": run_lap();
       "coreclk": run_coreclk();
+      "limits": run_limits();
       default: $error("unknown test %s", test_name);
     endcase
   end
