@@ -2468,6 +2468,172 @@ module tb_llr_top;
     finish_run(2000);
   endtask
 
+  // CORE RESETS AND THE CONFIGURATION HANDSHAKE
+  // A CONTROL command written while the core is in reset acts in the first round after the release, and
+  // PLANE_STATUS shows the last snapshot through the reset. Commands are written 26 to 99 core cycles before
+  // the release of a 100-cycle core reset, once with the APB reset at its start as at power-up, and once as a
+  // force fail and re-enable in one write. The snapshot is read with traffic running, where only its state
+  // bits are known, and with traffic stopped, where the whole value is.
+  localparam int CORE_HOLD_CYCLES = 100;
+
+  // A command that waits through the reset is carried by one of the first two rounds after the release.
+  task automatic control_in_core_reset(input int plane, input int lead_cycles, input bit with_reenable,
+                                       input bit apb_reset);
+    string what;
+    logic [3:0] mask;
+    longint start;
+    real release_ns;
+    mask = 4'(1 << plane);
+    what = $sformatf("CONTROL force fail of plane %0d written %0d core cycles before the release of a core reset",
+                     plane, lead_cycles);
+    if (with_reenable) what = {what, ", with its re-enable"};
+    if (apb_reset) what = {what, ", after an APB reset at its start"};
+    wait_up(4'hF, 5000, what);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+
+    core_rst_n = 1'b0;
+    if (apb_reset) apb_rst_n = 1'b0;
+    start = cycles;
+    if (apb_reset) begin
+      repeat (APB_RESET_CYCLES) @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      reg_write(REG_IRQ_ENABLE, 32'h0F);
+    end
+    while (longint'(cycles - start) < longint'(CORE_HOLD_CYCLES - lead_cycles - 14)) begin
+      @(posedge core_clk);
+    end
+    reg_write(REG_CONTROL, {20'h0, with_reenable ? mask : 4'h0, 4'h0, mask});
+    wait_cycles(lead_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_ns = $realtime;
+
+    expect_failure_within(plane, release_ns, failure_bound_ns(), "the release", what);
+    if (with_reenable) begin
+      wait_up(mask, 4000, what);
+    end else begin
+      expect_failed(plane, what);
+      wait_drained(mask, 3000, what);
+      reenable(mask);
+      wait_up(mask, 4000, what);
+    end
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    if (apb_reset) begin
+      configure(1000, 5, 4000);
+    end
+  endtask
+
+  // Reads that end before the release must show the last snapshot, and reads that start two rounds after it
+  // status from after the reset, with the plane neither up nor locked, since no lane can lock again so soon.
+  task automatic status_through_core_reset(input bit traffic, input int first_plane);
+    string what;
+    logic [31:0] previous [4];
+    logic [31:0] held [4];
+    logic [31:0] again;
+    logic [31:0] value;
+    bit read_once [4];
+    int plane;
+    int reads_in_reset;
+    int reads_after;
+    real start_ns;
+    real reset_ns;
+    real release_ns;
+    bit released;
+    what = "PLANE_STATUS through a core reset with traffic stopped";
+    if (traffic) what = "PLANE_STATUS through a core reset with traffic running";
+    wait_up(4'hF, 5000, what);
+    if (!traffic) begin
+      stop_traffic();
+      wait_delivered(4000, what);
+      wait_cycles(100);
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_read(status_addr(p), previous[p]);
+      read_once[p] = 1'b0;
+    end
+    for (int p = 0; p < 4 && !traffic; p++) begin
+      reg_read(status_addr(p), again);
+      if (again != previous[p]) begin
+        $error("%s: plane %0d PLANE_STATUS %08h, then %08h with no traffic", what, p, previous[p], again);
+      end
+    end
+    reads_in_reset = 0;
+    reads_after = 0;
+
+    released = 1'b0;
+    release_ns = 0.0;
+    core_rst_n = 1'b0;
+    reset_ns = $realtime;
+    fork
+      begin
+        wait_cycles(CORE_HOLD_CYCLES);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        release_ns = $realtime;
+        released = 1'b1;
+      end
+      begin
+        plane = first_plane % 4;
+        forever begin
+          start_ns = $realtime;
+          reg_read(status_addr(plane), value);
+          if (!released) begin
+            reads_in_reset++;
+            if (!read_once[plane]) begin
+              held[plane] = value;
+              read_once[plane] = 1'b1;
+            end
+            if (traffic && (value[7:0] != 8'h19 || value != held[plane])) begin
+              $error("%s: plane %0d PLANE_STATUS %08h %0.1f ns into the reset, expected the last snapshot, %s",
+                     what, plane, value, start_ns - reset_ns,
+                     $sformatf("up with both lanes locked, as first read in the reset (%08h)", held[plane]));
+            end
+            if (!traffic && value != previous[plane]) begin
+              $error("%s: plane %0d PLANE_STATUS %08h %0.1f ns into the reset, expected the last snapshot %08h",
+                     what, plane, value, start_ns - reset_ns, previous[plane]);
+            end
+          end else if (start_ns >= release_ns + 2.0 * ROUND_NS) begin
+            reads_after++;
+            if (value[4:3] != 2'b00 || value[0]) begin
+              $error("%s: plane %0d PLANE_STATUS %08h %0.1f ns after the release, expected %s", what, plane,
+                     value, start_ns - release_ns, "status from after the reset, not up and not locked");
+            end
+            if (start_ns >= release_ns + 200.0) break;
+          end
+          plane = (plane + 1) % 4;
+        end
+      end
+    join
+    $display("%s: %0d reads in the reset, %0d from two rounds after it", what, reads_in_reset, reads_after);
+    traffic_enable = 1'b1;
+    wait_up(4'hF, 5000, what);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+  endtask
+
+  task automatic run_corereset();
+    logic [31:0] random_value;
+    watchdog_ns = 60000.0;
+    bring_up(1000, 5, 4000);
+    reg_write(REG_IRQ_ENABLE, 32'h0F);
+    wait_cycles(300);
+    random_value = mix32(seed + 5);
+
+    // Commands
+    for (int i = 0; i < 6; i++) begin
+      control_in_core_reset((i + int'(seed)) % 4, draw(random_value, 26, 99), i == 5, i == 4);
+      wait_cycles(200);
+    end
+
+    // Snapshot
+    for (int i = 0; i < 4; i++) begin
+      status_through_core_reset(i % 2 == 0, i);
+      wait_cycles(200);
+    end
+    finish_run(1000);
+  endtask
+
   // RUN SELECTION
   initial begin : main
     $timeformat(-9, 1, " ns", 0);
@@ -2491,6 +2657,7 @@ module tb_llr_top;
       "lap": run_lap();
       "coreclk": run_coreclk();
       "limits": run_limits();
+      "corereset": run_corereset();
       default: $error("unknown test %s", test_name);
     endcase
   end
