@@ -29,11 +29,11 @@ files = ["rtl/common/llr_sram_256x128.sv", "rtl/top/llr_apb_regs.sv", "rtl/top/l
 plusargs = ["+test=pair_traffic +seed=1", "+test=pair_handshake +seed=2", "+test=pair_restart +seed=3", "+test=pair_timeout +seed=4"]
 
 # More runs of the top bench for the plane, past the twelve that the design's bench may hold: limits lowered
-# under a running count.
+# under a running count and marker words in the payload.
 [[extra_bench]]
 top = "tb_llr_top"
 files = ["rtl/common/llr_sram_256x128.sv", "rtl/top/llr_apb_regs.sv", "rtl/top/llr_config_sync.sv", "rtl/top/llr_credit.sv", "rtl/top/llr_drain_buffer.sv", "rtl/top/llr_lap_guard.sv", "rtl/top/llr_merge.sv", "rtl/top/llr_out_stage.sv", "rtl/top/llr_reorder.sv", "rtl/top/llr_rx_buffer.sv", "rtl/top/llr_stripe.sv", "rtl/top/llr_top.sv", "rtl/top/llr_tx_host.sv", "rtl/top/llr_txq.sv", "tb/tb_llr_pkg.sv", "tb/tb_apb_driver.sv", "tb/tb_host_driver.sv", "tb/tb_host_scoreboard.sv", "tb/tb_lane_channel.sv", "tb/tb_llr_top.sv", "tb/tb_plane_clocks.sv"]
-plusargs = ["+test=limits +seed=15"]
+plusargs = ["+test=limits +seed=15", "+test=markers +seed=17"]
 
 # PLANE PORT BUDGETS
 # Lane pins as the specification states them, against the lane clock at the pin.

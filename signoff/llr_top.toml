@@ -72,11 +72,11 @@ files = ["tb/tb_llr_pkg.sv", "tb/tb_pair_reset.sv", "tb/tb_pair_apb.sv", "tb/tb_
 plusargs = ["+test=pair_traffic +seed=1", "+test=pair_handshake +seed=2", "+test=pair_restart +seed=3", "+test=pair_timeout +seed=4"]
 
 # More runs of the top bench, past the twelve that the design's bench may hold: limits lowered under a
-# running count and CONTROL and PLANE_STATUS through core resets.
+# running count, CONTROL and PLANE_STATUS through core resets, and marker words in the payload.
 [[extra_bench]]
 top = "tb_llr_top"
 files = ["tb/tb_llr_pkg.sv", "tb/tb_apb_driver.sv", "tb/tb_host_driver.sv", "tb/tb_host_scoreboard.sv", "tb/tb_lane_channel.sv", "tb/tb_llr_top.sv", "tb/tb_plane_clocks.sv"]
-plusargs = ["+test=limits +seed=15", "+test=corereset +seed=16"]
+plusargs = ["+test=limits +seed=15", "+test=corereset +seed=16", "+test=markers +seed=17"]
 
 # CROSSINGS
 # The planes' own crossings are listed in their configuration; here they are macros.

@@ -12,6 +12,7 @@ module tb_host_driver
   input  logic            enable,
   input  int              rate_percent,
   input  int unsigned     seed,
+  input  logic            payload_markers,
   output longint unsigned taken,         // frames taken since time 0
   output longint unsigned epoch_base     // frames taken before the last core reset
 );
@@ -48,7 +49,7 @@ module tb_host_driver
       host_tx_valid <= 1'b0;
     end else if (!host_tx_valid || next_taken != taken) begin
       host_tx_valid <= enable && (random_state % 100) < rate_percent;
-      host_tx_data <= host_frame(next_taken, seed);
+      host_tx_data <= host_frame(next_taken, seed, payload_markers);
     end
   end
 

@@ -13,6 +13,7 @@ module tb_host_scoreboard
   input  int              ready_percent,
   input  int unsigned     seed,
   input  int unsigned     frame_seed,
+  input  logic            payload_markers,
   input  longint unsigned taken,
   input  longint unsigned epoch_base,
   output longint unsigned received,       // frames since time 0
@@ -37,7 +38,7 @@ module tb_host_scoreboard
     longint unsigned index;
     logic [511:0] expected;
     index = epoch_base + epoch_received;
-    expected = host_frame(index, frame_seed);
+    expected = host_frame(index, frame_seed, payload_markers);
     if (index >= taken) begin
       $error("host receive: extra frame (tag %04h, payload index %0d) after all %0d sent frames came back",
              frame[47:32], frame[95:64], taken - epoch_base);

@@ -16,6 +16,7 @@ module tb_lane_channel
   input  logic        cut,
   input  logic        spoil,           // one payload bit flipped in every frame
   input  logic        hold_ack,        // every frame keeps the acknowledgement fields of the first one held
+  input  logic        fill_markers,    // marker words in the payload of idle frames
 
   input  int          inject_request,  // raised by one for each new request
   input  int          inject_mode,
@@ -30,6 +31,7 @@ module tb_lane_channel
 
   input  logic            check_payload,   // data frames with a good CRC must carry their host payload
   input  int unsigned     frame_seed,
+  input  logic            payload_markers,
   input  longint unsigned sent_base,       // host frames taken before the last core reset
   input  longint unsigned sent,            // host frames taken since then
 
@@ -60,6 +62,12 @@ module tb_lane_channel
   bit          rewrite = 1'b0;       // CRC to be written again at beat 3
   bit          holding = 1'b0;
   logic [15:0] held_ack = '0;
+  bit          filling = 1'b0;
+  longint      periods = 0;          // markers sent
+  bit          marked0_last [257];   // marker words at each position of the previous period
+  bit          marked1_last [257];
+  bit          marked0 [257];
+  bit          marked1 [257];
   logic [63:0] pin0_words [DEPTH];
   logic [63:0] pin1_words [DEPTH];
   longint      pin0_index [DEPTH];
@@ -88,6 +96,12 @@ module tb_lane_channel
       pin0_index[i] = -1;
       pin1_index[i] = -1;
     end
+    for (int q = 0; q < 257; q++) begin
+      marked0_last[q] = 1'b0;
+      marked1_last[q] = 1'b0;
+      marked0[q] = 1'b0;
+      marked1[q] = 1'b0;
+    end
   end
 
   // The tag is the frame's number since the core reset, modulo 2^16, and the newest such number is meant.
@@ -97,7 +111,7 @@ module tb_lane_channel
     logic [511:0] expected;
     newest = sent - 1;
     number = newest - ((newest - longint'(frame[47:32])) & 64'hFFFF);
-    expected = host_frame(sent_base + number, frame_seed);
+    expected = host_frame(sent_base + number, frame_seed, payload_markers);
     if (sent == 0 || number > newest) begin
       $error("lane channel: data frame with tag %04h, which no host frame has had yet", frame[47:32]);
     end else if (frame_payload(frame) != frame_payload(expected)) begin
@@ -198,9 +212,11 @@ module tb_lane_channel
       end
     end
 
-    // HELD ACKNOWLEDGEMENTS
+    // HELD ACKNOWLEDGEMENTS AND MARKER FILL
     // A rewritten frame gets its CRC again at beat 3, with the error of the frame as sent kept in it, so a
-    // frame cut short by a failure stays bad.
+    // frame cut short by a failure stays bad. The fill alternates between beats 1 and 2 from period to
+    // period and skips a position that held a marker word in the period before, so no two marker words
+    // in the payload are 257 words apart.
     if (beat == 0) begin
       if (!hold_ack) begin
         holding = 1'b0;
@@ -211,7 +227,12 @@ module tb_lane_channel
       if (holding) begin
         word0[31:16] = held_ack;
       end
-      rewrite = holding;
+      filling = fill_markers && word0[1:0] == KIND_IDLE;
+      rewrite = holding || filling;
+    end
+    if (filling && beat == ((periods % 2 == 1) ? 2 : 1)) begin
+      if (!marked0_last[position]) word0 = MARKER;
+      if (!marked1_last[position]) word1 = MARKER;
     end
     if (beat >= 0 && beat < 4) begin
       wire_frame[128*beat +: 128] = {word1, word0};
@@ -219,6 +240,12 @@ module tb_lane_channel
         word1[63:32] = frame_crc(wire_frame) ^ sent_frame[511:480] ^ frame_crc(sent_frame);
         rewrite = 1'b0;
       end
+      marked0[position] = (word0 == MARKER);
+      marked1[position] = (word1 == MARKER);
+    end else if (beat == 4) begin
+      marked0_last = marked0;
+      marked1_last = marked1;
+      periods = periods + 1;
     end
 
     if (spoil && beat == 2) begin

@@ -67,7 +67,9 @@ package tb_llr_pkg;
 
   // Host frames carry their index in payload word 2 and hashed words elsewhere.
   // Header and CRC words are filled with noise because the block must overwrite them.
-  function automatic logic [511:0] host_frame(input longint unsigned index, input int unsigned seed);
+  // With markers set, the lane 1 word of beat 1 and the lane 0 word of beat 2 are marker words.
+  function automatic logic [511:0] host_frame(input longint unsigned index, input int unsigned seed,
+                                              input bit markers = 1'b0);
     logic [511:0] frame;
     logic [31:0] key;
     key = index[31:0] * 32'd16 + mix32(seed);
@@ -75,6 +77,10 @@ package tb_llr_pkg;
       frame[32*w +: 32] = mix32(key + w[31:0]);
     end
     frame[95:64] = index[31:0];
+    if (markers) begin
+      frame[255:192] = MARKER;
+      frame[319:256] = MARKER;
+    end
     return frame;
   endfunction
 

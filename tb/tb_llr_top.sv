@@ -65,6 +65,7 @@ module tb_llr_top;
   logic [3:0]  cut = '0;
   logic [3:0]  spoil = '0;
   logic [3:0]  hold_ack = '0;
+  logic [3:0]  fill_markers = '0;
   logic        wire_check = 1'b0;
   int          inject_request [4] = '{0, 0, 0, 0};
   int          inject_mode [4] = '{0, 0, 0, 0};
@@ -97,6 +98,7 @@ module tb_llr_top;
   longint unsigned received;
   longint unsigned epoch_received;
   longint unsigned cycles;
+  logic            payload_markers = 1'b0;   // every host frame carries marker words
 
   // EXPECTED COUNTER VALUES
   int crc_expected [4] = '{0, 0, 0, 0};
@@ -156,6 +158,7 @@ module tb_llr_top;
       .cut           (cut[p]),
       .spoil         (spoil[p]),
       .hold_ack      (hold_ack[p]),
+      .fill_markers  (fill_markers[p]),
       .inject_request(inject_request[p]),
       .inject_mode   (inject_mode[p]),
       .inject_match  (inject_match[p]),
@@ -168,6 +171,7 @@ module tb_llr_top;
       .inject_done   (inject_done[p]),
       .check_payload (wire_check),
       .frame_seed    (seed),
+      .payload_markers(payload_markers),
       .sent_base     (epoch_base),
       .sent          (taken - epoch_base),
       .tx_beat       (tx_beat[p]),
@@ -190,6 +194,42 @@ module tb_llr_top;
         lane_markers[n] <= lane_markers[n] + 1;
       end
       rx_beat_last[n] <= rx_beat[n];
+    end
+  end
+
+  // STRAY MARKER WORDS
+  // Marker words at the receive pins that are not the real markers. While a lane is watched, from its release
+  // to the second real marker after it, the bench counts pairs of them 257 words apart, on which a search that
+  // takes any such pair could lock, and those between the first two real markers.
+  longint pin_words [8] = '{default: 0};
+  longint pin_markers [8] = '{default: 0};
+  longint stray_from [8] = '{default: -1};  // first word watched, -1 when not watched
+  longint stray_until [8] = '{default: 0};  // real markers counted when the watch ends
+  int     stray_pairs [8] = '{default: 0};
+  int     stray_between [8] = '{default: 0};
+  real    watch_end_ns [8] = '{default: 0.0};
+  bit     pin_marked [8][512];
+
+  for (genvar n = 0; n < 8; n++) begin : g_stray
+    always @(posedge lane_rx_clk[n]) begin
+      bit stray;
+      stray = lane_rx_data[n] == MARKER && rx_beat[n] != 4;
+      if (stray && stray_from[n] >= 0 && pin_markers[n] < stray_until[n]) begin
+        if (pin_words[n] - 257 >= stray_from[n] && pin_marked[n][(pin_words[n] - 257) % 512]) begin
+          stray_pairs[n]++;
+        end
+        if (pin_markers[n] == stray_until[n] - 1) begin
+          stray_between[n]++;
+        end
+      end
+      pin_marked[n][pin_words[n] % 512] = lane_rx_data[n] == MARKER;
+      if (rx_beat[n] == 4) begin
+        pin_markers[n]++;
+        if (stray_from[n] >= 0 && pin_markers[n] == stray_until[n]) begin
+          watch_end_ns[n] = $realtime;
+        end
+      end
+      pin_words[n]++;
     end
   end
 
@@ -383,6 +423,7 @@ module tb_llr_top;
     .enable       (traffic_enable),
     .rate_percent (tx_rate),
     .seed         (seed),
+    .payload_markers(payload_markers),
     .taken        (taken),
     .epoch_base   (epoch_base)
   );
@@ -397,6 +438,7 @@ module tb_llr_top;
     .ready_percent (ready_percent),
     .seed          (seed),
     .frame_seed    (seed),
+    .payload_markers(payload_markers),
     .taken         (taken),
     .epoch_base    (epoch_base),
     .received      (received),
@@ -2634,6 +2676,135 @@ module tb_llr_top;
     finish_run(1000);
   endtask
 
+  // MARKER WORDS IN THE PAYLOAD
+  // Every host frame carries marker words on both lanes. A lane reset while its plane sends data frames must
+  // relock on the real markers within 658 core cycles, whatever lies between them. The reset is released 110
+  // to 240 words after a marker, so the first marker after it comes while data frames still flow. In the
+  // second part the far end also fills the payload of its idle frames with marker words, so that such words
+  // lie between every pair of real markers while the lane searches.
+  localparam int RELOCK_LIMIT = 658;
+  localparam real RELOCK_WATCH_NS = 3000.0;  // how long a late lock is still waited for, to report it
+
+  // The lock must show after the second real marker after the release has reached the pins, and no later than
+  // its way into the core (three core cycles), the plane's and the top's registers, the status age and two
+  // reads. It must also show within the relock bound of the specification, counted from the release.
+  task automatic timed_relock(input int lane, input int offset, input string what);
+    int plane;
+    int lock_bit;
+    real assert_ns;
+    real release_ns;
+    real read_ns;
+    real lock_ns;
+    real bound_ns;
+    real marker_bound_ns;
+    logic [31:0] status;
+    bit unlocked;
+    plane = lane / 2;
+    lock_bit = 3 + lane % 2;
+    bound_ns = real'(RELOCK_LIMIT) * core_period_ns + STATUS_AGE_NS + 6.0 * APB_PERIOD_NS;
+    marker_bound_ns = real'(3 + PORT_CYCLES) * core_period_ns + STATUS_AGE_NS + 6.0 * APB_PERIOD_NS;
+    do begin
+      @(posedge core_clk);
+    end while (rx_beat[lane] != 4);
+    #(real'(offset - LANE_RESET_CYCLES) * LANE_PERIOD_NS);
+    assert_ns = $realtime;
+    apply_resets(1'b0, 1'b0, 8'(1 << lane), 4'b0);
+    release_ns = $realtime;
+    stray_pairs[lane] = 0;
+    stray_between[lane] = 0;
+    stray_until[lane] = pin_markers[lane] + 2;
+    stray_from[lane] = pin_words[lane];
+
+    // A read that starts two rounds after the assertion can no longer show the lock from before it.
+    unlocked = 1'b0;
+    forever begin
+      read_ns = $realtime;
+      reg_read(status_addr(plane), status);
+      if (!status[lock_bit]) begin
+        unlocked = 1'b1;
+      end else if (read_ns >= assert_ns + STATUS_AGE_NS) begin
+        break;
+      end
+      if ($realtime - release_ns > RELOCK_WATCH_NS) begin
+        break;
+      end
+    end
+    lock_ns = $realtime;
+    while (pin_markers[lane] < stray_until[lane]) begin
+      @(posedge core_clk);
+    end
+    stray_from[lane] = -1;
+
+    // The stimulus itself
+    if (stray_pairs[lane] != 0) begin
+      $error("%s: stimulus put %0d pairs of payload marker words 257 words apart on lane %0d before its second marker",
+             what, stray_pairs[lane], lane);
+    end
+    if (stray_between[lane] == 0) begin
+      $error("%s: stimulus put no payload marker word on lane %0d between the first two markers after its release",
+             what, lane);
+    end
+
+    if (!status[lock_bit]) begin
+      $error("%s: lane %0d not locked %0.1f ns after its release (PLANE_STATUS %04h), expected lock within %s", what,
+             lane, lock_ns - release_ns, status,
+             $sformatf("%0.1f ns (658 core cycles, the status age and two reads)", bound_ns));
+      return;
+    end
+    $display("%s: lane %0d locked, seen %0.1f ns after its release (bound %0.1f ns) and %0.1f ns after %s", what, lane,
+             lock_ns - release_ns, bound_ns, lock_ns - watch_end_ns[lane],
+             $sformatf("its second marker (bound %0.1f ns)", marker_bound_ns));
+    if (!unlocked) begin
+      $error("%s: lane %0d never showed its lock lost after its reset", what, lane);
+    end
+    if (lock_ns - release_ns > bound_ns) begin
+      $error("%s: lane %0d locked, seen %0.1f ns after its release, expected lock within %s", what, lane,
+             lock_ns - release_ns, $sformatf("%0.1f ns (658 core cycles, the status age and two reads)", bound_ns));
+    end
+    if (read_ns < watch_end_ns[lane]) begin
+      $error("%s: lane %0d locked, seen in a read that started %0.1f ns before its second marker after the release",
+             what, lane, watch_end_ns[lane] - read_ns);
+    end
+    if (lock_ns - watch_end_ns[lane] > marker_bound_ns) begin
+      $error("%s: lane %0d locked, seen %0.1f ns after its second marker after the release, expected within %0.1f ns",
+             what, lane, lock_ns - watch_end_ns[lane], marker_bound_ns);
+    end
+  endtask
+
+  task automatic run_markers();
+    logic [31:0] random_value;
+    int lane;
+    string what;
+    watchdog_ns = 40000.0;
+    bring_up(2000, 4, 2048);
+    reg_write(REG_IRQ_ENABLE, 32'h0F);
+    wait_cycles(600);
+    random_value = mix32(seed + 9);
+
+    // Marker words in the host payload
+    for (int i = 0; i < 6; i++) begin
+      lane = (i < 3) ? 3 : draw(random_value, 0, 7);
+      what = $sformatf("lane %0d reset under payload marker words", lane);
+      timed_relock(lane, draw(random_value, 110, 240), what);
+      wait_locked(2000, what);
+      wait_cycles(400);
+      reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    end
+
+    // Marker words between every pair of markers
+    for (int i = 0; i < 2; i++) begin
+      lane = (i == 0) ? 3 : draw(random_value, 0, 7);
+      what = $sformatf("lane %0d reset under marker words in every period", lane);
+      fill_markers[lane / 2] = 1'b1;
+      timed_relock(lane, draw(random_value, 110, 240), what);
+      fill_markers[lane / 2] = 1'b0;
+      wait_locked(2000, what);
+      wait_cycles(400);
+      reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    end
+    finish_run(2000);
+  endtask
+
   // RUN SELECTION
   initial begin : main
     $timeformat(-9, 1, " ns", 0);
@@ -2643,6 +2814,7 @@ module tb_llr_top;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("replay_stop_shift=%d", replay_stop_shift));
+    payload_markers = (test_name == "markers");
     case (test_name)
       "workload": run_workload();
       "deskew": run_deskew();
@@ -2658,6 +2830,7 @@ module tb_llr_top;
       "coreclk": run_coreclk();
       "limits": run_limits();
       "corereset": run_corereset();
+      "markers": run_markers();
       default: $error("unknown test %s", test_name);
     endcase
   end
