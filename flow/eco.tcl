@@ -369,7 +369,15 @@ proc repair_limit_nets {nets margin length parasitics} {
   if {$parasitics eq "placement"} {
     estimate_parasitics -placement
   }
-  repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $length
+  # A net that the hold repair cut has no extracted parasitics, and the repair builds its tree
+  # from a global route that no longer reaches its pins: on the plane of d242527, after 70 hold
+  # buffers, repair_design stopped there (RSZ-0074). The nets are then repaired on the placement
+  # estimate, and the second round checks them on its own extraction.
+  if {[catch {repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $length} message]} {
+    puts "FLOW limit repair on $parasitics parasitics stopped ($message), repeated on the placement estimate"
+    estimate_parasitics -placement
+    repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $length
+  }
   foreach net $held {
     $net setDoNotTouch 0
   }
