@@ -977,7 +977,27 @@ in every cycle and the credit window is open, and a later one otherwise.
        wrong. Every plane is its own far end here, so the stop reaches both ends of each link at once.
 
 The sign-off bench takes twelve runs at most, so the exact overrun counts are checked in ``coreclk`` and no
-run of their own.
+run of their own. Three more runs of the same bench stand as a second bench entry at both levels, which the
+coverage and mutant checks run (``corereset`` at the top only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``limits``
+     - ``REPLAY_TIMEOUT`` lowered below the running count of a plane whose far end holds its acknowledgement,
+       ``LOCK_TIMEOUT`` lowered while two lanes are out of lock and while two re-enabled planes wait for a far
+       end that never answers, and ``RETRY_LIMIT`` lowered below the rewinds already counted. Each must act
+       within two handshake rounds and the path to the pins or to ``IRQ_STATUS``.
+   * - ``corereset``
+     - ``CONTROL`` force fails written 26 to 99 core cycles before the release of a 100-cycle core reset,
+       one after an APB reset too and one with a re-enable, each acting in the first round after the reset,
+       and ``PLANE_STATUS`` read through core resets, which must show the last snapshot.
+   * - ``markers``
+     - lane resets under host frames that carry the marker word on both lanes, and with marker words also
+       in idle payload between every two markers. Each lane must lock at the second real marker after the
+       release, within the relock bound of 658 core cycles.
 
 Every other run expects ``OVERFLOWS`` at 0 on every lane. The synchronizer has a simulation-only option,
 ``LLR_SYNC_JITTER``, that lets every sample resolve one cycle late at random, so that the runs see the pointer
