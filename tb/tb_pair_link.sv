@@ -40,6 +40,8 @@ module tb_pair_link
   int           position = 0;
   bit           armed = 1'b0;
   bit           cut_short = 1'b0;
+  int           cuts = 0;
+  bit           cut_expected = 1'b0;
   bit           spoil_done = 1'b0;
   bit           spoiled = 1'b0;
   logic [63:0]  cut_header = '0;
@@ -113,13 +115,19 @@ module tb_pair_link
 
   // WIRE CHECKS
   // A plane that fails in mid-frame moves the rest of that frame into its replay memory instead of the
-  // lanes, so a bad CRC is accepted on the frame right before the idle frames of a failed plane.
+  // lanes, so a bad CRC is accepted on the one or two data frames right before the idle frames of a failed
+  // plane: a replayed frame whose beat was held at the failure, and the frame that follows it
+  // (Eltanin-LLR specification, section Start, failure and re-enable).
   task automatic check_frame();
     logic [1:0] kind;
     kind = frame[1:0];
     if (frame[511:480] != frame_crc(frame)) begin
       cut_short = 1'b1;
       cut_header = frame[63:0];
+      cuts = cuts + 1;
+    end else if (cut_expected) begin
+      $error("%s: frame with a bad CRC, header %016h, and no failure after it (next header %016h, good)", name,
+             cut_header, frame[63:0]);
     end else if (kind == 2'd3) begin
       $error("%s: frame of invalid kind, header %016h", name, frame[63:0]);
     end else if (frame[7:2] != 0) begin
@@ -130,6 +138,10 @@ module tb_pair_link
     end else if (kind == KIND_IDLE && frame[15:8] != 0) begin
       $error("%s: idle frame with sequence number %02h", name, frame[15:8]);
     end
+    if (frame[511:480] == frame_crc(frame)) begin
+      cuts = 0;
+    end
+    cut_expected = 1'b0;
   endtask
 
   // A handshake is open from a frame that carries no acknowledgement. Its first acknowledge normally
@@ -138,8 +150,12 @@ module tb_pair_link
   // data frame is the first good one that does.
   task automatic note_header(input logic [63:0] word);
     if (cut_short && (word[1:0] != KIND_IDLE || word[17:16] != 2'd0)) begin
-      $error("%s: frame with a bad CRC, header %016h, and no failure after it (next header %016h)", name,
-             cut_header, word);
+      if (cuts == 1 && word[1:0] == KIND_DATA) begin
+        cut_expected = 1'b1;
+      end else begin
+        $error("%s: frame with a bad CRC, header %016h, and no failure after it (next header %016h)", name,
+               cut_header, word);
+      end
     end
     cut_short = 1'b0;
     frames = frames + 1;
@@ -180,6 +196,8 @@ module tb_pair_link
     if (!judge) begin
       synced = 1'b0;
       cut_short = 1'b0;
+      cuts = 0;
+      cut_expected = 1'b0;
       spoiled = 1'b0;
     end else if (!synced) begin
       if (marker) begin
