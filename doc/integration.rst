@@ -329,14 +329,13 @@ Known limitations
 What was run
 ------------
 
-- The plane of the current RTL was built and signed off inside a ``make signoff`` from a clean build, and
-  ended in SIGNOFF PASS, recorded in runs/signoff.csv (runs/18, ``b89e270``, runs/19, ``6bfae1e``, and
-  runs/20, ``ccd1193``, with the same figures). ``signoff run --release`` passed on runs/19's plane.
-- The top of runs/19 stopped in its detailed route with three violations beside two SRAMs. The top of
-  runs/20 routed clean and was stopped in its ECO with a setup miss at the host transmit gate, which the RTL
-  now avoids. The current RTL therefore has no routed top, no top views and no flat timing. The last top
-  taken to its views and sign-off is runs/15's, and the last top signed off is runs/12's, both of earlier
-  RTL.
+- The plane of the current RTL (``ac6e58c``) was built with ``make gds-llr_plane abstract-llr_plane`` and
+  judged by ``signoff run`` on its own, not inside a ``make signoff`` (runs/21). Planes of earlier RTL ended in
+  SIGNOFF PASS inside ``make signoff`` runs, recorded in runs/signoff.csv (runs/18 to runs/20), and
+  ``signoff run --release`` passed on runs/19's plane.
+- The top of the current RTL was built only in trials up to global route (runs/21). It has no routed
+  database, no views and no flat timing. The last top taken to its views and sign-off is runs/15's, and the
+  last top signed off is runs/12's, both of earlier RTL.
 - ``signoff run --release`` has not run at the top.
 - The view checks (``make views-check``) last ran on runs/15's databases, where the plane's netlist predates
   the four status ports of the receive overrun rule.

@@ -427,6 +427,17 @@ One row for each run that decided something; the record beside it gives the caus
      - 0 (plane); 0 (top)
      - 27,224 and 50,525 synthesized
      - ``ccd1193``, ``38f7c87``, ``1de5f6a``
+   * - 21-design-faults
+     - both
+     - plane to GDS and ``signoff run`` on its own: 28 checks passed, record failed on the old figures; top
+       trials to global route
+     - +11.9 (plane); -10.6 (top trial, global route)
+     - 0 (plane); -10.6 (top trial)
+     - +4.0 (plane, FF); +1.2 (top trial, FF)
+     - none (top trials)
+     - 0 (plane)
+     - 28,254 plane synthesized
+     - ``ac6e58c``, ``40a11fc``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

@@ -15,41 +15,45 @@ colours, the top's own units; hatched, the northeast notch kept for the manageme
 are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
 runs/llr_top_r14.png.
 
-**Status: the plane is signed off, the top is not.** The closing `make signoff` of `ccd1193` (runs/20) took
-the plane to SIGNOFF PASS again (setup +8.3 ps at SS, hold +5.5 ps at FF, recorded). The top, with the
-obstructions over the SRAM slivers of `a9acd60`, routed with no violation, but its ECO found a setup miss at
-the host transmit register's clock gate (-62.7 ps at SS after the Vt swaps, -24.5 ps after sizing), and the
-run was stopped in the ECO so that the work could land. `38f7c87` takes the striper's take and the port's
-valid off the host entries' gates, and `1de5f6a` cut the top's first hold repair at global route from
-2,054 s to 217 s on runs/20's database. Neither has run in a whole build yet. The last top taken to its sign-off run is runs/15's,
-and the last top signed off (SIGNOFF PASS, 29 checks) is runs/12's, both of earlier RTL.
+**Status: neither level of the current RTL is signed off in a whole `make signoff`.** Five faults of `92ef7b0`
+were mended, each with a test that fails on that commit (runs/21): the plane's timeouts against a lowered
+limit, reset synchronizer outputs in the enable of registers that the reset does not clear, the configuration
+handshake in a core reset, the marker search with marker words in the payload, and the flat timing's plane
+exceptions. The plane of the new RTL, built on its own, passed 28 of its sign-off checks (setup +11.9 ps
+at SS, hold +4.0 ps at FF) and failed only the record of its figures, which held the smaller plane of runs/18.
+The top's reorder SRAMs now take their clock from a trunk of their own. In
+trial tops of the same top RTL this took their write data from -40.0 ps of setup and -37.4 ps of hold at the
+clock tree stage to +19.0 and +4.9 ps, and at global route the worst setup was -10.6 ps with hold met and a
+register skew of 97.4 ps (79.0 ps with early leaves held within 8 ps of the mean, the flow's setting now). The
+last top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is
+runs/12's, both of earlier RTL.
 
 ## Targets and results
 
-Plane figures are from runs/18, the `make signoff` of `b89e270` (recorded), unless they name another run.
-runs/19 and runs/20, the `make signoff` runs of `6bfae1e` and `ccd1193`, gave the same plane figures.
+Plane figures marked runs/21 are from the plane of the current RTL (`ac6e58c`), built and judged by `signoff run`
+on its own, not in a `make signoff`. Other plane figures are from runs/18, the `make signoff` of `b89e270`
+(recorded), of the RTL before the five mends of runs/21.
 Top and flat figures are from runs/15, the top of the RTL before the registered `host_tx_ready` and the
 receive overrun rule, built from `e748a32` with the ECO fix of `c06925b`, and the project's checks in the
-same run. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` on commit
-`c2672af` at both levels and from runs/18's plane.
+same run. Function figures are from CI of `ac6e58c` at the top and from runs/21's plane.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2842 | bench `+test=workload` |
-| Setup / hold, plane, func and scan | met at SS / FF | +8.3 ps / +5.5 ps (sign-off, extracted) | runs/18 |
+| Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2848 | bench `+test=workload`, `ac6e58c` |
+| Setup / hold, plane, func and scan | met at SS / FF | +11.9 ps / +4.0 ps (sign-off, extracted) | runs/21 |
 | Setup / hold, top | met at SS / FF | -13.0 ps (miss, `host_tx_ready`) / +5.9 ps; scan +221.7 ps | runs/15 |
 | `core_clk` skew | 80 ps in a plane, 100 ps across | plane 53.4 ps (runs/18); top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/18, runs/15 |
 | `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 305.6 ps (runs/18); top registers 556.9 ps; plane pins 231.1 to 271.4 ps in runs/15 and 247.6 to 252.5 ps on runs/17's trial top (share 255); flat 585.0 ps | runs/18, runs/15, runs/17 |
 | Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 165.3 / 20.0 ps (lane), 98.8 / 2.7 ps (tx) (runs/18); flat (runs/15): 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/18, runs/15 |
 | Gray pointer buses | skew 150 ps, delay 600 ps | 24 buses in the design since the receive overrun rule (see the specification, section Clocks); the plane alone has its 6, worst 24.5 ps skew and 108.3 ps delay at SS; runs/15 measured the 16 of the earlier RTL, flat, and all passed | runs/17, runs/15 |
 | SLVT share | at most 32% of cells | plane 3.86%, utilization 65.6% (runs/18); top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/18, runs/15 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.63% / 0.62% (runs/18); top 1.34% / 1.20% (VDD / VSS, runs/15); runs/15's sum 2.24% / 1.66% | runs/18, runs/15 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 46.5 ps (runs/18); top 59.2 ps | runs/18, runs/15 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.65% (runs/21, worst rail); top 1.34% / 1.20% (VDD / VSS, runs/15); runs/15's sum 2.24% / 1.66% | runs/21, runs/15 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 55.5 ps (runs/21); top 59.2 ps | runs/21, runs/15 |
 | Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels | `c2672af`, runs/18 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, plane 26/30 and 19/20 (the same in runs/18) | `c2672af`, runs/18 |
-| Cells | about 112,000 planned | plane 27,224 synthesized (runs/18); top 49,979 synthesized (runs/18) and 64,748 placed (runs/15) | runs/18, runs/15 |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels, the three new runs included | `ac6e58c`, runs/21 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27/30 and 18/20, plane 27/30 and 18/20; survivors not yet answered by a better test (runs/21) | `ac6e58c`, runs/21 |
+| Cells | about 112,000 planned | plane 28,254 synthesized and 34,367 placed (runs/21); top 49,979 synthesized (runs/18) and 64,748 placed (runs/15) | runs/21, runs/18, runs/15 |
 
 ## What is closed and what is open
 
@@ -79,10 +83,11 @@ Closed at this commit:
   `coreclk` run stops and slows `core_clk` with exact counts, and `make lane-overrun` checks one lane with and
   without synchronizer jitter; its bad case at depth 6 fails. The read pointers' synchronizers are real, so
   the block has 24 Gray buses (the plane alone lists its 6 in runs/17).
-- Mutant plane 109 is caught by an early data frame and a gap sent into a handshake (`planeloss`); the plane's
-  draw also runs the two-block bench.
-- The plane of the current RTL in a `make signoff` from a clean build: SIGNOFF PASS, 28 checks, recorded
-  (runs/18, and again in runs/19), and `signoff run --release` on runs/19's plane: SIGNOFF PASS, 29 checks.
+- Mutant plane 109 of the draw before runs/21 is caught by an early data frame and a gap sent into a
+  handshake (`planeloss`); the plane's draw also runs the two-block bench.
+- The plane of the RTL before runs/21 in a `make signoff` from a clean build: SIGNOFF PASS, 28 checks,
+  recorded (runs/18, and again in runs/19), and `signoff run --release` on runs/19's plane: SIGNOFF PASS, 29
+  checks.
 - The frame buffer handoff (`81f8630`, `a2a8c0d`, reviewed, design review rows 31 to 34): a buffer takes the
   next frame in its own write cycle when the other is busy, and `rxf_ready` is the OR of the free register
   and the registered write decision. `make bench-jitter` passes, where `workload` and `deskew` counted refused
@@ -105,25 +110,36 @@ Closed at this commit:
 - Flat timing lists the worst endpoint of each side for every group that differs by more than 5 ps from the
   hierarchical result.
 - Scan chains at both levels with the shift simulation; the four-state reset simulation.
+- Five faults of `92ef7b0`, each with a test that fails on that commit (runs/21): timeouts that act on a limit
+  lowered below their running count (`+test=limits`); registers that a transmit or lane reset does not clear
+  no longer see the reset synchronizer's asynchronous output, and `host_rx_valid` and `apb_pready` come from
+  their registers (`make reset-cones-LEVEL` on the synthesized netlists, in CI); a configuration handshake
+  that completes no round in a core reset that the core did not serve (`+test=corereset`); a marker search
+  that pairs any two marker words 257 words apart (`+test=markers`); and flat timing that applies every
+  section of the plane's asynchronous SDC and fails on a clock-to-clock check between asynchronous clocks.
+  Coverage with the new runs is 100% of lines and branches at both levels.
+- The reorder SRAMs' clock comes from a trunk of its own, balanced to 20 ps before the register mean
+  (`40a11fc`). In trial tops of `92ef7b0` it took the SRAMs' write data from -40.0 ps setup and -37.4 ps hold
+  to +19.0 and +4.9 ps at the clock tree stage, and hold at global route from -29.4 ps to +1.2 ps
+  (runs/21). With early leaves held within 8 ps of the mean, register skew at global route fell from 106.7
+  ps to 79.0 ps at SS.
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The top of the current RTL is not signed off. runs/20's `make signoff` of `ccd1193` routed the top clean and
-  stopped in its ECO with setup at -24.5 ps on the host transmit gate's enable after sizing. The RTL fix
-  (`38f7c87`) and the global route's hold margin (`1de5f6a`) have run only in a trial top, not in a whole
-  build. In that trial the host entries no longer appear among the setup paths, but the write data of one
-  reorder SRAM (`u_reorder.g_bank[0].g_beat[2]`) misses setup by 44.6 ps at SS and hold by 36.6 ps at FF
-  at the clock tree stage. At global route it ends with setup -13.2 ps at SS, hold -29.4 ps at FF on that
-  SRAM's write data, and a register skew of 106.7 ps at SS with the latest register at 595.9 ps (runs/20).
-  Both must be mended at their cause before a whole build. Not in pending.
-- The top's register tree: runs/19's top showed 78.4 ps of `core_clk` register skew at SS by the clock tree
-  estimate and 87.3 ps at global route (58.0 and 54.9 ps at FF). No routed top of the current scripts has
-  shown the flat skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
+- The top of the current RTL is not signed off, and no whole `make signoff` of it has run. Its last trials
+  (runs/21, on the previous plane's views) reached global route with setup -10.6 ps at SS on one SRAM's write
+  data behind a hold buffer, launched from a register 57 ps after the mean, and with early leaves held
+  within 8 ps, -40.2 ps on `scan_out[19]`, whose port buffer stands 190 um from its pin in every placement
+  of this RTL, and -12.6 ps on two reset fan-out paths into `u_lap_guard.acked`. Hold met at FF in both.
+  Not in pending.
+- The top's register tree: the latest registers (the merge's valid bits and head, `buffer_release`) sit
+  below a branch that the flow cut (`clkbuf_cut_*`) and come about 55 ps after the mean at SS. Register skew
+  was 79.0 ps at SS at global route in the last trial. No routed top of the current scripts has shown the flat
+  skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
 - The top's `make signoff` takes longer than a working session allows. In runs/20 the plane's views took 54
   minutes (with CI beside them), the top reached its clock tree 15 minutes later, its global route took 68
-  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. The 4 ps hold
-  margin at global route took the first hold repair from 2,054 s to 217 s on runs/20's database, and to
-  954 s on the trial top, where one SRAM's write data misses hold (runs/20). Not in pending.
+  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. The trial tops of
+  runs/21 took 34 minutes for global route at 4 threads. Not in pending.
 - No row of `signoff/pending` covers a check of the top's sign-off, so the next top sign-off judges every
   timing and electrical item at full strength. runs/15's two misses, `host_tx_ready` setup (-13.0 ps at SS)
   and slew at the ECO buffer `wire15426/A` (391.5 ps), are of an earlier RTL and ECO. The port is now driven
@@ -148,6 +164,26 @@ Open (each stands in `signoff/pending` unless said otherwise):
   pending.
 - Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
   databases in runs/17; the closing run's table needs its own. Not in pending.
+- The flat timing's check that no path between two asynchronous clocks is timed as a clock-to-clock check,
+  and its bad case `flat_timing_clock_pair`, need routed databases of both levels and have not run. Not in
+  pending.
+- Reset crossings: registers that a reset clears can still feed, one register later, registers that it does
+  not clear (the transmit buffer's write count into its full flag and the pipeline's enable, a lane
+  buffer's read side into the marker search). These act as two-stage synchronizers of the reset's
+  assertion, not as a retimed copy. The configuration handshake's mark of a round served in reset takes the
+  core reset through one register only. `make reset-cones-LEVEL` sees one level at a time, and a plane
+  instance at the top as a black box. Not in pending.
+- The marker search takes two payload words of the marker's value exactly 257 words apart as a marker pair,
+  as the specification states. Not in pending.
+- `+test=corereset` does not catch the power-up half of the configuration handshake fault: a core that
+  held its acknowledge in reset and kept its snapshot would pass it, since the simulator starts every
+  register at 0. Only the `apb` run's reset values under the mutant check's all-ones start would show it.
+  The run's allowance for the transmit path (16 lane cycles in the 88.9 ns rewind bound of `+test=limits`) is
+  derived from the transmit buffer's depth, not given by the documents. Not in pending.
+- An APB reset while `core_clk` is stopped: the first round after it can complete on an acknowledge from
+  before the reset and deliver status and events from before it (integration notes, Known limitations). An
+  APB reset during a round, with `core_clk` slower than about a third of `apb_clk`, can let the core take a
+  command that mixes old and reset bits for one round; no document states it yet. Not in pending.
 
 ## RTL freeze
 
@@ -167,7 +203,12 @@ and the receive lanes the overrun rule (`cd1d888`, for the review's failing case
 `a2a8c0d`, for the refusals of `make bench-jitter` with four live planes, design review rows 31 to 34), which
 makes the plane input `rxf_ready` the OR of two registers. The two host transmit entries were then made
 equal, written and read in turn (`38f7c87`, for the 62.7 ps setup miss at the enable of the host transmit
-register's clock gate, runs/20), with no change at the port.
+register's clock gate, runs/20), with no change at the port. Five faults of `92ef7b0` were then mended (runs/21):
+the plane's timeouts compare with at least their limit (`0315f59`), logic that a transmit or lane reset does
+not clear takes a copy of it retimed by two stages (`bcccd3a`), the marker search keeps a match flag for each
+of the last 257 words (`10268bc`, 514 flops a plane), the configuration handshake marks rounds served in a
+core reset (`76c68d0`, a snapshot bit), and `host_rx_valid` and `apb_pready` come from their registers
+(`a8770cf`).
 
 ## Using the repository
 
@@ -182,8 +223,8 @@ Test command (this is what CI runs):
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the pair bench's long runs,
 the lane-level overrun bench and the top bench's jitter runs with their bad cases, the plane through global
-placement with its floorplan check, the top's synthesis with its output-stage report, the bad cases of the
-project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
+placement with its floorplan check, the top's synthesis with its output-stage report, the reset cone check
+on both synthesized netlists, the bad cases of the project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
 and the top's synthesized netlist. A run that fails under a row of `signoff/pending` is reported as a listed
 miss and does not fail the checks. CI passed on a clean clone of `1de5f6a` (23 passed,
 0 failed, no listed miss).
