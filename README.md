@@ -226,8 +226,10 @@ the lane-level overrun bench and the top bench's jitter runs with their bad case
 placement with its floorplan check, the top's synthesis with its output-stage report, the reset cone check
 on both synthesized netlists, the bad cases of the project's own checks (the pin order's among them), and `signoff run --early` on the plane's placed database
 and the top's synthesized netlist. A run that fails under a row of `signoff/pending` is reported as a listed
-miss and does not fail the checks. CI passed on a clean clone of `1de5f6a` (23 passed,
-0 failed, no listed miss).
+miss and does not fail the checks. CI passed on a clean clone of `99c0b46` (26 passed, 0 failed, no listed
+miss) in about 61 minutes on 3 cores with a plane sign-off beside it, over the 20 minutes aimed at: the
+mutant checks now also run the three new bench runs and build a second top bench, and took 1,897 s at the top
+and 1,580 s in the plane.
 
 Other targets:
 
