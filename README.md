@@ -164,6 +164,10 @@ Open (each stands in `signoff/pending` unless said otherwise):
   pending.
 - Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
   databases in runs/17; the closing run's table needs its own. Not in pending.
+- CI takes about an hour on 3 cores, three times its 20-minute aim, mostly in the mutant checks, which run
+  every bench run for each mutant and now build a second top bench. Not in pending.
+- Mutant survivors of runs/21's draws (top 19, 25, 29, 100, 102; plane 5, 10, 21, 108, 109) have no better
+  test yet. Both levels still catch 27 of 30 and 18 of 20. Not in pending.
 - The flat timing's check that no path between two asynchronous clocks is timed as a clock-to-clock check,
   and its bad case `flat_timing_clock_pair`, need routed databases of both levels and have not run. Not in
   pending.
