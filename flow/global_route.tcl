@@ -50,7 +50,7 @@ set place_args [expr {[info exists ::flow(max_displacement)] ? [list -max_displa
 # select nets that cross the SRAMs, so timing is repaired again on the routed parasitics.
 # Hold keeps 12 ps here: with 6 ps the plane's port inputs, whose registers hang on a long
 # clock branch, lost up to 8.8 ps to detailed routing and missed by 2.8 ps at FF (runs/08).
-# A level may keep more (hold_margin).
+# A level may set its own (hold_margin): both keep 4 ps, for the repair's run time (their settings).
 set hold_margin [expr {[info exists ::flow(hold_margin)] ? $::flow(hold_margin) : 12}]
 # Slew keeps a 15% margin: repaired to the limit here, 19 plane pins on six nets ended up to
 # 13% over it once detailed routing and extraction had run (runs/06). Capacitance keeps 20%:
