@@ -60,39 +60,57 @@ if {$step eq "global"} {
   # The host ports' buffers start fixed in the rows under their own pins, so that global
   # placement pulls each bit's logic towards its pin. Left to the placer, the output stage's
   # cells for host_rx_data[47] (pin at x = 22 um) landed at x = 177 um, and the port wire
-  # took 120 ps with a 362 ps slew at SS. The buffers are free again for repair and
-  # legalization.
+  # took 120 ps with a 362 ps slew at SS.
+  # The planes' scan ports stand on the south edge in the channel east of each plane, and
+  # their plane pins on the plane's north edge, 190 um up. Left to the placer, the buffer of
+  # scan_out[19] stayed beside its plane pin and drove the channel as the port's own net,
+  # which repair leaves alone, since an output port has no slew limit: a 1,228 ps edge at the
+  # port and -40.2 ps at global route (runs/21). Their buffers start fixed in the strip under
+  # the planes, so that the channel wire is an inner net that repair buffers.
+  # All these buffers are free again for repair and legalization.
   set dbu [[flow_block] getDbUnitsPerMicron]
   set core [[flow_block] getCoreArea]
   set row [expr {round($::kit(row_height) * $dbu)}]
-  set pairs {}
-  set connected 0
-  foreach bterm [[flow_block] getBTerms] {
-    if {![string match host_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[llength [[$bterm getNet] getITerms]] > 0} {
-      incr connected
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend pairs $bterm [$iterm getInst]
+  proc port_buffer_pairs {match} {
+    set pairs {}
+    set connected 0
+    foreach bterm [[flow_block] getBTerms] {
+      if {![apply $match [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$bterm getNet] getITerms]] > 0} {
+        incr connected
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend pairs $bterm [$iterm getInst]
+        }
       }
     }
+    return [list $pairs $connected]
   }
   set host_rows 3
-  set host_buffers [place_under_pins $pairs [expr {[$core yMax] - $host_rows * $row}] $host_rows]
-  if {[llength $host_buffers] != $connected} {
-    error "FLOW [llength $host_buffers] buffers found for $connected connected host ports"
+  set scan_rows 2
+  set fixed {}
+  foreach {kind match y0 rows} [list \
+    host {{name} {string match host_* $name}} [expr {[$core yMax] - $host_rows * $row}] $host_rows \
+    "plane scan" {{name} {expr {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> dir chain] && $chain >= 9}}} \
+      [$core yMin] $scan_rows] {
+    lassign [port_buffer_pairs $match] pairs connected
+    set buffers [place_under_pins $pairs $y0 $rows]
+    if {[llength $buffers] != $connected || $connected == 0} {
+      error "FLOW [llength $buffers] buffers found for $connected connected $kind ports"
+    }
+    foreach inst $buffers {
+      $inst setPlacementStatus FIRM
+    }
+    puts "FLOW $kind port buffers: [llength $buffers] in $rows rows under their pins"
+    lappend fixed {*}$buffers
   }
-  foreach inst $host_buffers {
-    $inst setPlacementStatus FIRM
-  }
-  puts "FLOW host port buffers: [llength $host_buffers] in $host_rows rows under their pins"
 
   # GLOBAL PLACEMENT
   global_placement -skip_io -timing_driven -density $::flow(density)
-  foreach inst $host_buffers {
+  foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
 
