@@ -413,6 +413,25 @@ module tb_llr_top;
     end
   end
 
+  // HOST TRANSMIT READY
+  // While window_watch is set, host_rx_ready is held low and the host hands frames over one at a time, each
+  // taken by the striper before the next. The merge head then stands three tags past the last frame received,
+  // with the output stage full, and the credit C equals it. In the cycle after a handover one entry holds the
+  // frame and t is its own index, so host_tx_ready must be high exactly while t - C is below 510.
+  bit          window_watch = 1'b0;
+  longint      window_head;            // merge head and credit while watched, as a frame index
+  bit          window_handed = 1'b0;   // a frame was handed over at the last edge
+  logic [15:0] window_used;            // t - C with that frame untagged
+
+  always @(posedge core_clk) begin
+    if (window_handed && host_tx_ready != (window_used < 16'd510)) begin
+      $error("host transmit: host_tx_ready %0b in the cycle after a lone frame was handed over at t - C = %0d, expected %0b",
+             host_tx_ready, window_used, window_used < 16'd510);
+    end
+    window_handed = window_watch && core_rst_n && host_tx_valid && host_tx_ready;
+    window_used = 16'(longint'(taken - epoch_base) - window_head);
+  end
+
   // HOST AND APB AGENTS
   tb_host_driver u_driver (
     .core_clk     (core_clk),
@@ -1378,6 +1397,7 @@ module tb_llr_top;
   task automatic run_backpressure();
     logic [31:0] random_value;
     longint unsigned in_flight;
+    longint unsigned handed;
     watchdog_ns = 40000.0;
     bring_up(512, 4, 2048);
     ready_percent = 50;
@@ -1390,6 +1410,41 @@ module tb_llr_top;
     if (in_flight > 516) begin
       $error("backpressure: %0d frames in flight, the window allows 512 plus the output stage", in_flight);
     end
+
+    // Window edge, one frame at a time
+    ready_percent = 100;
+    stop_traffic();
+    wait_delivered(4000, "backpressure, before the window edge");
+    ready_percent = 0;
+    window_head = longint'(epoch_received) + 3;
+    traffic_enable = 1'b1;
+    while (longint'(taken - epoch_base) < window_head + 490) begin
+      @(posedge core_clk);
+    end
+    stop_traffic();
+    wait_cycles(200);
+
+    window_watch = 1'b1;
+    forever begin
+      handed = taken;
+      @(negedge core_clk) traffic_enable = 1'b1;
+      @(negedge core_clk) traffic_enable = 1'b0;
+      repeat (100) begin
+        if (taken != handed) break;
+        @(posedge core_clk);
+      end
+      if (taken == handed) break;
+      wait_cycles(8);
+    end
+    window_watch = 1'b0;
+
+    // The window holds 512 tags past C and one untagged frame.
+    if (longint'(taken - epoch_base) - window_head != 513) begin
+      $error("backpressure: the host handed over %0d frames past the credit before the window closed, expected 513",
+             longint'(taken - epoch_base) - window_head);
+    end
+    ready_percent = 100;
+    traffic_enable = 1'b1;
 
     random_value = mix32(seed + 7);
     for (int i = 0; i < 12; i++) begin
