@@ -1199,6 +1199,8 @@ module tb_llr_top;
     early_data_frame(8'd0, "data frame early in the handshake");
     early_data_frame(8'd1, "gap early in the handshake");
     wait_cycles(300);
+
+    init_while_failed(10);
     finish_run(3000);
   endtask
 
@@ -1581,6 +1583,13 @@ module tb_llr_top;
     end
     relock_after_slip(0, 2);
     relock_after_slip(1, -2);
+
+    // Lock at the release edges, frames cut by a lane reset, missed markers
+    release_before_marker(0, 1);
+    release_before_marker(0, 2);
+    cut_by_lane_reset(6);
+    cut_by_lane_reset(3);
+    misses_after_slip(1, 2);
     wait_locked(4000, "lane resets");
     reg_expect(REG_IRQ_STATUS, 32'h0, "lane resets");
     expect_no_overflows("lane resets");
@@ -2858,6 +2867,251 @@ module tb_llr_top;
       reg_expect(REG_IRQ_STATUS, 32'h0, what);
     end
     finish_run(2000);
+  endtask
+
+  // SENT ACKNOWLEDGEMENTS
+  // Good frames that a plane sends are watched for an acknowledgement that it may not send yet: one that
+  // covers a frame cut by a lane reset, or an init acknowledge of a start number that reached the plane only
+  // while it was failed.
+  logic [3:0]  cut_watch = '0;
+  logic [7:0]  cut_seq [4];
+  int          cut_acks [4] = '{default: 0};
+  logic [3:0]  stale_watch = '0;
+  logic [7:0]  stale_seq [4];
+  int          stale_acks [4] = '{default: 0};
+  logic [15:0] sent_ack [4] = '{default: 16'd0};  // acknowledgement fields of the last good frame that carried one
+  longint      sent_seen [4] = '{default: 0};
+
+  function automatic bit ack_covers(input logic [15:0] ack, input logic [7:0] seq);
+    logic [7:0] covered;
+    logic [7:0] span;
+    case (ack[1:0])
+      ACK_ACK: covered = ack[15:8];
+      ACK_NACK, ACK_INIT: covered = ack[15:8] - 8'd1;
+      default: return 1'b0;
+    endcase
+    span = covered - seq;
+    return !span[7];
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (tx_frames[p] != sent_seen[p]) begin
+        if (tx_frame[p][511:480] == frame_crc(tx_frame[p]) && tx_frame[p][17:16] != 2'd0) begin
+          if (cut_watch[p] && ack_covers(tx_frame[p][31:16], cut_seq[p])) begin
+            cut_acks[p]++;
+          end
+          if (stale_watch[p] && tx_frame[p][17:16] == ACK_INIT && tx_frame[p][31:24] == stale_seq[p]) begin
+            stale_acks[p]++;
+          end
+          sent_ack[p] = tx_frame[p][31:16];
+        end
+        sent_seen[p] = tx_frames[p];
+      end
+    end
+  end
+
+  // LOCK AT THE RELEASE OF A LANE RESET
+  // A release reaches the lane's registers two lane cycles later (Eltanin-LLR integration notes, section
+  // Resets), so a marker sampled at the first rising edge after it is lost with the reset, and one sampled at
+  // the second edge is taken. The lane locks at the second marker that it takes. No read that starts before
+  // that marker is at the pins may show the lock, and it must show within the marker bound after it. Reads
+  // start once the lock from before the reset has aged out of the status.
+  task automatic release_before_marker(input int lane, input int edges);
+    int plane;
+    int lock_bit;
+    int needed;
+    longint markers;
+    longint arrived;
+    real release_ns;
+    real read_ns;
+    real marker_ns;
+    real bound_ns;
+    logic [31:0] status;
+    string what;
+    plane = lane / 2;
+    lock_bit = 3 + lane % 2;
+    needed = (edges < 2) ? 3 : 2;
+    what = $sformatf("lane %0d released %0d edges before a marker", lane, edges);
+    bound_ns = real'(3 + PORT_CYCLES) * core_period_ns + STATUS_AGE_NS + 6.0 * APB_PERIOD_NS;
+
+    // Reset of 20 lane cycles, released so that the next marker comes at the chosen edge
+    do begin
+      @(posedge lane_rx_clk[lane]);
+    end while (rx_beat[lane] != 4);
+    repeat (237 - edges) @(posedge lane_rx_clk[lane]);
+    @(negedge lane_rx_clk[lane]);
+    lane_rx_rst_n[lane] = 1'b0;
+    repeat (20) @(posedge lane_rx_clk[lane]);
+    @(negedge lane_rx_clk[lane]);
+    lane_rx_rst_n[lane] = 1'b1;
+    release_ns = $realtime;
+    markers = pin_markers[lane];
+    repeat (edges) @(posedge lane_rx_clk[lane]);
+    if (rx_beat[lane] != 4) begin
+      $error("%s: stimulus put no marker at edge %0d after the release", what, edges);
+    end
+
+    wait_cycles(int'((STATUS_AGE_NS + 50.0) / core_period_ns));
+    marker_ns = -1.0;
+    forever begin
+      read_ns = $realtime;
+      arrived = pin_markers[lane] - markers;
+      if (marker_ns < 0.0 && arrived >= needed) begin
+        marker_ns = read_ns;
+      end
+      reg_read(status_addr(plane), status);
+      if (status[lock_bit]) begin
+        break;
+      end
+      if (read_ns - release_ns > 3.0 * real'(MARKER_CYCLES) * core_period_ns) begin
+        $error("%s: lane %0d not locked %0.1f ns after its release", what, lane, read_ns - release_ns);
+        return;
+      end
+    end
+    if (arrived < needed) begin
+      $error("%s: lane %0d locked in a read that started with %0d markers at its pins since the release, expected lock at marker %0d",
+             what, lane, arrived, needed);
+    end else if (read_ns - marker_ns > bound_ns) begin
+      $error("%s: lane %0d locked, seen %0.1f ns after marker %0d since its release, expected within %0.1f ns", what,
+             lane, read_ns - marker_ns, needed, bound_ns);
+    end
+    wait_locked(2000, what);
+  endtask
+
+  // FRAMES CUT BY A LANE RESET
+  // A lane reset clears the lane's lock through the copy of its core-side reset retimed by two core cycles, and
+  // the core side falls with the reset (Eltanin-LLR specification, section Resets). A word that the other lane
+  // captured half a lane cycle before the reset still has the elastic buffer's two synchronizer stages, the
+  // lock and the pairing ahead of it, so a frame that ends on it is cut. It must not be acknowledged before the
+  // reset lane can lock again, at its second marker after the release. The reset lane runs four words early, so
+  // that its half of the frame is already in the deskew buffer when the reset falls.
+  task automatic cut_by_lane_reset(input int lane);
+    int plane;
+    int other;
+    longint frames;
+    longint markers;
+    bit found;
+    string what;
+    plane = lane / 2;
+    other = lane ^ 1;
+    what = $sformatf("lane %0d reset after the last word of a frame on lane %0d", lane, other);
+
+    found = 1'b0;
+    for (int i = 0; i < 4000 && !found; i++) begin
+      frames = rx_frames[plane];
+      @(posedge lane_rx_clk[other]);
+      found = rx_beat[other] == 3 && rx_frames[plane] != frames && rx_header[plane][1:0] == KIND_DATA
+              && !ack_covers(sent_ack[plane], rx_header[plane][15:8]);
+    end
+    if (!found) begin
+      $error("%s: stimulus found no new data frame ending on lane %0d", what, other);
+      return;
+    end
+
+    cut_seq[plane] = rx_header[plane][15:8];
+    cut_acks[plane] = 0;
+    @(negedge lane_rx_clk[other]);
+    cut_watch[plane] = 1'b1;
+    apply_resets(1'b0, 1'b0, 8'(1 << lane), 4'b0);
+    markers = pin_markers[lane];
+    while (pin_markers[lane] < markers + 2) begin
+      @(posedge core_clk);
+    end
+    cut_watch[plane] = 1'b0;
+    if (cut_acks[plane] != 0) begin
+      $error("%s: frame %0d acknowledged in %0d frames sent before lane %0d could lock again", what,
+             cut_seq[plane], cut_acks[plane], lane);
+    end
+    wait_locked(3 * MARKER_CYCLES, what);
+  endtask
+
+  // MISSED MARKERS
+  // A slip of two words on a locked lane moves its markers out of their slots. The lane keeps its lock over two
+  // missed markers and drops it at the third. The shifted marker just after that slot is the first of the new
+  // search, so the lane locks again at the next one.
+  task automatic misses_after_slip(input int lane, input int words);
+    int plane;
+    int lock_bit;
+    longint markers;
+    real bound_ns;
+    logic [31:0] status;
+    string what;
+    plane = lane / 2;
+    lock_bit = 3 + lane % 2;
+    what = $sformatf("lane %0d slipped %0d words while locked", lane, words);
+    bound_ns = real'(3 + PORT_CYCLES) * core_period_ns + STATUS_AGE_NS + 6.0 * APB_PERIOD_NS;
+
+    do begin
+      @(posedge lane_rx_clk[lane]);
+    end while (rx_beat[lane] != 4);
+    repeat (100) @(posedge lane_rx_clk[lane]);
+    lane_delay[lane] = lane_delay[lane] + words;
+    markers = pin_markers[lane];
+
+    // Two misses keep the lock
+    while (pin_markers[lane] < markers + 2) begin
+      @(posedge core_clk);
+    end
+    #(bound_ns);
+    reg_read(status_addr(plane), status);
+    if (!status[lock_bit]) begin
+      $error("%s: lane %0d lost its lock after two missed markers (PLANE_STATUS %04h)", what, lane, status);
+    end
+
+    // The third drops it
+    while (pin_markers[lane] < markers + 3) begin
+      @(posedge core_clk);
+    end
+    #(bound_ns);
+    reg_read(status_addr(plane), status);
+    if (status[lock_bit]) begin
+      $error("%s: lane %0d still locked %0.1f ns after its third missed marker (PLANE_STATUS %04h)", what, lane,
+             bound_ns, status);
+    end
+    wait_status(4'(1 << plane), lock_bit, 1'b1, 2 * MARKER_CYCLES, what);
+    wait_locked(2000, what);
+  endtask
+
+  // INIT FRAMES WHILE FAILED
+  // Only a receiver in its handshake, not up and not failed, takes the start number of an init frame. Every plane
+  // is failed, gets an init frame on its lanes with a number far from its own, and is re-enabled once that frame
+  // has arrived. The number must never leave in an init acknowledge. A plane that took it could show it only
+  // in a header filled right after the re-enable, before its own handshake replaces it, so the rounds are
+  // repeated with the re-enable moved by three core cycles each time.
+  task automatic init_while_failed(input int rounds);
+    logic [31:0] status;
+    string what;
+    what = "init frames while failed";
+    stop_traffic();
+    wait_delivered(4000, what);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(status_addr(p), status);
+      stale_seq[p] = status[15:8] + 8'd128;
+      stale_acks[p] = 0;
+    end
+
+    stale_watch = '1;
+    for (int i = 0; i < rounds; i++) begin
+      force_fail(4'hF);
+      wait_failed(4'hF, 500, what);
+      for (int p = 0; p < 4; p++) begin
+        inject_replace(p, KIND_INIT, stale_seq[p], MATCH_IDLE);
+      end
+      wait_cycles(100 + 3 * i);
+      reenable(4'hF);
+      wait_up(4'hF, 4000, what);
+    end
+    stale_watch = '0;
+
+    for (int p = 0; p < 4; p++) begin
+      if (stale_acks[p] != 0) begin
+        $error("%s: plane %0d sent %0d init acknowledges of start number %0d, which it received only while failed",
+               what, p, stale_acks[p], stale_seq[p]);
+      end
+    end
+    reg_write(REG_IRQ_STATUS, 32'hFFF);
+    traffic_enable = 1'b1;
   endtask
 
   // RUN SELECTION
