@@ -1,5 +1,7 @@
 // Reorder memory with its write-slot arbitration and the window and duplicate drop.
-module llr_reorder (
+module llr_reorder #(
+  parameter int SLICES = 16             // write data slices, each with its own copy of the release select
+) (
   input  logic              clk,
   input  logic              reset,
   input  logic              phase,          // bank b is read while phase equals b
@@ -44,6 +46,9 @@ module llr_reorder (
   logic             chosen_write;
   logic [7:0]       write_address_next;
   logic [7:0]       write_address;
+  logic [7:0]       release_next;
+  (* keep *)
+  logic [7:0]       write_select [SLICES]; // copies of release_buffer, one for each write data slice
   logic [511:0]     write_data;
   logic [1:0][7:0]  bank_address;
   logic             read_bank;        // bank read in the last cycle
@@ -137,12 +142,20 @@ module llr_reorder (
 
   // WRITE SLOT
   // The write is decided in the cycle before its slot and registered, and the served buffer is a
-  // one-hot select, so the write data multiplexer is a plain AND-OR in the write cycle.
+  // one-hot select, so the write data multiplexer is a plain AND-OR in the write cycle. Each 32-bit
+  // slice of the write data has its own copy of the select: a single register drove 512 gates
+  // through three levels of buffers, and left the SRAMs' write data no window between setup and
+  // hold at global route (runs/22).
+  assign release_next = head_ready ? head_pick : ({8{chosen_ok}} & choice);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
       write <= 1'b0;
       release_buffer <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        write_select[s] <= '0;
+      end
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (plane_pick[p]) begin
@@ -150,7 +163,10 @@ module llr_reorder (
         end
       end
       write <= (head_ready & !head_set) | chosen_write;
-      release_buffer <= head_ready ? head_pick : ({8{chosen_ok}} & choice);
+      release_buffer <= release_next;
+      for (int s = 0; s < SLICES; s++) begin
+        write_select[s] <= release_next;
+      end
     end
     write_address <= write_address_next;
   end
@@ -160,8 +176,11 @@ module llr_reorder (
 
   always_comb begin
     write_data = '0;
-    for (int i = 0; i < 8; i++) begin
-      write_data = write_data | ({512{release_buffer[i]}} & frame[i]);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        write_data[s * (512 / SLICES) +: 512 / SLICES] = write_data[s * (512 / SLICES) +: 512 / SLICES]
+          | ({(512 / SLICES){write_select[s][i]}} & frame[i][s * (512 / SLICES) +: 512 / SLICES]);
+      end
     end
   end
 
