@@ -411,3 +411,56 @@ proc split_clock_net {buffer sinks master max_span name} {
   insert_clock_buffer [[$buffer findITerm A] getNet] [lmap sink $moved {lindex $sink 0}] $master $name $x $y
   return [list $dx $dy [llength $moved] [llength $sinks] $name $x $y]
 }
+
+# MACRO TRUNK ON ROUTED WIRES
+# The SRAMs' trunk is balanced on the placement estimate. On routed clock wires its pins came 26
+# to 60 ps later, where the register mean came 16 to 17 ps later (runs/22), so its head's delay
+# buffers are taken out until the latest SRAM is back at the offset from the register mean.
+# Returns the count of buffers removed.
+proc rebalance_macro_trunk {offset step} {
+  set block [flow_block]
+  set trunk [$block findInst clkbuf_macro_trunk_1]
+  if {$trunk eq "NULL"} {
+    error "FLOW no macro trunk"
+  }
+  worst_slack -max
+  set registers [clock_pin_latencies core_clk SS registers]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set latest 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::flow(blocks)} {
+      set latest [expr {max($latest, [pin_clock_latency [$inst getName]/clk core_clk SS])}]
+    }
+  }
+  set late [expr {$latest - $mean - $offset}]
+  set count [expr {max(int($late / $step + 0.5), 0)}]
+
+  # The head's delay buffers, from the trunk's first buffer upwards
+  set heads {}
+  set net [[$trunk findITerm A] getNet]
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_macro_delay_* [$driver getName]]} {
+      break
+    }
+    lappend heads $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set removed 0
+  foreach buffer [lrange $heads 0 [expr {$count - 1}]] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts [format "FLOW macro trunk on routed wires: register mean %.1f ps, latest SRAM %.1f ps, %.1f ps late, %d of %d head delay buffers removed" \
+    $mean $latest $late $removed [llength $heads]]
+  return $removed
+}
