@@ -931,19 +931,27 @@ in every cycle and the credit window is open, and a later one otherwise.
        replayed frame before a failure. Data frames on the lanes are checked for their own payload. Last, a
        good data frame without the init acknowledge arrives after the receive side of a handshake is done,
        once with the expected number and once one ahead of it. Neither may be taken or counted as an error,
-       and no nack may leave.
+       and no nack may leave. Then all planes are failed, each receives an init frame while failed and is
+       re-enabled once it has arrived, and no good frame may carry an init acknowledge of that frame's number.
    * - ``failover``
      - the four cases added to the design review: lock loss a few cycles after a good frame's last beat
        while that frame waits for its write slot, ``tx_clk`` stopped with a new frame half sent, re-enable
        before the drain has finished (and all planes failed, then re-enabled), and a plane failing while the
        top hands a frame over on ``txq``; drains cut short by re-enable
    * - ``backpressure``
-     - ``host_rx_ready`` random and held low for long stretches
+     - ``host_rx_ready`` random and held low for long stretches, then held low while the host fills the
+       window to 490 frames past the credit and hands frames over one at a time. In the cycle after each
+       handover ``host_tx_ready`` must be high exactly while fewer than 510 frames are past the credit, and
+       the window must close with 513.
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length, an access in the first cycle after each
        reset, all resets together from a random start state, relock after lane resets, also with a
        word slip of two words either way between the first two markers, and the core reset alone and all
-       resets together released with ``core_clk`` held off for 1 us, with ``OVERFLOWS`` at 0 after each
+       resets together released with ``core_clk`` held off for 1 us, with ``OVERFLOWS`` at 0 after each.
+       A lane reset released one lane edge before a marker must lock at the third marker, and two edges
+       before at the second. A lane reset half a lane cycle after the other lane took the last word of a
+       frame must keep that frame unacknowledged until the reset lane can lock again. A lane moved two words
+       while locked must keep lock through two missed markers, lose it at the third and lock at the next.
    * - ``resetsweep``
      - the APB and core resets swept over each cycle of a configuration round
    * - ``apb``
