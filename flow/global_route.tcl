@@ -42,20 +42,6 @@ flow_step "global route"
 global_route -allow_congestion -verbose -congestion_report_file $::flow(reports)/5_1_groute_congestion.rpt
 estimate_parasitics -global_routing
 
-# MACRO TRUNK
-if {[info exists ::flow(macro_offset)]} {
-  flow_step "macro trunk"
-  for {set round 0} {$round < 2} {incr round} {
-    global_route -start_incremental
-    set removed [rebalance_macro_trunk $::flow(macro_offset) $::flow(delay_step)]
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    if {$removed == 0} {
-      break
-    }
-  }
-}
-
 # Buffers over a hardened block may need to travel further than the legalizer's default.
 set place_args [expr {[info exists ::flow(max_displacement)] ? [list -max_displacement $::flow(max_displacement)] : {}}]
 
