@@ -42,6 +42,24 @@ flow_step "global route"
 global_route -allow_congestion -verbose -congestion_report_file $::flow(reports)/5_1_groute_congestion.rpt
 estimate_parasitics -global_routing
 
+# CLOCK CELLS
+# The clock cells stay where the tree stage put them. Legalizing the repair's cells moved SRAM
+# trunk buffers by up to 1.4 um, their nets were routed again in the incremental routes, and the
+# SRAMs, 34 to 38 ps before the register mean on the placement estimate, ended the stage 15 ps
+# after it (runs/22).
+set clock_cells {}
+foreach inst [[flow_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+      break
+    }
+  }
+}
+puts "FLOW [llength $clock_cells] clock cells held in place"
+
 # Buffers over a hardened block may need to travel further than the legalizer's default.
 set place_args [expr {[info exists ::flow(max_displacement)] ? [list -max_displacement $::flow(max_displacement)] : {}}]
 
@@ -102,6 +120,10 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
 set overflow [write_congestion_report [utl::teeStringEnd]]
 check_placement -verbose
+
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # TIMING
 flow_step "reports"
