@@ -438,6 +438,17 @@ One row for each run that decided something; the record beside it gives the caus
      - 0 (plane)
      - 28,254 plane synthesized
      - ``ac6e58c``, ``40a11fc``
+   * - 22-write-data-window
+     - both
+     - plane ``signoff run``: SIGNOFF PASS (recorded); top of ``ba92ff8`` stopped at global route on the
+       SRAMs' write data; trials to global route with the select copies and the SRAMs 50 ps early
+     - +11.9 (plane); -107.7 (top, global route); +0.8 (top trial, global route)
+     - 0 (plane); -2,479.1 (top, global route); 0 (top trial)
+     - +4.0 (plane, FF); -18.6 (top, FF, global route); +4.0 (top trial, FF)
+     - 0 (top and trials)
+     - 0 (plane)
+     - 28,254 plane and 50,897 top (trial) synthesized
+     - ``ba92ff8``, ``fbe066e``, ``f9a6dfe``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

@@ -15,45 +15,46 @@ colours, the top's own units; hatched, the northeast notch kept for the manageme
 are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
 runs/llr_top_r14.png.
 
-**Status: neither level of the current RTL is signed off in a whole `make signoff`.** Five faults of `92ef7b0`
-were mended, each with a test that fails on that commit (runs/21): the plane's timeouts against a lowered
-limit, reset synchronizer outputs in the enable of registers that the reset does not clear, the configuration
-handshake in a core reset, the marker search with marker words in the payload, and the flat timing's plane
-exceptions. The plane of the new RTL, built on its own, passed 28 of its sign-off checks (setup +11.9 ps
-at SS, hold +4.0 ps at FF) and failed only the record of its figures, which held the smaller plane of runs/18.
-The top's reorder SRAMs now take their clock from a trunk of their own. In
-trial tops of the same top RTL this took their write data from -40.0 ps of setup and -37.4 ps of hold at the
-clock tree stage to +19.0 and +4.9 ps, and at global route the worst setup was -10.6 ps with hold met and a
-register skew of 97.4 ps (79.0 ps with early leaves held within 8 ps of the mean, the flow's setting now). The
-last top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is
+**Status: neither level of the current RTL is signed off in a whole `make signoff`.** The plane of the
+current RTL ends in SIGNOFF PASS (28 checks, figures recorded) in one `signoff run` on the plane built from
+`ac6e58c`'s plane files, which differ from this commit's in one comment (runs/22): setup +11.9 ps at SS, hold
++4.0 ps at FF. The top of `ba92ff8` on that plane's views reached global route with no overflow, but missed
+setup by 107.7 ps at SS and hold by 18.6 ps at FF on the reorder SRAMs' write data, whose select tree left no
+window between the SRAMs' setup and hold (runs/22). The write select now has a copy for each 32-bit slice
+(`fbe066e`), the SRAMs take their clock 50 ps before the register mean (`f807373`), and the global route
+holds the clock cells in place while it legalizes its repairs (`f9a6dfe`). A trial top of `f9a6dfe` from
+the synthesis of `fbe066e` met every group at global route: setup +0.8 ps at SS, hold +4.0 ps at FF, register
+skew 60.1 ps, no overflow (runs/22). It has not been routed in detail.
+The last top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is
 runs/12's, both of earlier RTL.
 
 ## Targets and results
 
-Plane figures marked runs/21 are from the plane of the current RTL (`ac6e58c`), built and judged by `signoff run`
-on its own, not in a `make signoff`. Other plane figures are from runs/18, the `make signoff` of `b89e270`
-(recorded), of the RTL before the five mends of runs/21.
+Plane figures marked runs/22 are from the SIGNOFF PASS of the plane of the current RTL (built from `ac6e58c`'s
+plane files, judged and recorded by one `signoff run` at `ba92ff8`), not from a `make signoff`. Other plane
+figures are from runs/18, the `make signoff` of `b89e270` (recorded), of the RTL before the five mends of
+runs/21.
 Top and flat figures are from runs/15, the top of the RTL before the registered `host_tx_ready` and the
 receive overrun rule, built from `e748a32` with the ECO fix of `c06925b`, and the project's checks in the
-same run. Function figures are from CI of `ac6e58c` at the top and from runs/21's plane.
+same run. Function figures are from CI of `f807373` (the top bench's runs, coverage and mutants at both levels).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2848 | bench `+test=workload`, `ac6e58c` |
-| Setup / hold, plane, func and scan | met at SS / FF | +11.9 ps / +4.0 ps (sign-off, extracted) | runs/21 |
+| Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2848 | bench `+test=workload`, `fbe066e` |
+| Setup / hold, plane, func and scan | met at SS / FF | +11.9 ps / +4.0 ps (sign-off, extracted) | runs/22 |
 | Setup / hold, top | met at SS / FF | -13.0 ps (miss, `host_tx_ready`) / +5.9 ps; scan +221.7 ps | runs/15 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 53.4 ps (runs/18); top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/18, runs/15 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 305.6 ps (runs/18); top registers 556.9 ps; plane pins 231.1 to 271.4 ps in runs/15 and 247.6 to 252.5 ps on runs/17's trial top (share 255); flat 585.0 ps | runs/18, runs/15, runs/17 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 45.5 ps (runs/22); top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/18, runs/15 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 280.2 ps (runs/22); top registers 556.9 ps; plane pins 231.1 to 271.4 ps in runs/15 and 247.6 to 252.5 ps on runs/17's trial top (share 255); flat 585.0 ps | runs/18, runs/15, runs/17 |
 | Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 165.3 / 20.0 ps (lane), 98.8 / 2.7 ps (tx) (runs/18); flat (runs/15): 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/18, runs/15 |
 | Gray pointer buses | skew 150 ps, delay 600 ps | 24 buses in the design since the receive overrun rule (see the specification, section Clocks); the plane alone has its 6, worst 24.5 ps skew and 108.3 ps delay at SS; runs/15 measured the 16 of the earlier RTL, flat, and all passed | runs/17, runs/15 |
-| SLVT share | at most 32% of cells | plane 3.86%, utilization 65.6% (runs/18); top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/18, runs/15 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.65% (runs/21, worst rail); top 1.34% / 1.20% (VDD / VSS, runs/15); runs/15's sum 2.24% / 1.66% | runs/21, runs/15 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 55.5 ps (runs/21); top 59.2 ps | runs/21, runs/15 |
+| SLVT share | at most 32% of cells | plane 3.86%, utilization 65.6% (runs/18; 65.1% in runs/22); top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/18, runs/15 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.65% (runs/22, worst rail); top 1.34% / 1.20% (VDD / VSS, runs/15); runs/15's sum 2.24% / 1.66% | runs/22, runs/15 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 55.5 ps (runs/22); top 59.2 ps | runs/22, runs/15 |
 | Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels, the three new runs included | `ac6e58c`, runs/21 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27/30 and 18/20, plane 27/30 and 18/20; survivors not yet answered by a better test (runs/21) | `ac6e58c`, runs/21 |
-| Cells | about 112,000 planned | plane 28,254 synthesized and 34,367 placed (runs/21); top 49,979 synthesized (runs/18) and 64,748 placed (runs/15) | runs/21, runs/18, runs/15 |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels | CI of `f807373` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20 (survivors 19, 25, 100, 102), plane 28/30 and 20/20 (survivor 5); no output shows any of the five (see Open) | CI of `f807373` |
+| Cells | about 112,000 planned | plane 28,254 synthesized and 34,367 placed (runs/22); top 49,979 synthesized (runs/18) and 64,748 placed (runs/15) | runs/22, runs/18, runs/15 |
 
 ## What is closed and what is open
 
@@ -123,23 +124,38 @@ Closed at this commit:
   to +19.0 and +4.9 ps at the clock tree stage, and hold at global route from -29.4 ps to +1.2 ps
   (runs/21). With early leaves held within 8 ps of the mean, register skew at global route fell from 106.7
   ps to 79.0 ps at SS.
+- The plane of the current RTL: SIGNOFF PASS, 28 checks, recorded (runs/22).
+- The port buffers of the planes' scan ports start fixed in the strip under the planes, below their
+  south-edge pins (`ba92ff8`), so that the channel wire to the plane's north-edge pin is an inner net that
+  repair buffers. `scan_out[19]`'s port wire had a 1,228 ps edge at runs/21's global route. On runs/22's top
+  the scan outputs drive 5.5 fF from their buffers with a 31 ps edge.
+- Better tests for mutant survivors: top 29 (the host window bound) fails the `backpressure` run, which now
+  checks `host_tx_ready` at every handover near the closed window; plane 10, 21 and 108 fail new checks of
+  lane reset release, a frame cut by a lane reset and missed markers in `resets`, and plane 109 fails init
+  frames sent while failed in `planeloss` (`ad37a82`, `bd2006d`).
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The top of the current RTL is not signed off, and no whole `make signoff` of it has run. Its last trials
-  (runs/21, on the previous plane's views) reached global route with setup -10.6 ps at SS on one SRAM's write
-  data behind a hold buffer, launched from a register 57 ps after the mean, and with early leaves held
-  within 8 ps, -40.2 ps on `scan_out[19]`, whose port buffer stands 190 um from its pin in every placement
-  of this RTL, and -12.6 ps on two reset fan-out paths into `u_lap_guard.acked`. Hold met at FF in both.
-  Not in pending.
+- The top of the current RTL is not signed off, and no whole `make signoff` of it has run. runs/22's top of
+  `ba92ff8` stopped at global route on the SRAMs' write data (setup -107.7 ps at SS, hold -18.6 ps at FF).
+  A trial of the head's flow and RTL met every group at global route (setup +0.8 ps at SS, hold +4.0 ps
+  at FF), and a trial without `f9a6dfe` (+8.4 ps, +3.2 ps) went on into detailed route, which had not ended when
+  these figures were written. Not in pending.
 - The top's register tree: the latest registers (the merge's valid bits and head, `buffer_release`) sit
-  below a branch that the flow cut (`clkbuf_cut_*`) and come about 55 ps after the mean at SS. Register skew
-  was 79.0 ps at SS at global route in the last trial. No routed top of the current scripts has shown the flat
-  skew, which must stay 10 ps below its 100 ps limit at every corner. Not in pending.
+  below a branch that the flow cut (`clkbuf_cut_*`). At runs/22's global route the registers spread from
+  503.6 to 590.8 ps at SS (87.2 ps), and `buffer_release` launched the worst write data path 92 ps after
+  the mean. No routed top of the current scripts has shown the flat skew, which must stay 10 ps below its
+  100 ps limit at every corner. Not in pending.
+- The SRAM trunk is balanced on the placement estimate. At the end of runs/22's global routes the SRAM
+  pins stood 8 and 49 ps later against the register mean than on that estimate, while a first route of the
+  next RTL kept them where the tree stage aimed. Its buffers had moved by up to 1.4 um in the stage's
+  legalization, and the global route now holds the clock cells in place (`f9a6dfe`). In the trial with it the
+  latest SRAM ended 49.1 ps before the mean, where the trial without it ended 23.8 ps before. The trunk's
+  routed latency has not been compared with its extraction after detailed route. Not in pending.
 - The top's `make signoff` takes longer than a working session allows. In runs/20 the plane's views took 54
   minutes (with CI beside them), the top reached its clock tree 15 minutes later, its global route took 68
-  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. The trial tops of
-  runs/21 took 34 minutes for global route at 4 threads. Not in pending.
+  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. runs/22's global
+  route took 72 minutes at 12 threads beside the plane's sign-off and two simulation jobs. Not in pending.
 - No row of `signoff/pending` covers a check of the top's sign-off, so the next top sign-off judges every
   timing and electrical item at full strength. runs/15's two misses, `host_tx_ready` setup (-13.0 ps at SS)
   and slew at the ECO buffer `wire15426/A` (391.5 ps), are of an earlier RTL and ECO. The port is now driven
@@ -164,10 +180,25 @@ Open (each stands in `signoff/pending` unless said otherwise):
   pending.
 - Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
   databases in runs/17; the closing run's table needs its own. Not in pending.
-- CI takes about an hour on 3 cores, three times its 20-minute aim, mostly in the mutant checks, which run
-  every bench run for each mutant and now build a second top bench. Not in pending.
-- Mutant survivors of runs/21's draws (top 19, 25, 29, 100, 102; plane 5, 10, 21, 108, 109) have no better
-  test yet. Both levels still catch 27 of 30 and 18 of 20. Not in pending.
+- CI took 56 minutes on 3 cores at `f807373`, nearly three times its 20-minute aim, mostly in the mutant
+  checks, which run every bench run for each mutant. The bench runs take 76 s at the top and 72 s in the
+  plane's draw, where the sign-off command asks for 40 s. Not in pending.
+- Five mutant survivors have no test. Four change no output: top 19 (an SRAM chip enable stuck at 1, whose
+  extra reads no output uses), top 25 (a frame buffer that never enters its skip state after a refused first
+  beat, which then frees itself at the frame's end), top 100 (an extra close beat while plane 3 is down,
+  which the top drops) and top 102 (a frame end term that is equal from reset on). Every top output was
+  hashed in all fifteen runs with each of them on and off, and the hashes matched. Proofs of 25, 100 and 102
+  with SymbiYosys, each also seen to fail on a changed copy, ran in a scratch setup outside this repository,
+  and those of 25 and 100 rest on environment assumptions. Plane 5 (the deskew buffer overwriting its oldest
+  word when full) moved only the time at which the skew error is raised, by 1 to 8 ns in 24 lane pauses,
+  which the specification does not fix. The sign-off command still counts all five as survivors. Not in
+  pending.
+- The new mutant checks are narrow: `host_tx_ready` is checked at the window edge in one run only and relies
+  on the three-entry output stage; the check of init frames while failed (plane 109) caught the mutant with
+  three hits at seed 4 and depends on the re-enable timing; the lane reset cut (plane 21) needs lanes 6 and 3
+  to run four words early. The release check (plane 10) takes its two lane cycles from the integration notes,
+  and the `markers` row of the verification plan (lock at the second real marker after the release) does not
+  hold for a marker on the first lane edge after the release. Not in pending.
 - The flat timing's check that no path between two asynchronous clocks is timed as a clock-to-clock check,
   and its bad case `flat_timing_clock_pair`, need routed databases of both levels and have not run. Not in
   pending.
@@ -212,7 +243,8 @@ the plane's timeouts compare with at least their limit (`0315f59`), logic that a
 not clear takes a copy of it retimed by two stages (`bcccd3a`), the marker search keeps a match flag for each
 of the last 257 words (`10268bc`, 514 flops a plane), the configuration handshake marks rounds served in a
 core reset (`76c68d0`, a snapshot bit), and `host_rx_valid` and `apb_pready` come from their registers
-(`a8770cf`).
+(`a8770cf`). The reorder's write data then took a copy of its select for each 32-bit slice (`fbe066e`, 128
+flops, for the 107.7 ps setup and 18.6 ps hold misses on the SRAMs' write data, runs/22).
 
 ## Using the repository
 
