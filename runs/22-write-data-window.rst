@@ -5,14 +5,15 @@ We built the top of ``ba92ff8`` from synthesis to global route at 12 threads, on
 runs/21 (``ac6e58c``'s plane files, built at 4 threads; the plane's files at ``ba92ff8`` differ from them in one
 comment only). Beside it, ``signoff run signoff/llr_plane.toml -j 3 --record`` judged that plane again in a
 single run. No whole ``make signoff`` ran. The top stopped at the start of its detailed route, on the global
-route's setup and hold misses, and a trial with the cause mended was taken to global route.
+route's setup and hold misses, and trials with the cause mended were taken to global route.
 
 Plane
 -----
 
 ``llr_plane`` ends in SIGNOFF PASS with 28 checks, recorded in runs/signoff.csv: setup +11.9 ps at SS, hold
 +4.0 ps at FF, 28,254 synthesized cells, IR drop 0.65% on the worst rail, 65 s of bench runs. The mutant draw
-left 5, 10, 21, 108 and 109 (the plane's own bench catches 86.7% of all and 90.0% in control).
+left 5, 10, 21, 108 and 109 (the plane's own bench catches 86.7% of all and 90.0% in control). The bench
+checks of ``bd2006d`` catch all but 5 (CI of ``f807373``: 28 of 30 and 20 of 20).
 
 Top port buffers of the plane scan ports
 ----------------------------------------
@@ -87,9 +88,11 @@ The final worst path carries two hold buffers on the shared part, after the AND 
    ...
                             -107.7   slack (VIOLATED)
 
-Without the two hold buffers the path has some 150 ps to spare. The SRAMs' read data has more than 400 ps of
-setup at every stage, so the SRAMs now take their clock 50 ps before the register mean, where they took it
-20 ps before (``f807373``). The run was stopped at the start of its detailed route.
+Without its two hold buffers this path would have some 150 ps to spare, but right after the first route,
+before the stage's own hold repair, the write data already missed setup by up to 56.5 ps. The SRAMs' read
+data has more than 400 ps of setup at every stage, so the SRAMs now take their clock 50 ps before the
+register mean, where they took it 20 ps before (``f807373``). The run was stopped at the start of its
+detailed route.
 
 Trials
 ------

@@ -108,11 +108,10 @@ set ::flow(max_delay_buffers) 24
 # any drift between -25 and 0 ps, and the insertion some 15 ps lower.
 set ::flow(register_offset) 8.0         ;# ps
 # The reorder SRAMs are clocked this far from the top's register mean at SS (flow/llr_top/clock.tcl,
-# MACRO TRUNK). Their write data pins need 50 ps of hold and are reached both by the frame
-# registers, directly, and by the release select through a fanout of 512, which has some 150 ps
-# of setup to spare at global route. With the SRAMs 20 ps early, routing moved them 8 to 12 ps
-# later against the mean, write data missed hold at FF by 41.8 ps, and the hold buffers that
-# mended it (HB4xp67, 130 ps each at SS) sat on the shared part of the path and left the select
-# 107.7 ps short at SS (runs/22). The read data has over 400 ps of setup, so the SRAMs take
-# the clock earlier, and the write data its hold without buffers.
+# MACRO TRUNK). Their write data pins need 50 ps of setup and 50 ps of hold, and are reached both
+# by the frame registers, directly, and by the write select. With the SRAMs 20 ps early, routing
+# moved them 8 ps later against the mean, write data missed hold at FF by 41.8 ps, and the hold
+# buffers that mended it (HB4xp67, 130 ps each at SS) sat on the shared part of the path and left
+# the select 107.7 ps short at SS (runs/22). The read data has over 400 ps of setup, so the SRAMs
+# take the clock earlier, which leaves the write data its hold with fewer buffers.
 set ::flow(macro_offset) -50.0          ;# ps

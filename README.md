@@ -141,11 +141,11 @@ Open (each stands in `signoff/pending` unless said otherwise):
   A trial of the head's flow and RTL met every group at global route (setup +0.8 ps at SS, hold +4.0 ps
   at FF), and a trial without `f9a6dfe` (+8.4 ps, +3.2 ps) went on into detailed route, which had not ended when
   these figures were written. Not in pending.
-- The top's register tree: the latest registers (the merge's valid bits and head, `buffer_release`) sit
-  below a branch that the flow cut (`clkbuf_cut_*`). At runs/22's global route the registers spread from
-  503.6 to 590.8 ps at SS (87.2 ps), and `buffer_release` launched the worst write data path 92 ps after
-  the mean. No routed top of the current scripts has shown the flat skew, which must stay 10 ps below its
-  100 ps limit at every corner. Not in pending.
+- The top's register tree: at runs/22's global route the registers spread from 503.6 to 590.8 ps at SS
+  (87.2 ps), with `buffer_release` among the latest, about 35 ps after the mean, below a branch that the
+  flow cut (`clkbuf_cut_*`). With the write select copied, the trials' spread was 491.0 to 551.1 ps (60.1
+  ps). No routed top of the current scripts has shown the flat skew, which must stay 10 ps below its 100 ps
+  limit at every corner. Not in pending.
 - The SRAM trunk is balanced on the placement estimate. At the end of runs/22's global routes the SRAM
   pins stood 8 and 49 ps later against the register mean than on that estimate, while a first route of the
   next RTL kept them where the tree stage aimed. Its buffers had moved by up to 1.4 um in the stage's
