@@ -119,8 +119,8 @@ Closed at this commit:
   that pairs any two marker words 257 words apart (`+test=markers`); and flat timing that applies every
   section of the plane's asynchronous SDC and fails on a clock-to-clock check between asynchronous clocks.
   Coverage with the new runs is 100% of lines and branches at both levels.
-- The reorder SRAMs' clock comes from a trunk of its own, balanced to 20 ps before the register mean
-  (`40a11fc`). In trial tops of `92ef7b0` it took the SRAMs' write data from -40.0 ps setup and -37.4 ps hold
+- The reorder SRAMs' clock comes from a trunk of its own (`40a11fc`), balanced to 50 ps before the register
+  mean since `f807373` (20 ps before until then). In trial tops of `92ef7b0` it took the SRAMs' write data from -40.0 ps setup and -37.4 ps hold
   to +19.0 and +4.9 ps at the clock tree stage, and hold at global route from -29.4 ps to +1.2 ps
   (runs/21). With early leaves held within 8 ps of the mean, register skew at global route fell from 106.7
   ps to 79.0 ps at SS.
