@@ -120,10 +120,10 @@ Closed at this commit:
   section of the plane's asynchronous SDC and fails on a clock-to-clock check between asynchronous clocks.
   Coverage with the new runs is 100% of lines and branches at both levels.
 - The reorder SRAMs' clock comes from a trunk of its own (`40a11fc`), balanced to 50 ps before the register
-  mean since `f807373` (20 ps before until then). In trial tops of `92ef7b0` it took the SRAMs' write data from -40.0 ps setup and -37.4 ps hold
-  to +19.0 and +4.9 ps at the clock tree stage, and hold at global route from -29.4 ps to +1.2 ps
-  (runs/21). With early leaves held within 8 ps of the mean, register skew at global route fell from 106.7
-  ps to 79.0 ps at SS.
+  mean since `f807373` (20 ps before until then). In trial tops of `92ef7b0` the trunk took the SRAMs' write
+  data from -40.0 ps setup and -37.4 ps hold to +19.0 and +4.9 ps at the clock tree stage, and hold at global
+  route from -29.4 ps to +1.2 ps (runs/21). With early leaves held within 8 ps of the mean, register skew at
+  global route fell from 106.7 ps to 79.0 ps at SS.
 - The plane of the current RTL: SIGNOFF PASS, 28 checks, recorded (runs/22).
 - The port buffers of the planes' scan ports start fixed in the strip under the planes, below their
   south-edge pins (`ba92ff8`), so that the channel wire to the plane's north-edge pin is an inner net that
