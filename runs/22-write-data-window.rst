@@ -173,9 +173,9 @@ threads:
 The worst setup endpoint with the clock cells held is the enable of a transmit queue's clock gate
 (``g_txq[2].u_txq.u_gate.u_cell_clone5``), not the SRAMs' write data. No overflow (20.08%).
 
-The select copies' trial (clock cells free) went on into detailed route at 8 threads. Its first pass had
-reached 30% with 9,182 violations after 20 minutes, and the route had not ended when this record was
-written.
+The select copies' trial (clock cells free) went on into detailed route at 8 threads, beside CI. Its first
+pass left 36,766 violations after about 70 minutes (runs/20's top: 35,260), and the route had not ended when
+this record was written.
 
 Not run
 -------

@@ -139,7 +139,8 @@ Open (each stands in `signoff/pending` unless said otherwise):
 - The top of the current RTL is not signed off, and no whole `make signoff` of it has run. runs/22's top of
   `ba92ff8` stopped at global route on the SRAMs' write data (setup -107.7 ps at SS, hold -18.6 ps at FF).
   A trial of the head's flow and RTL met every group at global route (setup +0.8 ps at SS, hold +4.0 ps
-  at FF), and a trial without `f9a6dfe` (+8.4 ps, +3.2 ps) went on into detailed route, which had not ended when
+  at FF), and a trial without `f9a6dfe` (+8.4 ps, +3.2 ps) went on into detailed route at 8 threads. Its
+  first pass left 36,766 violations after 70 minutes, as runs/20's did (35,260), and it had not ended when
   these figures were written. Not in pending.
 - The top's register tree: at runs/22's global route the registers spread from 503.6 to 590.8 ps at SS
   (87.2 ps), with `buffer_release` among the latest, about 35 ps after the mean, below a branch that the
@@ -180,8 +181,8 @@ Open (each stands in `signoff/pending` unless said otherwise):
   pending.
 - Flat against hierarchical timing: the causes of the differences over 5 ps are written for runs/15's
   databases in runs/17; the closing run's table needs its own. Not in pending.
-- CI took 56 minutes on 3 cores at `f807373`, nearly three times its 20-minute aim, mostly in the mutant
-  checks, which run every bench run for each mutant. The bench runs take 76 s at the top and 72 s in the
+- CI took 55 to 56 minutes on 3 cores at `f807373` and `07dc08a`, nearly three times its 20-minute aim,
+  mostly in the mutant checks, which run every bench run for each mutant. The bench runs take 76 s at the top and 72 s in the
   plane's draw, where the sign-off command asks for 40 s. Not in pending.
 - Five mutant survivors have no test. Four change no output: top 19 (an SRAM chip enable stuck at 1, whose
   extra reads no output uses), top 25 (a frame buffer that never enters its skip state after a refused first
