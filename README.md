@@ -36,7 +36,7 @@ figures are from runs/18, the `make signoff` of `b89e270` (recorded), of the RTL
 runs/21.
 Top and flat figures are from runs/15, the top of the RTL before the registered `host_tx_ready` and the
 receive overrun rule, built from `e748a32` with the ECO fix of `c06925b`, and the project's checks in the
-same run. Function figures are from CI of `f807373` (the top bench's runs, coverage and mutants at both levels).
+same run. Function figures are from CI of `07dc08a` (the top bench's runs, coverage and mutants at both levels).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -52,8 +52,8 @@ same run. Function figures are from CI of `f807373` (the top bench's runs, cover
 | Clock-pin slew (sign-off) | 60 ps at TT | plane 55.5 ps (runs/22); top 59.2 ps | runs/22, runs/15 |
 | Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
 | Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels | CI of `f807373` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20 (survivors 19, 25, 100, 102), plane 28/30 and 20/20 (survivor 5); no output shows any of the five (see Open) | CI of `f807373` |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels | CI of `07dc08a` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20 (survivors 19, 25, 100, 102), plane 28/30 and 20/20 (survivor 5); the five have no test (see Open) | CI of `07dc08a` |
 | Cells | about 112,000 planned | plane 28,254 synthesized and 34,367 placed (runs/22); top 49,979 synthesized (runs/18) and 64,748 placed (runs/15) | runs/22, runs/18, runs/15 |
 
 ## What is closed and what is open
