@@ -17,8 +17,9 @@ runs/llr_top_r14.png.
 
 **Status: neither level of the current RTL is signed off in a whole `make signoff`.** The plane of the
 current RTL ends in SIGNOFF PASS (28 checks, figures recorded) in one `signoff run` on the plane built from
-`ac6e58c`'s plane files, which differ from this commit's in one comment (runs/22): setup +11.9 ps at SS, hold
-+4.0 ps at FF. The top of `ba92ff8` on that plane's views reached global route with no overflow, but missed
+`ac6e58c`'s plane files (runs/22): setup +11.9 ps at SS, hold +4.0 ps at FF. Those files differ from this
+commit's in the global route script only, by a comment and by the clock cells held in place since
+`f9a6dfe`, so the next plane build is not the same database. The top of `ba92ff8` on that plane's views reached global route with no overflow, but missed
 setup by 107.7 ps at SS and hold by 18.6 ps at FF on the reorder SRAMs' write data, whose select tree left no
 window between the SRAMs' setup and hold (runs/22). The write select now has a copy for each 32-bit slice
 (`fbe066e`), the SRAMs take their clock 50 ps before the register mean (`f807373`), and the global route
