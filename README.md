@@ -153,7 +153,8 @@ Open (each stands in `signoff/pending` unless said otherwise):
   next RTL kept them where the tree stage aimed. Its buffers had moved by up to 1.4 um in the stage's
   legalization, and the global route now holds the clock cells in place (`f9a6dfe`). In the trial with it the
   latest SRAM ended 49.1 ps before the mean, where the trial without it ended 23.8 ps before. The trunk's
-  routed latency has not been compared with its extraction after detailed route. Not in pending.
+  routed latency has not been compared with its extraction after detailed route. The global route script is
+  shared, so the plane's clock cells are held too, which no plane build has tried yet. Not in pending.
 - The top's `make signoff` takes longer than a working session allows. In runs/20 the plane's views took 54
   minutes (with CI beside them), the top reached its clock tree 15 minutes later, its global route took 68
   minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. runs/22's global
