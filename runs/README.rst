@@ -449,6 +449,18 @@ One row for each run that decided something; the record beside it gives the caus
      - 0 (plane)
      - 28,254 plane and 50,897 top (trial) synthesized
      - ``ba92ff8``, ``fbe066e``, ``f9a6dfe``
+   * - 23-closing-run-3234915
+     - both
+     - ``make signoff`` from a clean build: plane of this flow at 12 threads, ECO route stuck at 439 violations
+       and dropped, top build stopped; top of ``3234915`` on runs/22's plane to global route, detailed route
+       running at landing
+     - +9.3 (plane, final); +0.8 (top, global route)
+     - 0 (plane); 0 (top, global route)
+     - -0.7 (plane, FF, final); +4.0 (top, FF, global route)
+     - 0 (top)
+     - 0 then 439 in the ECO (plane); 9,463 after two passes (top, unfinished)
+     - 50,897 top synthesized
+     - ``3234915``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

@@ -17,15 +17,15 @@ runs/llr_top_r14.png.
 
 **Status: neither level of the current RTL is signed off in a whole `make signoff`.** The plane of the
 current RTL ends in SIGNOFF PASS (28 checks, figures recorded) in one `signoff run` on the plane built from
-`ac6e58c`'s plane files (runs/22): setup +11.9 ps at SS, hold +4.0 ps at FF. Those files differ from this
-commit's in the global route script only, by a comment and by the clock cells held in place since
-`f9a6dfe`, so the next plane build is not the same database. The top of `ba92ff8` on that plane's views reached global route with no overflow, but missed
-setup by 107.7 ps at SS and hold by 18.6 ps at FF on the reorder SRAMs' write data, whose select tree left no
-window between the SRAMs' setup and hold (runs/22). The write select now has a copy for each 32-bit slice
-(`fbe066e`), the SRAMs take their clock 50 ps before the register mean (`f807373`), and the global route
-holds the clock cells in place while it legalizes its repairs (`f9a6dfe`). A trial top of `f9a6dfe` from
-the synthesis of `fbe066e` met every group at global route: setup +0.8 ps at SS, hold +4.0 ps at FF, register
-skew 60.1 ps, no overflow (runs/22). It has not been routed in detail.
+`ac6e58c`'s plane files at 4 threads (runs/22): setup +11.9 ps at SS, hold +4.0 ps at FF. Those files differ
+from this commit's in the global route script only, by a comment and by the clock cells held in place since
+`f9a6dfe`. The plane of this commit's flow, built at 12 threads in runs/23, routed clean but its ECO's route
+stuck at 439 violations after a blocked pin (DRT-1231) on a scan enable branch, so the stage dropped its
+buffer repair, and that plane's `signoff run` fails slew (2 pins at 329.7 ps against 320 at SS) and hold
+(-0.8 ps at FF on 3 endpoints). The top of this commit on runs/22's plane met every group at global
+route in runs/23 (setup +0.8 ps at SS, hold +4.0 ps at FF, register skew 60.1 ps, no overflow, 1,870 s at 12
+threads); its detailed route was in its second optimization pass (9,463 violations) when these figures were
+written, and no later stage of it has run.
 The last top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is
 runs/12's, both of earlier RTL.
 
@@ -137,12 +137,18 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The top of the current RTL is not signed off, and no whole `make signoff` of it has run. runs/22's top of
-  `ba92ff8` stopped at global route on the SRAMs' write data (setup -107.7 ps at SS, hold -18.6 ps at FF).
-  A trial of the head's flow and RTL met every group at global route (setup +0.8 ps at SS, hold +4.0 ps
-  at FF), and a trial without `f9a6dfe` (+8.4 ps, +3.2 ps) went on into detailed route at 8 threads. Its
-  first pass left 36,766 violations after 70 minutes, as runs/20's did (35,260), and it had not ended when
-  these figures were written. Not in pending.
+- The top of the current RTL is not signed off, and no whole `make signoff` of it has run. In runs/23 the top
+  of `3234915` on runs/22's plane met every group at global route (setup +0.8 ps at SS, hold +4.0 ps at FF)
+  and went into detailed route at 12 threads: 36,708 violations after the first pass, 10,574 and 9,463 after
+  the next two, as runs/20's route did (35,260, 9,999, 9,139, then 0 by its tenth pass). Its ECO, final
+  database, views, sign-off, and the flat timing check with its bad case have not run. Not in pending.
+- The plane of this commit's flow has not been built to a clean ECO. In runs/23, at 12 threads, the ECO's
+  detailed route met DRT-1231 on a scan flop's SE pin that the ECO had not touched, destroyed the wires of
+  that pin's net (a 67-pin scan enable branch) and stayed at 439 violations through 64 passes and two
+  clean-up rounds; the stage dropped its buffer repair, and that plane's `signoff run` fails slew (2 pins
+  at 329.7 ps against 320 at SS) and hold (-0.8 ps at FF on 3 endpoints). runs/22's plane (4 threads, without the held clock cells) routed its ECO clean. Which of the
+  two differences leads to the blocked pin has not been tried, and the recovery of a blocked pin that
+  re-routes a whole high-fanout net has no narrower form yet. Not in pending.
 - The top's register tree: at runs/22's global route the registers spread from 503.6 to 590.8 ps at SS
   (87.2 ps), with `buffer_release` among the latest, about 35 ps after the mean, below a branch that the
   flow cut (`clkbuf_cut_*`). With the write select copied, the trials' spread was 491.0 to 551.1 ps (60.1
@@ -154,11 +160,15 @@ Open (each stands in `signoff/pending` unless said otherwise):
   legalization, and the global route now holds the clock cells in place (`f9a6dfe`). In the trial with it the
   latest SRAM ended 49.1 ps before the mean, where the trial without it ended 23.8 ps before. The trunk's
   routed latency has not been compared with its extraction after detailed route. The global route script is
-  shared, so the plane's clock cells are held too, which no plane build has tried yet. Not in pending.
+  shared, so the plane's clock cells are held too; the one plane built so (runs/23) met setup +9.05 ps at
+  its global route and routed clean. Not in pending.
 - The top's `make signoff` takes longer than a working session allows. In runs/20 the plane's views took 54
   minutes (with CI beside them), the top reached its clock tree 15 minutes later, its global route took 68
   minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. runs/22's global
-  route took 72 minutes at 12 threads beside the plane's sign-off and two simulation jobs. Not in pending.
+  route took 72 minutes at 12 threads beside the plane's sign-off and two simulation jobs. In runs/23 the
+  plane's detailed route took 30 minutes at 12 threads and its failed ECO route over an hour more (its end on
+  3 cores); the top's stages to global route took 52 minutes at 12 threads, and its detailed route had run 2
+  hours at landing. Not in pending.
 - No row of `signoff/pending` covers a check of the top's sign-off, so the next top sign-off judges every
   timing and electrical item at full strength. runs/15's two misses, `host_tx_ready` setup (-13.0 ps at SS)
   and slew at the ECO buffer `wire15426/A` (391.5 ps), are of an earlier RTL and ECO. The port is now driven
