@@ -94,13 +94,20 @@ Top of this commit on runs/22's plane, 12 threads
      - +4.0 ps
      - 491.0 / 521.8 / 551.1 ps, 60.1 ps (51.3 ps at FF)
    * - Detailed route
-     - running
-     - 36,708 violations after the first pass, 10,574 after the first optimization pass
+     - 8,689 s
+     - 36,708, 10,574, 9,463, 489, 38, 4, 4 and 0 violations by pass; no antenna net
      -
      -
 
 Global route ended with no overflow (20.08% of the capacity used). Its slack and register spread are those of
-runs/22's trial of ``f9a6dfe``, which ran at 4 threads. The detailed route used up to 30 GB. It was still in
-its second optimization pass when these figures were written, and the run goes on beside the landing. Nothing
-after the detailed route (ECO, final database, views, the top's sign-off, flat timing and its bad case) has run
-on this top.
+runs/22's trial of ``f9a6dfe``, which ran at 4 threads. The detailed route used up to 30 GB and ended with no
+violation in its eighth pass. runs/llr_top_r23.png is its instance map.
+
+On the routed database's extraction the ECO read ``core_clk`` setup -87.1 ps at SS on 434 endpoints and hold
+-16.3 ps at FF on 47 (-13.0 ps at SS on 11), where global route had read +0.8 and +4.0 ps. Its Vt swaps (92 to
+RVT for hold, 1,179 to a faster Vt for setup) left 11 slew, 0 capacitance, 39 hold and 0 setup misses against
+its margins, with the worst ``core_clk`` setup path at +5.8 ps: from ``u_plane3/rxf_valid``, which drives 28.1 fF
+of top wire with a 174 ps edge (463.9 ps from the plane's clock pin), to ``u_reorder.bank_address[6]``. The
+reset bound's top share (370 ps to the plane pins) was met by 19.6 ps. The buffer repair was running when these
+figures were written; the final database, views, the top's sign-off, and flat timing with its bad case have
+not run on this top.

@@ -452,13 +452,13 @@ One row for each run that decided something; the record beside it gives the caus
    * - 23-closing-run-3234915
      - both
      - ``make signoff`` from a clean build: plane of this flow at 12 threads, ECO route stuck at 439 violations
-       and dropped, top build stopped; top of ``3234915`` on runs/22's plane to global route, detailed route
-       running at landing
+       and dropped, top build stopped; top of ``3234915`` on runs/22's plane routed with no violation, ECO running
+       at landing
      - +9.3 (plane, final); +0.8 (top, global route)
      - 0 (plane); 0 (top, global route)
      - -0.7 (plane, FF, final); +4.0 (top, FF, global route)
      - 0 (top)
-     - 0 then 439 in the ECO (plane); 9,463 after two passes (top, unfinished)
+     - 0 then 439 in the ECO (plane); 0 (top)
      - 50,897 top synthesized
      - ``3234915``
 

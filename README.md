@@ -7,13 +7,13 @@ global tag, stripes frames over the live planes, restores tag order through a 51
 eight SRAMs, and moves a failed plane's unacknowledged frames onto the survivors. The target is the ASAP7
 kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% OCV and hold at the fast one.
 
-![llr_top after detailed route](runs/llr_top_r15.png)
+![llr_top after detailed route](runs/llr_top_r23.png)
 
-The picture is the instance map of the top's final database of runs/15 (routed with no violation; made by
-`scripts/layout_picture.py`): grey, the four planes along the south edge and the eight reorder SRAMs;
-colours, the top's own units; hatched, the northeast notch kept for the management controller. Earlier tops
-are drawn in the same way in runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and
-runs/llr_top_r14.png.
+The picture is the instance map of the top of `3234915` after its detailed route in runs/23 (no violation,
+before its ECO; made by `scripts/layout_picture.py`): grey, the four planes along the south edge and the eight
+reorder SRAMs; colours, the top's own units; hatched, the northeast notch kept for the management controller.
+Earlier tops are drawn in the same way in runs/llr_top_r15.png (runs/15's final database),
+runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and runs/llr_top_r14.png.
 
 **Status: neither level of the current RTL is signed off in a whole `make signoff`.** The plane of the
 current RTL ends in SIGNOFF PASS (28 checks, figures recorded) in one `signoff run` on the plane built from
@@ -24,8 +24,8 @@ stuck at 439 violations after a blocked pin (DRT-1231) on a scan enable branch, 
 buffer repair, and that plane's `signoff run` fails slew (2 pins at 329.7 ps against 320 at SS) and hold
 (-0.8 ps at FF on 3 endpoints). The top of this commit on runs/22's plane met every group at global
 route in runs/23 (setup +0.8 ps at SS, hold +4.0 ps at FF, register skew 60.1 ps, no overflow, 1,870 s at 12
-threads); its detailed route was in its second optimization pass (9,463 violations) when these figures were
-written, and no later stage of it has run.
+threads); its detailed route ended with no violation after 8,689 s (36,708, 10,574, 9,463, 489, 38, 4, 4 and 0
+violations by pass), and its ECO was running when these figures were written.
 The last top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is
 runs/12's, both of earlier RTL.
 
@@ -139,9 +139,10 @@ Open (each stands in `signoff/pending` unless said otherwise):
 
 - The top of the current RTL is not signed off, and no whole `make signoff` of it has run. In runs/23 the top
   of `3234915` on runs/22's plane met every group at global route (setup +0.8 ps at SS, hold +4.0 ps at FF)
-  and went into detailed route at 12 threads: 36,708 violations after the first pass, 10,574 and 9,463 after
-  the next two, as runs/20's route did (35,260, 9,999, 9,139, then 0 by its tenth pass). Its ECO, final
-  database, views, sign-off, and the flat timing check with its bad case have not run. Not in pending.
+  and its detailed route at 12 threads ended with no violation after 8,689 s (36,708, 10,574, 9,463, 489,
+  38, 4, 4 and 0 by pass; runs/20's: 35,260, 9,999, 9,139, then 0 by its tenth pass). Its ECO was running at
+  landing; the final database, views, sign-off, and the flat timing check with its bad case have not run.
+  Not in pending.
 - The plane of this commit's flow has not been built to a clean ECO. In runs/23, at 12 threads, the ECO's
   detailed route met DRT-1231 on a scan flop's SE pin that the ECO had not touched, destroyed the wires of
   that pin's net (a 67-pin scan enable branch) and stayed at 439 violations through 64 passes and two
@@ -167,8 +168,8 @@ Open (each stands in `signoff/pending` unless said otherwise):
   minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. runs/22's global
   route took 72 minutes at 12 threads beside the plane's sign-off and two simulation jobs. In runs/23 the
   plane's detailed route took 30 minutes at 12 threads and its failed ECO route over an hour more (its end on
-  3 cores); the top's stages to global route took 52 minutes at 12 threads, and its detailed route had run 2
-  hours at landing. Not in pending.
+  3 cores); the top's stages to global route took 52 minutes at 12 threads, and its detailed route 145
+  minutes. Not in pending.
 - No row of `signoff/pending` covers a check of the top's sign-off, so the next top sign-off judges every
   timing and electrical item at full strength. runs/15's two misses, `host_tx_ready` setup (-13.0 ps at SS)
   and slew at the ECO buffer `wire15426/A` (391.5 ps), are of an earlier RTL and ECO. The port is now driven
