@@ -108,6 +108,10 @@ On the routed database's extraction the ECO read ``core_clk`` setup -87.1 ps at 
 RVT for hold, 1,179 to a faster Vt for setup) left 11 slew, 0 capacitance, 39 hold and 0 setup misses against
 its margins, with the worst ``core_clk`` setup path at +5.8 ps: from ``u_plane3/rxf_valid``, which drives 28.1 fF
 of top wire with a 174 ps edge (463.9 ps from the plane's clock pin), to ``u_reorder.bank_address[6]``. The
-reset bound's top share (370 ps to the plane pins) was met by 19.6 ps. The buffer repair was running when these
-figures were written; the final database, views, the top's sign-off, and flat timing with its bad case have
+reset bound's top share (370 ps to the plane pins) was met by 19.6 ps. The buffer repair inserted 207 hold buffers
+(its hold repair stopped at -5.6 ps against its margin, RSZ-0064, on ``u_tx_host.entry[516]``) and 16 slew
+buffers, 423 new or resized cells in all, and routed 835 nets again. Its detailed route stopped 25 minutes in
+with DRT-1231 on the SE pins of ``buffer_frame[3655]`` and ``entry_frame[602]``, pins that the ECO had not
+touched, as in the plane above. The stage destroyed the wires of their two scan enable nets and was routing
+again when these figures were written; the final database, views, the top's sign-off, and flat timing with its bad case have
 not run on this top.

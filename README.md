@@ -25,7 +25,8 @@ buffer repair, and that plane's `signoff run` fails slew (2 pins at 329.7 ps aga
 (-0.8 ps at FF on 3 endpoints). The top of this commit on runs/22's plane met every group at global
 route in runs/23 (setup +0.8 ps at SS, hold +4.0 ps at FF, register skew 60.1 ps, no overflow, 1,870 s at 12
 threads); its detailed route ended with no violation after 8,689 s (36,708, 10,574, 9,463, 489, 38, 4, 4 and 0
-violations by pass), and its ECO was running when these figures were written.
+violations by pass), and its ECO's route was running again after a blocked pin when these figures were
+written.
 The last top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is
 runs/12's, both of earlier RTL.
 
@@ -140,16 +141,18 @@ Open (each stands in `signoff/pending` unless said otherwise):
 - The top of the current RTL is not signed off, and no whole `make signoff` of it has run. In runs/23 the top
   of `3234915` on runs/22's plane met every group at global route (setup +0.8 ps at SS, hold +4.0 ps at FF)
   and its detailed route at 12 threads ended with no violation after 8,689 s (36,708, 10,574, 9,463, 489,
-  38, 4, 4 and 0 by pass; runs/20's: 35,260, 9,999, 9,139, then 0 by its tenth pass). Its ECO was running at
-  landing; the final database, views, sign-off, and the flat timing check with its bad case have not run.
+  38, 4, 4 and 0 by pass; runs/20's: 35,260, 9,999, 9,139, then 0 by its tenth pass). Its ECO's route
+  met DRT-1231 on two scan flops' SE pins, as the plane's did (next item), and was routing again at landing; the final database, views, sign-off, and the flat timing check with its bad case have not run.
   Not in pending.
 - The plane of this commit's flow has not been built to a clean ECO. In runs/23, at 12 threads, the ECO's
   detailed route met DRT-1231 on a scan flop's SE pin that the ECO had not touched, destroyed the wires of
   that pin's net (a 67-pin scan enable branch) and stayed at 439 violations through 64 passes and two
   clean-up rounds; the stage dropped its buffer repair, and that plane's `signoff run` fails slew (2 pins
   at 329.7 ps against 320 at SS) and hold (-0.8 ps at FF on 3 endpoints). runs/22's plane (4 threads, without the held clock cells) routed its ECO clean. Which of the
-  two differences leads to the blocked pin has not been tried, and the recovery of a blocked pin that
-  re-routes a whole high-fanout net has no narrower form yet. Not in pending.
+  two differences leads to the blocked pin has not been tried. The top's ECO in runs/23 met the same error on
+  two SE pins (`buffer_frame[3655]`, `entry_frame[602]`) that it had not touched, so the cause is not the
+  plane's alone. The recovery re-routes the pin's whole net, here a scan enable branch, and has no narrower
+  form yet. Not in pending.
 - The top's register tree: at runs/22's global route the registers spread from 503.6 to 590.8 ps at SS
   (87.2 ps), with `buffer_release` among the latest, about 35 ps after the mean, below a branch that the
   flow cut (`clkbuf_cut_*`). With the write select copied, the trials' spread was 491.0 to 551.1 ps (60.1
