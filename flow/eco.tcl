@@ -3,6 +3,67 @@ source flow/lib/clock.tcl
 source flow/lib/route.tcl
 set corners {SS FF}
 
+# DETAILED ROUTE OF THE ECO
+# At most ::flow(eco_route_passes) passes each (the router's own default is 64): at the top
+# (runs/11) an ECO route stayed at 113 violations from its 5th pass to its 64th, 62 minutes,
+# and the clean-up rounds below then ended at 0.
+# The router can stop on a pin with no access point, on a net that was not touched (DRT-1231:
+# at the top, the SE pins of three registers, the same three in two ECOs of different size; in
+# both levels of runs/23, scan enable and data pins). Those nets lose their wires too. The
+# route then runs in a new session: in runs/23 the plane's route run again in the session that
+# had stopped went from 1,100 violations to 439 and stayed there for 64 passes and two clean-up
+# rounds, and so did a second ECO round whose only destroyed net had two pins. The database is
+# saved as 5_3_eco_blocked and the stage's script runs ECO_STEP=reroute on it (flow/eco_step.sh).
+proc eco_detailed_route {block drc_report handle} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::flow(eco_route_passes)} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $blocked]} {
+    error "FLOW the buffer ECO's detailed route stopped: $message"
+  }
+  foreach {match pin} $blocked {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "FLOW the router's blocked pin $pin is not in the database"
+    }
+    eco_unroute [$iterm getNet]
+    puts "FLOW $pin has no access point, its net [[$iterm getNet] getName] is routed again"
+    puts $handle "$pin had no access point; its net [[$iterm getNet] getName] is routed again in a new session"
+  }
+  close $handle
+  save_stage 5_3_eco_blocked
+  error "FLOW route blocked: a new session routes 5_3_eco_blocked again"
+}
+
+# The ECO's route, then the clean-up rounds and antennas, as in the main route. A resumed ECO
+# starts from the last route's report.
+proc eco_route {block handle {route_first 1}} {
+  set drc_report $::flow(reports)/5_3_eco_drc.rpt
+  if {$route_first} {
+    eco_detailed_route $block $drc_report $handle
+  }
+  route_clean_up $block $drc_report $handle {eco_detailed_route $block $drc_report $handle}
+
+  set antenna_nets [repair_antenna_rounds $::flow(reports)/5_3_eco_antenna.txt \
+    {eco_detailed_route $block $drc_report $handle}]
+  set violations [route_violations $drc_report]
+  check_placement -verbose
+  puts $handle "antenna nets: $antenna_nets"
+  puts $handle "detailed route: $violations violations"
+  if {$antenna_nets > 0 || $violations > 0} {
+    close $handle
+    save_stage 5_3_eco_failed
+    error "FLOW the buffer ECO left $violations route violations and $antenna_nets antenna nets"
+  }
+}
+
+
 # PARASITICS
 # Extraction drops the router's patches from the wires, so it runs in a session of its own,
 # and the ECO session reads its SPEF. The kit's rules have one corner, read back for each
@@ -51,6 +112,26 @@ if {$::env(ECO_STEP) eq "resume"} {
   set handle [open $::flow(reports)/5_3_eco_buffers.txt a]
   puts $handle "resumed from 5_3_eco_failed"
   eco_route [flow_block] $handle 0
+  close $handle
+  save_stage 5_3_eco
+  flow_end
+  exit
+}
+
+# NEW SESSION AFTER A BLOCKED PIN
+# A route that stopped on a pin without access point saved its database with that pin's net
+# unrouted (eco_detailed_route above); ECO_STEP=reroute routes it again in a session of its own,
+# with the clean-up rounds and antennas, for the round named by ECO_ROUND (swap or again).
+if {$::env(ECO_STEP) eq "reroute"} {
+  eco_settings
+  load_stage 5_3_eco_blocked SS
+  set_routing_layers -signal M2-$::flow(max_layer) -clock M4-$::flow(max_layer)
+  foreach {layer adjustment} $::flow(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set handle [open $::flow(reports)/[expr {$::env(ECO_ROUND) eq "again" ? "5_3_eco_again" : "5_3_eco_buffers"}].txt a]
+  puts $handle "new session on 5_3_eco_blocked"
+  eco_route [flow_block] $handle
   close $handle
   save_stage 5_3_eco
   flow_end

@@ -73,18 +73,21 @@ route-%: groute-%
 # A buffer ECO whose route stays dirty is dropped, and the stage ends on the Vt swaps alone
 # (ECO_STEP=fallback in flow/eco.tcl); its failed database stays for a resume. A second round
 # on its own extraction mends the pins still over a limit; if its route stays dirty, the first
-# round's database stands.
+# round's database stands. flow/eco_step.sh runs each round, with new sessions after a route
+# that stopped on a pin without access point.
+eco_env = OPENROAD="$(OPENROAD)" THREADS=$(THREADS)
 eco-%: route-%
-	$(call flow_stage,$*,build/$*/5_3_eco.odb,build/$*/5_2_route.odb flow/eco.tcl flow/lib/clock.tcl flow/lib/route.tcl $(call flow_common,$*),\
+	$(call flow_stage,$*,build/$*/5_3_eco.odb,build/$*/5_2_route.odb flow/eco.tcl flow/eco_step.sh flow/lib/clock.tcl flow/lib/route.tcl $(call flow_common,$*),\
 	  ECO_STEP=extract $(call flow_openroad,$*,5_3_eco_extract,flow/eco.tcl) && \
-	  { ECO_STEP=swap $(call flow_openroad,$*,5_3_eco,flow/eco.tcl) || \
-	    { grep -q "FLOW the buffer ECO left" build/$*/logs/5_3_eco.log && \
+	  { $(eco_env) bash flow/eco_step.sh $* swap 5_3_eco; status=$$?; \
+	    if [ $$status -eq 2 ]; then \
 	      echo "$*: route of the buffer ECO stayed dirty so the stage ends on the Vt swaps alone" && \
-	      ECO_STEP=fallback $(call flow_openroad,$*,5_3_eco_fallback,flow/eco.tcl); }; } && \
+	      ECO_STEP=fallback $(call flow_openroad,$*,5_3_eco_fallback,flow/eco.tcl); \
+	    else [ $$status -eq 0 ]; fi; } && \
 	  ECO_STEP=extract_again $(call flow_openroad,$*,5_3_eco_extract_again,flow/eco.tcl) && \
-	  { ECO_STEP=again $(call flow_openroad,$*,5_3_eco_again,flow/eco.tcl) || \
-	    { grep -q "FLOW the buffer ECO left" build/$*/logs/5_3_eco_again.log && \
-	      echo "$*: route of the second ECO round stayed dirty so the first round stands"; }; })
+	  { $(eco_env) bash flow/eco_step.sh $* again 5_3_eco_again; status=$$?; \
+	    if [ $$status -eq 2 ]; then echo "$*: route of the second ECO round stayed dirty so the first round stands"; \
+	    else [ $$status -eq 0 ]; fi; })
 
 final-%: eco-%
 	$(call flow_stage,$*,build/$*/6_final.odb,build/$*/5_3_eco.odb flow/final.tcl flow/lib/clock.tcl $(call flow_common,$*),\

@@ -62,39 +62,6 @@ proc eco_unroute {net} {
   }
 }
 
-# DETAILED ROUTE OF THE ECO
-# At most ::flow(eco_route_passes) passes each (the router's own default is 64): at the top
-# (runs/11) an ECO route stayed at 113 violations from its 5th pass to its 64th, 62 minutes,
-# and the clean-up rounds below then ended at 0.
-# The router can stop on a pin with no access point, on a net that was not touched (DRT-1231
-# at the top: the SE pins of three registers, the same three in two ECOs of different size).
-# Those nets lose their wires too, and the route runs again, five times at most.
-proc eco_detailed_route {block drc_report handle} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::flow(eco_route_passes)} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 5 || ![llength $blocked]} {
-      error "FLOW the buffer ECO's detailed route stopped: $message"
-    }
-    foreach {match pin} $blocked {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "FLOW the router's blocked pin $pin is not in the database"
-      }
-      eco_unroute [$iterm getNet]
-      puts "FLOW route attempt $attempt: $pin has no access point, its net [[$iterm getNet] getName] is routed again"
-      puts $handle "route attempt $attempt: $pin had no access point; its net is routed again"
-    }
-  }
-}
-
 # Signal nets named in the router's violation report
 proc violation_nets {block report} {
   set handle [open $report]
@@ -134,27 +101,5 @@ proc route_clean_up {block drc_report handle route} {
     }
     global_route -end_incremental -allow_congestion
     uplevel 1 $route
-  }
-}
-
-# The ECO's route, then the clean-up rounds and antennas, as in the main route. A resumed ECO
-# starts from the last route's report.
-proc eco_route {block handle {route_first 1}} {
-  set drc_report $::flow(reports)/5_3_eco_drc.rpt
-  if {$route_first} {
-    eco_detailed_route $block $drc_report $handle
-  }
-  route_clean_up $block $drc_report $handle {eco_detailed_route $block $drc_report $handle}
-
-  set antenna_nets [repair_antenna_rounds $::flow(reports)/5_3_eco_antenna.txt \
-    {eco_detailed_route $block $drc_report $handle}]
-  set violations [route_violations $drc_report]
-  check_placement -verbose
-  puts $handle "antenna nets: $antenna_nets"
-  puts $handle "detailed route: $violations violations"
-  if {$antenna_nets > 0 || $violations > 0} {
-    close $handle
-    save_stage 5_3_eco_failed
-    error "FLOW the buffer ECO left $violations route violations and $antenna_nets antenna nets"
   }
 }
