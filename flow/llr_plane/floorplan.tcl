@@ -81,6 +81,81 @@ foreach net {VDD VSS} {
   }
 }
 
+# ROWS BESIDE THE SRAMS
+# The SRAM grid's halo cuts the core's M5 straps over each SRAM, and past the halo they begin
+# again only at the first M6 strap of their own net: above the SRAMs, VSS's at 173.71 um and
+# VDD's at 174.09. The VDD rail at 173.61, under the first row above the halo, crossed no strap
+# over the SRAMs and was fed along the row from the straps beside them; in runs/24 a clock leaf
+# buffer and registers at the east end of that row dropped 10.6 mV at sign-off (1.69%, limit 1%),
+# where no other row dropped more than 2.6 mV. Each SRAM's keep-out is widened above and below
+# to the first row whose two rails both cross an M5 strap of their net over the SRAM.
+proc supply_boxes {net layer} {
+  set boxes {}
+  foreach swire [[[flow_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+set rails {}
+set straps {}
+foreach net {VDD VSS} {
+  dict set rails $net [supply_boxes $net M1]
+  dict set straps $net [supply_boxes $net M5]
+}
+# The net of the rail at y (dbu), and whether an M5 strap of that net crosses it between x0 and x1
+proc rail_strapped {rails straps y x0 x1} {
+  foreach net {VDD VSS} {
+    foreach box [dict get $rails $net] {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 <= $y && $y <= $by1 && $bx0 <= $x1 && $bx1 >= $x0} {
+        foreach strap [dict get $straps $net] {
+          lassign $strap sx0 sy0 sx1 sy1
+          if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= $y && $y <= $sy1} {
+            return 1
+          }
+        }
+        return 0
+      }
+    }
+  }
+  error "FLOW no supply rail at y [expr {$y / double($dbu)}] um"
+}
+set row [expr {round($::kit(row_height) * $dbu)}]
+set core_y0 [$core yMin]
+foreach sram $srams {
+  set box [[[flow_block] findInst [get_full_name $sram]] getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set halo_dbu [expr {round($halo * $dbu)}]
+  # Above: rows from the one on the halo's edge upward; below: downward from the halo's edge
+  foreach side {above below} {
+    if {$side eq "above"} {
+      set edge [expr {$core_y0 + int(ceil(double([$box yMax] + $halo_dbu - $core_y0) / $row)) * $row}]
+      set step $row
+    } else {
+      set edge [expr {$core_y0 + int(floor(double([$box yMin] - $halo_dbu - $core_y0) / $row)) * $row}]
+      set step [expr {-$row}]
+    }
+    set y $edge
+    while {![rail_strapped $rails $straps $y $x0 $x1] || ![rail_strapped $rails $straps [expr {$y + $step}] $x0 $x1]} {
+      set y [expr {$y + $step}]
+      if {abs($y - $edge) > 20 * $row} {
+        error "FLOW no strapped row within 20 rows $side [get_full_name $sram]"
+      }
+    }
+    if {$y != $edge} {
+      set bx0 [expr {max([$box xMin] / double($dbu) - $halo, [lindex $core_box 0])}]
+      set bx1 [expr {min([$box xMax] / double($dbu) + $halo, [lindex $core_box 2])}]
+      create_blockage -region [list $bx0 [expr {min($edge, $y) / double($dbu)}] $bx1 [expr {max($edge, $y) / double($dbu)}]]
+    }
+    puts [format "FLOW %s %s: %d unstrapped rows kept empty" [get_full_name $sram] $side [expr {abs($y - $edge) / $row}]]
+  }
+}
+
 # LANE PINS
 lassign $::flow(pin_span) pins_west pins_east
 place_edge_pins [read_pin_order $::flow(lane_pin_file)] south $::flow(pin_layer) $pins_west $pins_east
