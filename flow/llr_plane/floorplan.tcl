@@ -88,7 +88,9 @@ foreach net {VDD VSS} {
 # over the SRAMs and was fed along the row from the straps beside them; in runs/24 a clock leaf
 # buffer and registers at the east end of that row dropped 10.6 mV at sign-off (1.69%, limit 1%),
 # where no other row dropped more than 2.6 mV. Each SRAM's keep-out is widened above and below
-# to the first row whose two rails both cross an M5 strap of their net over the SRAM.
+# to the first row whose two rails both cross an M5 strap of their net over the SRAM, and the
+# taps are placed again with the rows cut that far from every SRAM (the tap halo is the same on
+# both sides, so a row with straps may go too).
 proc supply_boxes {net layer} {
   set boxes {}
   foreach swire [[[flow_block] findNet $net] getSWires] {
@@ -126,6 +128,7 @@ proc rail_strapped {rails straps y x0 x1} {
 }
 set row [expr {round($::kit(row_height) * $dbu)}]
 set core_y0 [$core yMin]
+set extra_rows 0
 foreach sram $srams {
   set box [[[flow_block] findInst [get_full_name $sram]] getBBox]
   set x0 [$box xMin]
@@ -152,8 +155,16 @@ foreach sram $srams {
       set bx1 [expr {min([$box xMax] / double($dbu) + $halo, [lindex $core_box 2])}]
       create_blockage -region [list $bx0 [expr {min($edge, $y) / double($dbu)}] $bx1 [expr {max($edge, $y) / double($dbu)}]]
     }
-    puts [format "FLOW %s %s: %d unstrapped rows kept empty" [get_full_name $sram] $side [expr {abs($y - $edge) / $row}]]
+    set rows_out [expr {abs($y - $edge) / $row}]
+    set extra_rows [expr {max($extra_rows, $rows_out)}]
+    puts [format "FLOW %s %s: %d unstrapped rows kept empty" [get_full_name $sram] $side $rows_out]
   }
+}
+if {$extra_rows > 0} {
+  tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
+  tapcell -distance $::flow(tap_distance) -tapcell_master $tap -endcap_master $tap \
+    -halo_width_x $halo -halo_width_y [expr {$halo + $extra_rows * $::kit(row_height)}]
+  global_connect
 }
 
 # LANE PINS
