@@ -461,6 +461,16 @@ One row for each run that decided something; the record beside it gives the caus
      - 0 then 439 in the ECO (plane); 0 (top)
      - 50,897 top synthesized
      - ``3234915``
+   * - 24-closing-run-d6d496e
+     - both
+     - plane SIGNOFF PASS (recorded); top routed, ECO clean, ``signoff run`` FAIL (setup, clock slew)
+     - +22.2 (plane); -2.7 (top, sign-off)
+     - 0 (plane); -2.7 (top)
+     - +2.8 (plane, FF); +2.9 (top, FF)
+     - 0 (top)
+     - 0 (both)
+     - 28,254 plane and 50,885 top synthesized
+     - ``d6d496e``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

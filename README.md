@@ -7,7 +7,7 @@ global tag, stripes frames over the live planes, restores tag order through a 51
 eight SRAMs, and moves a failed plane's unacknowledged frames onto the survivors. The target is the ASAP7
 kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% OCV and hold at the fast one.
 
-![llr_top after detailed route](runs/llr_top_r23.png)
+![llr_top final database, runs/24](runs/llr_top_r24.png)
 
 The picture is the instance map of the top of `3234915` after its detailed route in runs/23 (no violation,
 before its ECO; made by `scripts/layout_picture.py`): grey, the four planes along the south edge and the eight
@@ -15,20 +15,17 @@ reorder SRAMs; colours, the top's own units; hatched, the northeast notch kept f
 Earlier tops are drawn in the same way in runs/llr_top_r15.png (runs/15's final database),
 runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and runs/llr_top_r14.png.
 
-**Status: neither level of the current RTL is signed off in a whole `make signoff`.** The plane of the
-current RTL ends in SIGNOFF PASS (28 checks, figures recorded) in one `signoff run` on the plane built from
-`ac6e58c`'s plane files at 4 threads (runs/22): setup +11.9 ps at SS, hold +4.0 ps at FF. Those files differ
-from this commit's in the global route script only, by a comment and by the clock cells held in place since
-`f9a6dfe`. The plane of this commit's flow, built at 12 threads in runs/23, routed clean but its ECO's route
-stuck at 439 violations after a blocked pin (DRT-1231) on a scan enable branch, so the stage dropped its
-buffer repair, and that plane's `signoff run` fails slew (2 pins at 329.7 ps against 320 at SS) and hold
-(-0.8 ps at FF on 3 endpoints). The top of this commit on runs/22's plane met every group at global
-route in runs/23 (setup +0.8 ps at SS, hold +4.0 ps at FF, register skew 60.1 ps, no overflow, 1,870 s at 12
-threads); its detailed route ended with no violation after 8,689 s (36,708, 10,574, 9,463, 489, 38, 4, 4 and 0
-violations by pass), and its ECO's route was running again after a blocked pin when these figures were
-written.
-The last top taken to its sign-off run is runs/15's, and the last top signed off (SIGNOFF PASS, 29 checks) is
-runs/12's, both of earlier RTL.
+**Status (runs/24, figures from `d6d496e`): the plane is signed off; the top is not.** Both levels were built
+from an empty build folder at 12 threads, with the steps of `make signoff` run one by one rather than by the
+script. The plane ends in SIGNOFF PASS (28 checks, recorded): setup +22.2 ps at SS, hold +2.8 ps at FF, VDD
+drop 0.43%, after the floorplan keeps the unstrapped row above each SRAM empty (`b0428a0`, `d6d496e`; the plane
+of `839b0f0` failed IR at 1.69%). Its ECO route met DRT-1231 twice and ended clean in a third session
+(`839b0f0`: a blocked route goes on in a new session). The top on that plane routed clean (4,829 s) and its ECO
+routed clean with no blocked pin, but its `signoff run` fails two checks: setup -2.7 ps at SS on
+`host_tx_data[70]` (1 endpoint) and clock-pin slew 104.4 ps at TT on 10 pins under `u_lap_guard` (limit 60);
+27 checks pass, hold among them. Flat timing, the Gray bus and flat clock reports and the timing bad cases
+stopped on reading the top SDC (16 warnings taken as an error) and have no result. The instance map of that
+top's final database is runs/llr_top_r24.png. Other figures below are from the runs they name.
 
 ## Targets and results
 
