@@ -439,7 +439,9 @@ logic whose outputs reach such registers takes a copy of it retimed by two more 
 is asserted and released two cycles later. The core side of the transmit path holds on this copy of the
 transmit elastic buffer's write-side reset, and the lock and overrun logic of each receive lane are cleared by
 this copy of the lane's core-side reset. The core side of the configuration handshake takes a copy of the core
-reset registered once.
+reset registered once. That register marks the rounds served in reset, and it alone clears every register whose
+value the snapshot carries (the status inputs, the events and the error counters), so a round whose snapshot
+holds a value changed by the reset is always marked.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,5 @@
-// Unit bench for the saturation, write clears and clear cycle of the APB status counters.
+// Unit bench for the saturation, write clears and clear cycle of the APB status counters, and for the
+// status that the APB side keeps through a core reset asserted at any phase of the handshake.
 `timescale 1ps/1ps
 
 module tb_status_counters;
@@ -47,6 +48,8 @@ module tb_status_counters;
   logic [3:0]    sts_replay;
   logic [3:0]    sts_timeout;
   logic [3:0][1:0] sts_overflow;
+  logic [3:0]    sts_up = '0;
+  logic [3:0][1:0] sts_lock = '0;
 
   logic [3:0]    live;
   logic [3:0]    live_next;
@@ -101,10 +104,10 @@ module tb_status_counters;
     .acknowledge       (acknowledge),
     .command           (command),
     .snapshot          (snapshot),
-    .sts_up            (4'd0),
+    .sts_up            (sts_up),
     .sts_failed        (4'd0),
     .sts_draining      (4'd0),
-    .sts_lock          (8'd0),
+    .sts_lock          (sts_lock),
     .sts_next_seq      (32'd0),
     .sts_fail_event    (4'd0),
     .sts_init_error    (4'd0),
@@ -395,6 +398,79 @@ module tb_status_counters;
     return fewest;
   endfunction
 
+  // CORE RESET AT EVERY PHASE
+  // Plane 0 is up with both lanes locked and its CRC_ERRORS reads 5. The core reset is asserted 100 ps
+  // before a core_clk edge, at each of 41 successive edges after a request toggle (more than two rounds),
+  // and held for 200 cycles, during which both registers must keep the snapshot from before the reset.
+  // With late set, the register that makes the snapshot's mark takes the assertion one edge after the
+  // other registers, as the synchronizer output, falling at any phase, allows.
+  localparam int  RESET_POSITIONS = 41;
+  localparam int  RESET_CYCLES = 200;
+  localparam int  CRC_EVENTS = 5;
+  localparam logic [6:0] STATUS_UP_LOCKED = 7'h19;
+
+  task automatic reset_at_phase(input int position, input bit late);
+    logic [31:0] count;
+    logic [31:0] status;
+    logic        error;
+    string       where;
+
+    where = $sformatf("core reset at edge %0d after a request toggle%s", position,
+                      late ? ", mark one edge late" : "");
+    repeat (CRC_EVENTS) begin
+      @(posedge core_clk);
+      probe[0] <= 1'b1;
+    end
+    @(posedge core_clk);
+    probe[0] <= 1'b0;
+    apb_cycles(READ_SETTLE);
+    u_apb.read(12'h040, count, error);
+    u_apb.read(12'h020, status, error);
+    reads += 2;
+    if (count[15:0] != CRC_EVENTS || status[6:0] != STATUS_UP_LOCKED) begin
+      $display("FAIL before the %s: CRC_ERRORS of plane 0 reads 0x%04h, PLANE_STATUS(0)[6:0] 0x%02h", where,
+               count[15:0], status[6:0]);
+      misses++;
+    end
+
+    @(request);
+    @(posedge core_clk);
+    repeat (position) @(posedge core_clk);
+    #(2 * CORE_HALF_PS - 100.0);
+    core_rst_n = 1'b0;
+    if (late) begin
+      #50;
+      force u_config_sync.reset_held = 1'b0;
+      #100;
+      release u_config_sync.reset_held;
+      #10;
+      if (u_config_sync.reset_held !== 1'b0) begin
+        $display("FAIL %s: the mark register took the reset at the assertion edge", where);
+        misses++;
+      end
+    end
+    fork
+      begin
+        repeat (RESET_CYCLES) @(posedge core_clk);
+      end
+      begin
+        for (int i = 0; i < 2; i++) begin
+          apb_cycles(15);
+          u_apb.read(12'h040, count, error);
+          u_apb.read(12'h020, status, error);
+          reads += 2;
+          if (count[15:0] != CRC_EVENTS || status[6:0] != STATUS_UP_LOCKED) begin
+            $display("FAIL %s: CRC_ERRORS of plane 0 reads 0x%04h, PLANE_STATUS(0)[6:0] 0x%02h during the reset",
+                     where, count[15:0], status[6:0]);
+            misses++;
+          end
+        end
+      end
+    join
+    core_rst_n = 1'b1;
+    apb_cycles(READ_SETTLE);
+  endtask
+
   // STEPS
   initial begin
     longint amount[COUNTERS];
@@ -521,6 +597,20 @@ module tb_status_counters;
     end
     $display("status counters: at least %0d, %0d and %0d events one cycle before, in and after the clear cycle",
              fewest_hits(0), fewest_hits(1), fewest_hits(2));
+
+    // The counters start from the state that the steps above leave, so plane 0's CRC_ERRORS is cleared first.
+    sts_up[0] = 1'b1;
+    sts_lock[0] = 2'b11;
+    core_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    apb_cycles(READ_SETTLE);
+    for (int late = 0; late < 2; late++) begin
+      for (int position = 0; position < RESET_POSITIONS; position++) begin
+        reset_at_phase(position, late);
+      end
+    end
+    $display("status counters: core reset asserted at %0d phases, with and without a late mark", RESET_POSITIONS);
 
     $display("status counters: %0d events on counter 0, %0d reads, %0d writes, %0d misses", sent[0], reads,
              writes, misses);

@@ -51,8 +51,10 @@ module llr_config_sync (
   logic [23:0]       clear;
 
   // STATUS INPUTS
+  // Every register whose value the snapshot carries is cleared by reset_held, the register that makes
+  // the snapshot's mark, so a round that sees any of them cleared is marked.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_held) begin
       up <= '0;
       failed <= '0;
       draining <= '0;
@@ -86,9 +88,10 @@ module llr_config_sync (
   // HANDSHAKE
   // The command is stable from before the request toggles until the acknowledge returns. The acknowledge
   // follows the request in reset too. A round served in reset is marked in the snapshot, and the APB side
-  // then keeps its status and sends the round's one-shot bits again. The mark, and whether a round acts,
-  // come from the reset registered once, because the snapshot has no reset and the synchronizer output is
-  // asserted at any phase of the clock.
+  // then keeps its status and sends the round's one-shot bits again. The mark, whether a round acts, and
+  // the clear of the status, events and counters that the snapshot carries all come from the reset
+  // registered once, because the snapshot has no reset and the synchronizer output is asserted at any
+  // phase of the clock.
   llr_sync u_request_sync (
     .clk(clk),
     .d  (request),
@@ -135,7 +138,7 @@ module llr_config_sync (
   // A clear acts before an event of the same cycle, so that event is counted.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 24; i++) begin
-      if (reset) begin
+      if (reset_held) begin
         counter[i] <= '0;
       end else if (clear[i]) begin
         counter[i] <= {15'd0, count_event[i]};
@@ -147,7 +150,7 @@ module llr_config_sync (
 
   // EVENTS
   always_ff @(posedge clk) begin
-    if (reset | take) begin
+    if (reset_held | take) begin
       events <= '0;
     end else begin
       events <= events | {overrun_event, init_error, fail_event};
