@@ -16,8 +16,13 @@ foreach {port clock} $resets {
   set_max_delay -ignore_clock_latency 600 -from [get_ports $port]
   set_false_path -hold -from [get_ports $port]
 }
-set_max_delay -ignore_clock_latency 370 -from [get_ports {core_rst_n lane*_rx_rst_n plane*_tx_rst_n}] \
-  -to [get_pins {u_plane*/core_rst_n u_plane*/rx*_rst_n u_plane*/tx_rst_n}]
+# The plane pins are timing endpoints only where the planes are hardened blocks. A flat run links
+# the planes' netlists, where these pins are hierarchical, and sets flat_netlist: there the bound
+# of 600 ps above runs through the pins to the planes' synchronizer stages, both shares together.
+if {!([info exists ::flat_netlist] && $::flat_netlist)} {
+  set_max_delay -ignore_clock_latency 370 -from [get_ports {core_rst_n lane*_rx_rst_n plane*_tx_rst_n}] \
+    -to [get_pins {u_plane*/core_rst_n u_plane*/rx*_rst_n u_plane*/tx_rst_n}]
+}
 
 # CONFIGURATION HANDSHAKE
 # The request and acknowledge toggles must reach their first synchronizer stage within 600 ps,

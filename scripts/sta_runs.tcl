@@ -418,6 +418,8 @@ proc apply_plane_constraints {mode} {
 
 # Level and mode constraints, for a level alone or flat
 proc read_mode_constraints {role mode} {
+  # The top's SDC bounds the reset ports to the plane pins only where the planes are blocks.
+  set ::flat_netlist [expr {$role eq "flat"}]
   if {$role eq "plane"} {
     read_sdc_checked constraints/llr_plane.$mode.sdc
   } else {
