@@ -441,7 +441,9 @@ transmit elastic buffer's write-side reset, and the lock and overrun logic of ea
 this copy of the lane's core-side reset. The core side of the configuration handshake takes a copy of the core
 reset registered once. That register marks the rounds served in reset, and it alone clears every register whose
 value the snapshot carries (the status inputs, the events and the error counters), so a round whose snapshot
-holds a value changed by the reset is always marked.
+holds a value changed by the reset is always marked. On the APB side the request and the round launch take
+a copy of the APB reset registered once, so that the command is back at its reset value before the reset can
+toggle the request.
 
 .. list-table::
    :header-rows: 1

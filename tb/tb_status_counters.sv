@@ -1,5 +1,6 @@
 // Unit bench for the saturation, write clears and clear cycle of the APB status counters, and for the
-// status that the APB side keeps through a core reset asserted at any phase of the handshake.
+// status that the APB side keeps through a core reset asserted at any phase of the handshake, and for the
+// counts kept through an APB reset asserted right after a counter clear.
 `timescale 1ps/1ps
 
 module tb_status_counters;
@@ -218,14 +219,19 @@ module tb_status_counters;
   longint clear_cycle[COUNTERS];
   longint event_cycle[COUNTERS];
 
+  // Both are sampled at the falling edge, where they are settled for the next rising edge: read at the
+  // rising edge, the clear vector could show either side of it, depending on the simulator's order.
   always @(posedge core_clk) begin
     cycle++;
+  end
+
+  always @(negedge core_clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (u_config_sync.clear[i]) begin
-        clear_cycle[i] = cycle;
+        clear_cycle[i] = cycle + 1;
       end
       if (probe[i]) begin
-        event_cycle[i] = cycle + 1;
+        event_cycle[i] = cycle + 2;
       end
     end
   end
@@ -471,6 +477,63 @@ module tb_status_counters;
     apb_cycles(READ_SETTLE);
   endtask
 
+  // APB RESET AFTER A CLEAR
+  // The core serves a round that clears CRC_ERRORS of plane 0, two events follow, and the APB reset is
+  // asserted 100 ps before the first apb_clk edge after the core's acknowledge, while the APB side still
+  // holds the served command and the request that the reset clears is high. With late set, the command
+  // takes the reset one edge after the other registers, as the synchronizer output allows. The clear
+  // must not act again, so the count reads 2 after the reset.
+  localparam int  APB_RESET_TRIALS = 4;
+  localparam int  APB_RESET_ATTEMPTS = 40;
+  localparam int  CLEARED_EVENTS = 2;
+
+  realtime     apb_edge;
+  logic [63:0] held_command;
+
+  always @(posedge apb_clk) begin
+    apb_edge = $realtime;
+  end
+
+  task automatic apb_reset_after_clear(input bit late, output bit tried);
+    logic [31:0] count;
+    logic        error;
+
+    apb_cycles($urandom_range(8, 0));
+    clear_register("APB reset after a clear", 0);
+    do begin
+      @(posedge core_clk);
+    end while (!u_config_sync.clear[0]);
+    tried = u_apb_regs.request;
+    if (!tried) begin
+      apb_cycles(READ_SETTLE);
+      return;
+    end
+    repeat (CLEARED_EVENTS) begin
+      probe[0] <= 1'b1;
+      @(posedge core_clk);
+    end
+    probe[0] <= 1'b0;
+    #(apb_edge + 2 * APB_HALF_PS - $realtime - 100.0);
+    apb_rst_n = 1'b0;
+    if (late) begin
+      held_command = u_apb_regs.command;
+      #50;
+      force u_apb_regs.command = held_command;
+      #100;
+      release u_apb_regs.command;
+    end
+    apb_cycles(6);
+    apb_rst_n = 1'b1;
+    apb_cycles(2 * READ_SETTLE);
+    u_apb.read(12'h040, count, error);
+    reads++;
+    if (count[15:0] != CLEARED_EVENTS) begin
+      $display("FAIL APB reset after a clear%s: CRC_ERRORS of plane 0 reads 0x%04h, expected 0x%04h",
+               late ? ", command one edge late" : "", count[15:0], CLEARED_EVENTS);
+      misses++;
+    end
+  endtask
+
   // STEPS
   initial begin
     longint amount[COUNTERS];
@@ -611,6 +674,24 @@ module tb_status_counters;
       end
     end
     $display("status counters: core reset asserted at %0d phases, with and without a late mark", RESET_POSITIONS);
+
+    for (int late = 0; late < 2; late++) begin
+      int trials;
+      int attempts;
+      bit tried;
+      trials = 0;
+      attempts = 0;
+      while (trials < APB_RESET_TRIALS && attempts < APB_RESET_ATTEMPTS) begin
+        apb_reset_after_clear(late, tried);
+        trials += tried;
+        attempts++;
+      end
+      if (trials < APB_RESET_TRIALS) begin
+        $display("FAIL APB reset after a clear: %0d of %0d trials found the request high", trials, APB_RESET_TRIALS);
+        misses++;
+      end
+    end
+    $display("status counters: APB reset after a clear, %0d trials with and without a late command", APB_RESET_TRIALS);
 
     $display("status counters: %0d events on counter 0, %0d reads, %0d writes, %0d misses", sent[0], reads,
              writes, misses);

@@ -34,6 +34,7 @@ module llr_apb_regs (
   logic              round_done;
   logic              fresh;            // the round brings status served out of reset
   logic              returned;         // the round was served in reset, so its one-shot bits are sent again
+  logic              reset_held;       // the reset one cycle late
   logic              ready;
   logic              access;
   logic              capture;
@@ -57,7 +58,10 @@ module llr_apb_regs (
   // A finished round delivers the snapshot and loads the next command. The request toggles one cycle
   // after the command, so the command is settled when the core sees the toggle. The reset leaves a round
   // to launch, because the acknowledge may already equal the request, with a snapshot from before the
-  // reset or, after power-up, none.
+  // reset or, after power-up, none. The request and the launch take the reset one cycle after the command
+  // and the one-shot bits, because the synchronizer output is asserted at any phase of the clock: a
+  // request cleared first would send the core a command from before the reset, perhaps one that it has
+  // already served, whose counter clears then act twice.
   llr_sync u_acknowledge_sync (
     .clk(clk),
     .d  (acknowledge),
@@ -69,7 +73,8 @@ module llr_apb_regs (
   assign returned = round_done & snapshot[456];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_held <= reset;
+    if (reset_held) begin
       request <= 1'b0;
       launch <= 1'b1;
     end else begin
