@@ -92,7 +92,7 @@ proc clone_clock_gates {limit} {
 # trial on the placed top of runs/14 that split every level carried the wires up to the port,
 # which put the plane pins 82 ps later and the registers 125 ps later before any delay buffer.
 # Returns the count of new buffers.
-proc tree_depths {} {
+proc tree_depths {{through_gates 0}} {
   set block [flow_block]
   set depths {}
   set nets {}
@@ -107,8 +107,20 @@ proc tree_depths {} {
     foreach net $nets {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]
-            || [dict exists $depths [$inst getName]]} {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        # With through_gates, the walk goes on below a clock gate without the gate itself, which
+        # stays by its enable.
+        if {$through_gates && [string match ICG* [[$inst getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+          continue
+        }
+        if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]] || [dict exists $depths [$inst getName]]} {
           continue
         }
         set output [[$inst findITerm Y] getNet]
@@ -171,15 +183,20 @@ proc split_wide_branches {master max_span} {
 # The tree builder's wire repair can leave a buffer far from the sinks that it drives: at the top
 # of the current RTL, wire5900 drove 13 leaves in a cluster 25 by 19 um some 60 um away, and
 # their registers came 60 ps after the register mean. A clock buffer whose sinks' centre lies
-# more than max_distance um away moves to that centre, where its input is one load. Returns the
-# count of moved buffers.
+# more than max_distance um away moves to that centre, where its input is one load. The trees
+# below the clock gates count too: left out, a leaf below a host entry gate stood 39 um west of
+# its 19 registers, which saw 65 ps of clock-pin slew at TT on the placement estimate against
+# the limit of 60. A buffer that a gate drives stays by the gate, and branches below a gate are
+# not split, since the gate (ICGx1) would then drive a long wire: at one host entry gate that gave a 209 ps edge and put its registers 95
+# ps after the register mean. Returns the count of moved buffers.
 proc move_far_drivers {max_distance} {
   set block [flow_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
-  foreach {name depth} [tree_depths] {
+  foreach {name depth} [tree_depths 1] {
     set inst [$block findInst $name]
-    if {[$inst isFixed]} {
+    set source [[[$inst findITerm A] getNet] getFirstOutput]
+    if {[$inst isFixed] || ($source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]])} {
       continue
     }
     set sinks [clock_net_sinks $inst]
