@@ -5,7 +5,7 @@ THREADS ?= 4
 LEVELS := llr_plane llr_top
 
 .PHONY: all ci bench bench-jitter bench-jitter-bad-case pair-long pair-long-bad-case lane-overrun lane-overrun-bad-case \
-  status-counters status-counters-bad-case status-counters-clear-bad-case model signoff views clean views-check \
+  status-counters status-counters-bad-case status-counters-clear-bad-case out-stage-reset out-stage-reset-bad-case model signoff views clean views-check \
   views-bad-cases pin-order-bad-case
 
 all: place-llr_plane place-llr_top
@@ -55,6 +55,15 @@ status-counters-bad-case:
 status-counters-clear-bad-case:
 	$(call expect_failure,FAIL event in the clear cycle: CRC_ERRORS of plane 0 reads 0x0000,\
 	  bash scripts/status_counters.sh tests/cases/status_counter_clear_drops_event)
+
+# The host receive port through a core reset asserted just before an edge, with some of the output stage's
+# registers taking it one edge late. A copy whose registers take the synchronizer output itself must fail.
+out-stage-reset:
+	bash scripts/out_stage_reset.sh
+
+out-stage-reset-bad-case:
+	$(call expect_failure,FAIL beat .*: host_rx_data slice 0,\
+	  bash scripts/out_stage_reset.sh tests/cases/out_stage_reset_direct)
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -193,9 +193,10 @@ synchronizer inside the block.
   last status from before it.
 - No port accepts a transfer while the logic behind it is in reset. ``host_tx_ready`` and ``host_rx_valid``
   are low during a core reset, and ``apb_pready`` is low during an APB reset. Each is a register output that
-  falls at the first edge of its clock after the reset is asserted, never between edges, so a frame handed
-  over at that edge is lost with the reset, a frame taken there is delivered, and an APB write that
-  completes there is lost (Eltanin-LLR specification, section Resets).
+  falls at an edge of its clock, never between edges: ``host_tx_ready`` and ``apb_pready`` at the first edge
+  after the reset is asserted and ``host_rx_valid`` at the second. A frame handed over at the first edge is
+  lost with the reset, a frame taken at either edge is delivered whole, and an APB write that completes at
+  the first edge is lost (Eltanin-LLR specification, section Resets).
 
 Scan
 ----

@@ -98,7 +98,7 @@ pin. A bus is given by its worst bit. The figures come from ``make output-stages
      - ``u_out_stage.held``
      - 1
      - The valid flag is the OR of the two bits of the output stage's entry count, one NAND of the registers'
-       inverted outputs.
+       inverted outputs. Both bits take the reset at the same edge, from the stage's own reset register.
    * - ``host_rx_data[511:0]``
      - ``u_out_stage.slice_select``, the read select copy of the bit's slice
      - 4

@@ -478,11 +478,14 @@ drop until it has seen ``EB_DEPTH`` reads, so a core reset released while ``core
 reports no overrun.
 
 While a domain is in reset, its ports accept nothing: ``host_tx_ready`` and ``host_rx_valid`` are low during a
-core reset, and ``apb_pready`` is low during an APB reset. Each comes from a register that the synchronized
-reset clears at the first edge of its clock after the reset falls, so none of them changes between edges.
-``host_tx_ready`` rises at the third ``core_clk`` edge after ``core_rst_n`` rises. A frame handed over at the
-first edge is lost with the other frames that the reset clears, a frame taken from ``host_rx_data`` at that
-edge is delivered, and an APB write that completes at the first ``apb_clk`` edge is lost with the registers.
+core reset, and ``apb_pready`` is low during an APB reset. Each comes from registers that the synchronized
+reset clears at one edge of its clock, so none of them changes between edges. ``host_tx_ready`` and
+``apb_pready`` fall at the first edge after the reset falls. The output stage behind ``host_rx_valid`` and
+``host_rx_data`` takes the reset through one more register, so that its counts and read selects are cleared
+together, and ``host_rx_valid`` falls at the second ``core_clk`` edge. ``host_tx_ready`` rises at the third
+``core_clk`` edge after ``core_rst_n`` rises. A frame handed over at the first edge is lost with the other
+frames that the reset clears, a frame taken from ``host_rx_data`` at either edge is delivered whole, and an APB
+write that completes at the first ``apb_clk`` edge is lost with the registers.
 
 Memories
 --------

@@ -61,6 +61,8 @@ function_checks() {
     step status_counters make status-counters
     step status_counters_bad_case make status-counters-bad-case
     step status_counters_clear_bad_case make status-counters-clear-bad-case
+    step out_stage_reset make out-stage-reset
+    step out_stage_reset_bad_case make out-stage-reset-bad-case
 }
 
 # PAIR BENCH LONG RUNS AND JITTER RUNS

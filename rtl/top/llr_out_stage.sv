@@ -22,6 +22,16 @@ module llr_out_stage #(
   logic [511:0]      entry [3];
   logic              pop;
   logic [511:0]      selected [3];
+  logic              reset_held;      // the reset one cycle late
+
+  // RESET
+  // Every register of the stage takes the reset from one register, so the counts and the selects
+  // behind host_rx_valid and host_rx_data are cleared at the same edge. The synchronizer output is
+  // asserted at any phase of the clock, and taken at different edges it could leave the port valid
+  // with some slices cleared, a frame made of two entries or of zeros.
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+  end
 
   // ROOM
   // The count is registered and ignores this cycle's pop, so host_rx_ready stays out of the head loop.
@@ -29,7 +39,7 @@ module llr_out_stage #(
   assign empty = (count == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_held) begin
       count <= 2'd0;
     end else begin
       count <= count + {1'b0, advance} - {1'b0, pop};
@@ -44,7 +54,7 @@ module llr_out_stage #(
   assign pop = (held != 2'd0) & host_rx_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_held) begin
       held <= 2'd0;
     end else begin
       held <= held + {1'b0, arriving} - {1'b0, pop};
@@ -52,7 +62,7 @@ module llr_out_stage #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_held) begin
       write_select <= 3'b001;
     end else if (arriving) begin
       write_select <= {write_select[1:0], write_select[2]};
@@ -65,7 +75,7 @@ module llr_out_stage #(
   // the host_rx_data ports by 34.6 ps at SS after the clock tree.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset_held) begin
         slice_select[s] <= 3'b001;
       end else if (pop) begin
         slice_select[s] <= {slice_select[s][1:0], slice_select[s][2]};
