@@ -193,10 +193,11 @@ synchronizer inside the block.
   last status from before it.
 - No port accepts a transfer while the logic behind it is in reset. ``host_tx_ready`` and ``host_rx_valid``
   are low during a core reset, and ``apb_pready`` is low during an APB reset. Each is a register output that
-  falls at an edge of its clock, never between edges: ``host_tx_ready`` and ``apb_pready`` at the first edge
-  after the reset is asserted and ``host_rx_valid`` at the second. A frame handed over at the first edge is
-  lost with the reset, a frame taken at either edge is delivered whole, and an APB write that completes at
-  the first edge is lost (Eltanin-LLR specification, section Resets).
+  falls at an edge of its clock, never between edges: ``host_tx_ready`` at the first edge after the reset
+  is asserted, ``host_rx_valid`` and ``apb_pready`` at the second. A frame handed over at the first edge is
+  lost with the reset, a frame taken at either edge is delivered whole, an APB read that completes at either
+  edge returns the value from before the reset, and an APB write that completes there is lost
+  (Eltanin-LLR specification, section Resets).
 
 Scan
 ----

@@ -441,9 +441,9 @@ transmit elastic buffer's write-side reset, and the lock and overrun logic of ea
 this copy of the lane's core-side reset. The core side of the configuration handshake takes a copy of the core
 reset registered once. That register marks the rounds served in reset, and it alone clears every register whose
 value the snapshot carries (the status inputs, the events and the error counters), so a round whose snapshot
-holds a value changed by the reset is always marked. On the APB side the request and the round launch take
-a copy of the APB reset registered once, so that the command is back at its reset value before the reset can
-toggle the request.
+holds a value changed by the reset is always marked. On the APB side the request, the round launch, ``apb_pready``
+and the read data take a copy of the APB reset registered once, so that the command is back at its reset value
+before the reset can toggle the request.
 
 .. list-table::
    :header-rows: 1
@@ -479,13 +479,14 @@ reports no overrun.
 
 While a domain is in reset, its ports accept nothing: ``host_tx_ready`` and ``host_rx_valid`` are low during a
 core reset, and ``apb_pready`` is low during an APB reset. Each comes from registers that the synchronized
-reset clears at one edge of its clock, so none of them changes between edges. ``host_tx_ready`` and
-``apb_pready`` fall at the first edge after the reset falls. The output stage behind ``host_rx_valid`` and
-``host_rx_data`` takes the reset through one more register, so that its counts and read selects are cleared
-together, and ``host_rx_valid`` falls at the second ``core_clk`` edge. ``host_tx_ready`` rises at the third
-``core_clk`` edge after ``core_rst_n`` rises. A frame handed over at the first edge is lost with the other
-frames that the reset clears, a frame taken from ``host_rx_data`` at either edge is delivered whole, and an APB
-write that completes at the first ``apb_clk`` edge is lost with the registers.
+reset clears at one edge of its clock, so none of them changes between edges. ``host_tx_ready`` falls at the
+first edge after the reset falls. The output stage behind ``host_rx_valid`` and ``host_rx_data``, and the APB
+side's ``apb_pready`` and read data, take the reset through one more register, so that each group is cleared
+at one edge, and ``host_rx_valid`` and ``apb_pready`` fall at the second edge. ``host_tx_ready`` rises at the
+third ``core_clk`` edge after ``core_rst_n`` rises. A frame handed over at the first edge is lost with the
+other frames that the reset clears, a frame taken from ``host_rx_data`` at either edge is delivered whole, an
+APB read that completes at either edge returns the register's value from before the reset, and an APB write
+that completes at either edge is lost with the registers.
 
 Memories
 --------

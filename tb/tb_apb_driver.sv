@@ -19,6 +19,7 @@ module tb_apb_driver (
   bit reset_seen = 1'b0;
   int reset_edges = 0;
   int awake_edges = 0;
+  int reset_count = 0;                  // edges seen in reset
 
   initial begin
     apb_psel = 1'b0;
@@ -31,6 +32,7 @@ module tb_apb_driver (
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       reset_seen = 1'b1;
+      reset_count = reset_count + 1;
       reset_edges = reset_edges + 1;
       awake_edges = 0;
       if (reset_edges >= 3 && apb_pready) begin
@@ -47,8 +49,10 @@ module tb_apb_driver (
   task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           output logic [31:0] rdata, output logic error);
     int waits;
+    int resets_before;
     bit settled;
     @(posedge apb_clk);
+    resets_before = reset_count;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -69,7 +73,8 @@ module tb_apb_driver (
         break;
       end
     end
-    if (settled && waits != 0) begin
+    // Wait states are expected where an APB reset comes during the transfer.
+    if (settled && waits != 0 && reset_count == resets_before) begin
       $error("apb: %0d wait states at address %03h", waits, addr);
     end
     rdata = apb_prdata;

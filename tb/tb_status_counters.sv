@@ -1,6 +1,7 @@
 // Unit bench for the saturation, write clears and clear cycle of the APB status counters, and for the
 // status that the APB side keeps through a core reset asserted at any phase of the handshake, and for the
-// counts kept through an APB reset asserted right after a counter clear.
+// counts kept through an APB reset asserted right after a counter clear, and for a read across the APB reset's
+// assertion.
 `timescale 1ps/1ps
 
 module tb_status_counters;
@@ -534,6 +535,60 @@ module tb_status_counters;
     end
   endtask
 
+  // APB RESET DURING A READ
+  // A read of BLOCK_ID starts its setup phase at the edge where the APB reset is asserted, 100 ps after
+  // it. With late set, pready misses that edge and stays high until the next, as the synchronizer output
+  // allows. The read must return the block's identifier whenever it completes. The bus is read at the
+  // falling edge, as a master sees it at the next rising edge, since the driver samples pready and the
+  // read data after the edge.
+  localparam logic [31:0] BLOCK_ID = 32'h4C4C_5201;
+
+  task automatic apb_reset_during_read(input bit late);
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic        error;
+    bit          done;
+
+    @(posedge apb_clk);
+    done = 1'b0;
+    fork
+      u_apb.read(12'h000, unused, error);
+      begin
+        repeat (40) begin
+          @(negedge apb_clk);
+          if (apb_psel && apb_penable && apb_pready) begin
+            value = apb_prdata;
+            done = 1'b1;
+            break;
+          end
+        end
+      end
+      begin
+        @(posedge apb_clk);
+        #(2 * APB_HALF_PS - 100.0);
+        apb_rst_n = 1'b0;
+        if (late) begin
+          #50;
+          force u_apb_regs.ready = 1'b1;
+          #(2 * APB_HALF_PS - 100.0);
+          release u_apb_regs.ready;
+        end
+        apb_cycles(6);
+        apb_rst_n = 1'b1;
+      end
+    join
+    reads++;
+    if (!done) begin
+      $display("FAIL APB reset during a read: the read never completed");
+      misses++;
+    end else if (value != BLOCK_ID) begin
+      $display("FAIL APB reset during a read%s: BLOCK_ID reads 0x%08h, expected 0x%08h",
+               late ? ", pready one edge late" : "", value, BLOCK_ID);
+      misses++;
+    end
+    apb_cycles(2 * READ_SETTLE);
+  endtask
+
   // STEPS
   initial begin
     longint amount[COUNTERS];
@@ -692,6 +747,11 @@ module tb_status_counters;
       end
     end
     $display("status counters: APB reset after a clear, %0d trials with and without a late command", APB_RESET_TRIALS);
+
+    for (int late = 0; late < 2; late++) begin
+      apb_reset_during_read(late);
+    end
+    $display("status counters: APB reset during a read, with and without a late pready");
 
     $display("status counters: %0d events on counter 0, %0d reads, %0d writes, %0d misses", sent[0], reads,
              writes, misses);

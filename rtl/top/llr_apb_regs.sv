@@ -108,10 +108,12 @@ module llr_apb_regs (
   assign counter_word = (word[9:4] == 6'd1);
   assign overflow_word = (word[9:2] == 8'h08);
 
-  // Hold pready low for one cycle after the reset release. A transfer that waited through the reset then
-  // captures its read data once with the registers out of reset before it completes.
+  // pready and the read data take the reset one cycle late, from the same register as the request, so
+  // they are cleared at one edge and a read that completes as the reset is asserted returns the data
+  // captured before it. After the release, pready stays low for one cycle more than the registers, so a
+  // transfer that waited through the reset captures its read data once with them out of reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_held) begin
       ready <= 1'b0;
     end else begin
       ready <= 1'b1;
@@ -150,7 +152,7 @@ module llr_apb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_held) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
     end else if (capture) begin
