@@ -434,16 +434,27 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer in its
 domain. Logic behind the synchronizer uses synchronous resets. The synchronizer's output falls at any phase of
-its clock, so it never reaches the data or enable of a register that the reset does not clear. In a plane,
-logic whose outputs reach such registers takes a copy of it retimed by two more stages of the same clock, which
-is asserted and released two cycles later. The core side of the transmit path holds on this copy of the
-transmit elastic buffer's write-side reset, and the lock and overrun logic of each receive lane are cleared by
-this copy of the lane's core-side reset. The core side of the configuration handshake takes a copy of the core
-reset registered once. That register marks the rounds served in reset, and it alone clears every register whose
-value the snapshot carries (the status inputs, the events and the error counters), so a round whose snapshot
-holds a value changed by the reset is always marked. On the APB side the request, the round launch, ``apb_pready``
-and the read data take a copy of the APB reset registered once, so that the command is back at its reset value
-before the reset can toggle the request.
+its clock, so it never reaches the data or enable of a register that the reset does not clear, other than the
+stages of a retimed copy of it. The registers that it clears can take the assertion at different edges, and
+they still feed, one register later, registers that the reset leaves alone. Every such path of each level is
+listed with the reason why a value taken in the assertion cycle can neither last past the reset nor be seen,
+and the list is checked against the synthesized netlist. Where such a value could last or be seen, the
+registers concerned take the reset from one copy, so that they are cleared at the same edge:
+
+- In a plane, the core side of the transmit path holds on a copy of the transmit elastic buffer's write-side
+  reset retimed by two more ``core_clk`` stages, which is asserted and released two cycles later. A full flag
+  made from a partly cleared write count then only holds the pipeline for a cycle, or lets it write one more
+  beat into the buffer that the reset clears. The lock and overrun logic of each receive lane are cleared by
+  such a copy of the lane's core-side reset, so the marker search pairs no flag from before its search began.
+- The core side of the configuration handshake takes a copy of the core reset registered once. That register
+  marks the rounds served in reset, and it alone clears every register whose value the snapshot carries (the
+  status inputs, the events and the error counters), so a round whose snapshot holds a value changed by the
+  reset is always marked.
+- The top's output stage takes the core reset through a register of its own, so that the count behind
+  ``host_rx_valid`` and the read selects behind ``host_rx_data`` are cleared together.
+- On the APB side the request, the round launch, ``apb_pready`` and the read data take a copy of the APB reset
+  registered once, so that the command is back at its reset value before the reset can toggle the request, and
+  a read that completes as the reset is asserted returns the value from before it.
 
 .. list-table::
    :header-rows: 1

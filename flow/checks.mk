@@ -9,7 +9,7 @@ CHECKS_OUT := build/checks
 STA ?= sta
 
 .PHONY: four-state four-state-netlist ir-sum checks-bad-cases cell-mix-% output-stages output-stages-bad-case \
-  reset-cones-bad-case
+  reset-cones-bad-case reset-paths-bad-case
 
 # $(call expect_failure,finding,command)
 expect_failure = output=$$($(2) 2>&1); status=$$?; echo "$$output"; \
@@ -45,7 +45,8 @@ output-stages: synth-llr_top
 	$(if $(OUTPUT_STAGES_EDIT),OUTPUT_STAGES_EDIT=$(OUTPUT_STAGES_EDIT)) $(STA) -no_init -no_splash -exit scripts/output_stages.tcl
 
 # Registers, clock gates, macro inputs and output ports in the fan-out of a reset synchronizer's
-# output that its reset does not clear, in a level's synthesized netlist
+# output that its reset does not clear, in a level's synthesized netlist. Then every register that
+# the reset leaves alone and that reads a register it clears, against constraints/LEVEL.reset_paths.txt.
 reset-cones-%: synth-%
 	RESET_CONES_LEVEL=$* $(STA) -no_init -no_splash -exit scripts/reset_cones.tcl
 
@@ -55,13 +56,24 @@ output-stages-bad-case: synth-llr_top
 	$(call expect_failure,FAIL no timed path ends at host_tx_ready,\
 	  env OUTPUT_STAGES_EDIT=tests/cases/output_stages_no_driver/edit.tcl $(STA) -no_init -no_splash -exit scripts/output_stages.tcl)
 
-# The reset cone case is synthesized from its own RTL with the plane's cells, in a few seconds.
+# The reset cone case is synthesized from its own RTL with the plane's cells, in a few seconds. Its
+# one-register-later groups are listed but compared with no list, which also fails the run.
 RESET_CONES_CASE := $(CHECKS_OUT)/reset_cones/reset_cone_enable.v
 reset-cones-bad-case:
 	@mkdir -p $(CHECKS_OUT)/reset_cones
 	OUT=$(RESET_CONES_CASE) $(YOSYS) -q -l $(CHECKS_OUT)/reset_cones/synth.log -c tests/cases/reset_cone_enable/synth.tcl
 	$(call expect_failure,-> held\[0\][^ ]*/D .register,\
 	  env RESET_CONES_LEVEL=llr_plane RESET_CONES_NETLIST=$(RESET_CONES_CASE) RESET_CONES_TOP=reset_cone_enable \
+	  RESET_PATHS_LIST=none $(STA) -no_init -no_splash -exit scripts/reset_cones.tcl)
+
+# The one-register-later case passes the cone check, and its list leaves out the group of last.
+RESET_PATHS_CASE := $(CHECKS_OUT)/reset_paths/reset_paths_missing.v
+reset-paths-bad-case:
+	@mkdir -p $(CHECKS_OUT)/reset_paths
+	OUT=$(RESET_PATHS_CASE) $(YOSYS) -q -l $(CHECKS_OUT)/reset_paths/synth.log -c tests/cases/reset_paths_missing/synth.tcl
+	$(call expect_failure,no line for rst_n last\[\*\] in,\
+	  env RESET_CONES_LEVEL=llr_plane RESET_CONES_NETLIST=$(RESET_PATHS_CASE) RESET_CONES_TOP=reset_paths_missing \
+	  RESET_PATHS_LIST=tests/cases/reset_paths_missing/reset_paths_missing.reset_paths.txt \
 	  $(STA) -no_init -no_splash -exit scripts/reset_cones.tcl)
 
 # The SLVT case edits the plane's placed database in memory, so it needs no final one.

@@ -80,6 +80,7 @@ plane_flow() {
     step plane_gplace make gplace-llr_plane THREADS="$THREADS"
     step plane_reset_cones make reset-cones-llr_plane
     step reset_cones_bad_case make reset-cones-bad-case
+    step reset_paths_bad_case make reset-paths-bad-case
     step plane_floorplan_check make check-floorplan-llr_plane
     step plane_floorplan_bad_case expect_failure 'FAIL  *pins ' make check-floorplan-llr_plane CHECK_SETTINGS=tests/cases/floorplan_pin_side/setup.tcl
     step plane_macro_track_bad_case expect_failure 'FAIL  *macro-pins-on-track *139 ' make check-floorplan-llr_plane CHECK_EDIT=tests/cases/macro_pin_off_track/edit.tcl

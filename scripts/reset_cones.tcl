@@ -160,6 +160,11 @@ proc cell_class {cell} {
     if {[llength $data] != 1} {
       fail "$name loads from the pins $data, and only a register of one data pin can be read"
     }
+    # The QN flops of ASAP7 keep the inverse of D as their state (next_state "!D").
+    set loaded [literal [dict get $attributes $next]]
+    if {$loaded eq ""} {
+      fail "cannot read the $next \"[dict get $attributes $next]\" of $name"
+    }
     set async {}
     foreach {key state_value} {clear 0 preset 1} {
       if {![dict exists $attributes $key]} {
@@ -185,8 +190,8 @@ proc cell_class {cell} {
       lassign $variable variable inverted
       dict set outputs $port [expr {$inverted ^ ($variable eq $inverse)}]
     }
-    set ::classes($name) [list class register data $data clock [identifiers [dict get $attributes $clocked]] \
-      async $async outputs $outputs]
+    set ::classes($name) [list class register data $data loads_inverse [lindex $loaded 1] \
+      clock [identifiers [dict get $attributes $clocked]] async $async outputs $outputs]
     return $::classes($name)
   }
 
@@ -584,15 +589,20 @@ proc same_reset {instance reset} {
 
 # A synchronizer stage loads a tie (the first stage) or a register on its own reset.
 set others 0
+set stages {}
+set feeding {}
 dict for {name resets} $async_flops {
   set instance [get_cells $name]
   set data [instance_pin $instance [lindex [dict get [class_of $instance] data] 0]]
   if {[sim $data] in {0 1}} {
+    dict set stages $name 1
     continue
   }
   lassign [trace_back $data] driver
   if {$driver ne "" && ![$driver is_top_level_port]
       && [llength [lmap reset $resets {expr {[same_reset [$driver instance] $reset] ? 1 : [continue]}}]]} {
+    dict set stages $name 1
+    dict set feeding [get_full_name [$driver instance]] 1
     continue
   }
   puts "reset_cones: NOTE $name is cleared asynchronously and is no reset synchronizer stage"
@@ -705,7 +715,7 @@ proc cone {out} {
         continue
       }
       if {[$load is_top_level_port]} {
-        dict set sinks $name [list port $load $net_name]
+        dict set sinks $name [list port $load $net_name $net]
         continue
       }
       set instance [$load instance]
@@ -845,11 +855,308 @@ foreach line $counts {
 if {$others} {
   puts "$others asynchronously cleared registers are no reset synchronizer stage"
 }
-if {$steps ne {views sources findings}} {
+
+# ONE REGISTER LATER
+# A synchronizer output is asserted at any phase of its clock, so at the first edge some of the
+# registers that it clears can take it and others not. A register that the reset leaves alone
+# and that reads a cleared one then loads a partly cleared state. Every such pair is listed by
+# reset and bus, and each needs a line with a written reason in constraints/<top>.reset_paths.txt.
+
+# Bus names drop the Yosys cell suffix ($_DFF_P_, $_SDFFE_PN0P_) and write every bit index as [*].
+proc bus_name {name} {
+  return [regsub -all {\[\d+\]} [regsub {\$_\w+_$} $name {}] {[*]}]
+}
+
+# Sinks of an output, each with the pin whose value is read. A port has no net of its own, so
+# its value is read at the driver of the net that loads it.
+proc loads_of {out} {
+  set name [get_full_name [$out net]]
+  if {![dict exists $::loads $name]} {
+    dict set ::loads $name [lmap entry [dict values [lindex [cone $out] 0]] {
+      lassign $entry kind pin net_name net
+      list $kind $pin [expr {$kind eq "port" ? [lindex [sta::net_driver_pins $net] 0] : $pin}]
+    }]
+  }
+  return [dict get $::loads $name]
+}
+
+proc gated {gate} {
+  set name [get_full_name $gate]
+  if {![dict exists $::gated $name]} {
+    dict set ::gated $name [clocked_by $gate]
+  }
+  return [dict get $::gated $name]
+}
+
+# Connected outputs of a register, each with whether it reads the inverse of the state
+proc register_outputs {instance} {
+  set outputs {}
+  dict for {port inverted} [dict get [class_of $instance] outputs] {
+    set pin [instance_pin $instance $port]
+    if {$pin ne "" && [$pin net] ne "NULL"} {
+      lappend outputs $pin $inverted
+    }
+  }
+  return $outputs
+}
+
+set loads {}
+set gated {}
+
+# Reset groups
+# Sources on one reset are cleared together, so they share one fixpoint. A group is named by
+# the last stages of its synchronizers, or by all of its registers if it has none.
+set groups {}
+foreach source $sources {
+  dict lappend groups [lindex $source 3] $source
+}
+set group_names {}
+dict for {reset members} $groups {
+  set registers [lsort -unique [lmap source $members {get_full_name [[lindex $source 0] instance]}]]
+  set outputs [lmap name $registers {expr {[dict exists $stages $name] && ![dict exists $feeding $name] ? $name : [continue]}}]
+  if {![llength $outputs]} {
+    set outputs $registers
+  }
+  set group_name [join [lsort -unique [lmap name $outputs {bus_name $name}]] +]
+  if {$group_name in [dict values $group_names]} {
+    fail "two resets have the synchronizer name $group_name"
+  }
+  dict set group_names $reset $group_name
+}
+
+# Fixpoint and paths
+# The fixpoint holds the group's sources and every register found cleared at its cleared
+# value, one round per register stage. The paths are then read with only the sources held.
+set rows {}
+set fixpoints {}
+dict for {reset members} $groups {
+  set group_name [dict get $group_names $reset]
+  set cleared_set {}
+  set held {}
+  foreach source $members {
+    lassign $source out port asserted
+    set_case_analysis $asserted $out
+    lappend held $out
+    dict set cleared_set [get_full_name [$out instance]] [$out instance]
+  }
+  set frontier $held
+  set rounds 0
+  while {[llength $frontier]} {
+    set candidates {}
+    foreach out $frontier {
+      foreach sink [loads_of $out] {
+        lassign $sink kind pin
+        switch $kind {
+          register {
+            dict set candidates [get_full_name [$pin instance]] [$pin instance]
+          }
+          gate {
+            foreach register [lindex [gated [$pin instance]] 0] {
+              dict set candidates [get_full_name $register] $register
+            }
+          }
+        }
+      }
+    }
+
+    set ::values {}
+    set found {}
+    dict for {name instance} $candidates {
+      if {![dict exists $cleared_set $name] && [cleared $instance $reset]} {
+        set class [class_of $instance]
+        set loaded [value [instance_pin $instance [lindex [dict get $class data] 0]]]
+        lappend found $instance [expr {$loaded ^ [dict get $class loads_inverse]}]
+      }
+    }
+    set frontier {}
+    foreach {instance state} $found {
+      dict set cleared_set [get_full_name $instance] $instance
+      foreach {pin inverted} [register_outputs $instance] {
+        set_case_analysis [expr {$state ^ $inverted}] $pin
+        lappend held $pin
+        lappend frontier $pin
+      }
+    }
+    if {[llength $found]} {
+      incr rounds
+    }
+  }
+  foreach pin $held {
+    unset_case_analysis $pin
+  }
+
+  foreach source $members {
+    lassign $source out port asserted
+    set_case_analysis $asserted $out
+  }
+  set ::values {}
+  set paths {}
+  dict for {name instance} $cleared_set {
+    # The loads of an asynchronously cleared register are the findings above.
+    if {[dict exists $async_flops $name]} {
+      continue
+    }
+    foreach {out inverted} [register_outputs $instance] {
+      foreach sink [loads_of $out] {
+        lassign $sink kind pin probe
+        switch $kind {
+          register {
+            if {[dict exists $cleared_set [get_full_name [$pin instance]]]} {
+              continue
+            }
+            set target [bus_name [get_full_name [$pin instance]]]
+          }
+          gate {
+            lassign [gated [$pin instance]] registers macros
+            if {![llength $macros]
+                && ![llength [lmap register $registers {expr {[dict exists $cleared_set [get_full_name $register]] ? [continue] : 1}}]]} {
+              continue
+            }
+            set target [bus_name [get_full_name [$pin instance]]]
+          }
+          macro {
+            set target [bus_name [get_full_name [$pin instance]]]
+          }
+          port {
+            set target port:[bus_name [get_full_name $pin]]
+          }
+        }
+        if {[value $probe] in {0 1}} {
+          continue
+        }
+        dict set paths $target bits [get_full_name $pin] 1
+        dict set paths $target read [bus_name $name] 1
+      }
+    }
+  }
+  foreach source $members {
+    unset_case_analysis [lindex $source 0]
+  }
+
+  dict for {target entry} $paths {
+    lappend rows [list $group_name $target [dict size [dict get $entry bits]] [lsort [dict keys [dict get $entry read]]]]
+  }
+  lappend fixpoints [list $group_name [dict size $cleared_set] $rounds [dict size $paths]]
+}
+set rows [lsort -index 0 [lsort -index 1 $rows]]
+
+# Reasons
+# Each line reads "<reset> <register bus> <reason>". RESET_PATHS_LIST=none compares with no
+# list, and such a run cannot pass.
+set list_file [setting RESET_PATHS_LIST constraints/$top.reset_paths.txt]
+set lines {}
+set list_problems {}
+set statuses {}
+if {$list_file ne "none"} {
+  if {[file isfile $list_file]} {
+    set handle [open $list_file r]
+    set number 0
+    foreach text [split [read $handle] \n] {
+      incr number
+      set text [string trim $text]
+      if {$text eq "" || [string index $text 0] eq "#"} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S+)\s*(.*)$} $text -> group_name target reason]} {
+        lappend list_problems "$list_file:$number cannot be parsed: $text"
+        dict incr statuses unreadable
+      } elseif {[dict exists $lines "$group_name $target"]} {
+        lappend list_problems "$list_file:$number repeats $group_name $target"
+        dict incr statuses unreadable
+      } else {
+        dict set lines "$group_name $target" [list $number $reason]
+      }
+    }
+    close $handle
+  } else {
+    lappend list_problems "missing $list_file"
+  }
+}
+
+set rows_shown {}
+foreach row $rows {
+  lassign $row group_name target
+  set key "$group_name $target"
+  if {$list_file eq "none"} {
+    set status "not compared"
+  } elseif {![file isfile $list_file]} {
+    set status "no list"
+  } elseif {![dict exists $lines $key]} {
+    set status "no line"
+    lappend list_problems "no line for $key in $list_file"
+  } else {
+    lassign [dict get $lines $key] number reason
+    dict unset lines $key
+    if {$reason eq ""} {
+      set status "no reason"
+      lappend list_problems "$list_file:$number $key has no reason"
+    } elseif {$reason eq "UNJUDGED"} {
+      set status UNJUDGED
+    } else {
+      set status judged
+    }
+  }
+  dict incr statuses $status
+  lappend rows_shown [concat $row [list $status]]
+}
+dict for {key entry} $lines {
+  lappend list_problems "$list_file:[lindex $entry 0] $key is stale, no such path was found"
+  dict incr statuses stale
+}
+
+set source_width [tcl::mathfunc::max 5 {*}[lmap entry $fixpoints {string length [lindex $entry 0]}]]
+puts ""
+puts [format "%-*s %7s %6s %6s" $source_width reset cleared rounds groups]
+foreach entry $fixpoints {
+  puts [format "%-*s %7d %6d %6d" $source_width {*}$entry]
+}
+puts ""
+set target_width [tcl::mathfunc::max 8 {*}[lmap row $rows {string length [lindex $row 1]}]]
+puts [format "%-*s %-*s %6s  %-12s %s" $source_width reset $target_width register bits status "cleared registers read"]
+foreach row $rows_shown {
+  lassign $row group_name target bits read status
+  set shown [join [lrange $read 0 2] " "]
+  if {[llength $read] > 3} {
+    append shown " and [expr {[llength $read] - 3}] more"
+  }
+  puts [format "%-*s %-*s %6d  %-12s %s" $source_width $group_name $target_width $target $bits $status $shown]
+}
+foreach line $list_problems {
+  puts "reset_cones: $line"
+}
+lappend steps later
+
+# VERDICT
+if {$steps ne {views sources findings later}} {
   fail "$top: only these steps ran: $steps"
 }
 set count [llength $sources]
+set failures {}
 if {$total} {
-  fail "$top: $total findings from $failing of $count reset synchronizer outputs in $netlist"
+  lappend failures "$top: $total findings from $failing of $count reset synchronizer outputs in $netlist"
 }
-puts "reset_cones: PASS $top: no register that a reset leaves alone reads any of its $count reset synchronizer outputs in $netlist"
+if {$list_file eq "none"} {
+  lappend failures "$top: [llength $rows] one-register-later groups were not compared with a list"
+} elseif {![file isfile $list_file]} {
+  lappend failures "$top: missing $list_file for [llength $rows] one-register-later groups"
+} else {
+  set counted {}
+  foreach {status text} {"no line" "group%s without a line" "no reason" "line%s without a reason"
+      UNJUDGED "line%s UNJUDGED" stale "stale line%s" unreadable "line%s that cannot be read"} {
+    if {[dict exists $statuses $status]} {
+      set number [dict get $statuses $status]
+      lappend counted "$number [format $text [expr {$number == 1 ? "" : "s"}]]"
+    }
+  }
+  if {[llength $counted]} {
+    lappend failures "$top: [join $counted {, }] in $list_file, for [llength $rows] one-register-later groups"
+  }
+}
+foreach message [lrange $failures 0 end-1] {
+  puts "reset_cones: FAIL $message"
+}
+if {[llength $failures]} {
+  fail [lindex $failures end]
+}
+puts "reset_cones: PASS $top: no register that a reset leaves alone reads any of its $count reset synchronizer\
+  outputs, and every one of [llength $rows] one-register-later groups has a reason in $list_file"

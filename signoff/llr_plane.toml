@@ -112,4 +112,4 @@ reason = "elastic buffer words, read only at addresses behind the synchronized w
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n", "tx_rst_n"]
-reason = "each reset is asserted asynchronously and released through the reset synchronizer of every domain it reaches. The synchronizer's output is the synchronous reset of the registers that the reset clears, and registers that it does not clear see it only through a copy retimed by two more stages of the same clock"
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of every domain it reaches. The synchronizer's output is the synchronous reset of the registers that the reset clears, and no register that it does not clear reads it, except the stages of its copies retimed by two more stages of the same clock. Every register that the reset does not clear but that reads a register it clears has its reason in the plane's reset path list, which make reset-cones-llr_plane checks against the netlist"

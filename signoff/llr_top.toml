@@ -95,7 +95,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "apb_rst_n"]
 to = ["core_rst_sync_n", "u_core_reset.stage", "apb_rst_sync_n", "u_apb_reset.stage"]
-reason = "asserted asynchronously and released through the reset synchronizer of its domain"
+reason = "asserted asynchronously and released through the reset synchronizer of its domain. Registers that a reset does not clear read its synchronizer's output only through copies registered once, and every one that reads a register the reset clears has its reason in the top's reset path list, which make reset-cones-llr_top checks against the netlist"
 
 [[crossing]]
 scheme = "other"

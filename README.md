@@ -301,7 +301,8 @@ Other targets:
 | `make checks-bad-cases`, `make timing-cases` | each project check on its bad input under `tests/cases`, which must fail |
 | `make check-floorplan-LEVEL` | holds a placed database to the floorplan and scan targets |
 | `make output-stages` | the register and the cells behind each host and APB output of the top's synthesized netlist (`make output-stages-bad-case` must see it fail on `tests/cases/output_stages_no_driver`) |
-| `make reset-cones-LEVEL` | each reset synchronizer output of the level's synthesized netlist held asserted, and every register, clock-gate enable, macro input and output port in its combinational fan-out that the reset does not clear listed as a finding (`make reset-cones-bad-case` must see it fail on `tests/cases/reset_cone_enable`) |
+| `make reset-cones-LEVEL` | each reset synchronizer output of the level's synthesized netlist held asserted, and every register, clock-gate enable, macro input and output port in its combinational fan-out that the reset does not clear listed as a finding (`make reset-cones-bad-case` must see it fail on `tests/cases/reset_cone_enable`); then every register, gate, macro input and output port that the reset leaves alone and that reads a register it clears, grouped by bus and compared with the level's reset path list in `constraints/`, where each group needs a reason (`make reset-paths-bad-case` must see it fail on a list that lacks a group) |
+| `make out-stage-reset` | the top's output stage alone through core resets asserted just before an edge, with some of its registers forced to miss that edge: every beat that the host takes must be a whole frame (`make out-stage-reset-bad-case` must see it fail on a copy whose registers take the synchronizer output itself) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | sign-off's lock, design and bench checks at both levels |
 | `make bench-jitter` | the top bench's `workload` and `deskew` runs with `LLR_SYNC_JITTER` defined, which sign-off cannot define for single runs (`make bench-jitter-bad-case` must see them fail with the plane's `EB_DEPTH` at 6, `tests/cases/bench_jitter_depth6`) |
