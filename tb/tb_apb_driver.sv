@@ -35,7 +35,9 @@ module tb_apb_driver (
       reset_count = reset_count + 1;
       reset_edges = reset_edges + 1;
       awake_edges = 0;
-      if (reset_edges >= 3 && apb_pready) begin
+      // pready falls at the second edge after the synchronizer output, which a simulation that starts
+      // with apb_rst_n low asserts only at the first edge.
+      if (reset_edges >= 4 && apb_pready) begin
         $error("apb: pready high during APB reset");
       end
     end else begin

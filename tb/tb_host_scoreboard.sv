@@ -69,7 +69,10 @@ module tb_host_scoreboard
       reset_edges = reset_edges + 1;
       epoch_received <= 0;
       held = 1'b0;
-      if (reset_edges >= 3 && (host_tx_ready || host_rx_valid)) begin
+      // host_rx_valid falls one edge after host_tx_ready, since the output stage takes the reset through
+      // a register of its own. A simulation that starts with core_rst_n low asserts the synchronizer
+      // output only at the first edge.
+      if ((reset_edges >= 3 && host_tx_ready) || (reset_edges >= 4 && host_rx_valid)) begin
         $error("host ports: host_tx_ready %0b, host_rx_valid %0b during core reset", host_tx_ready, host_rx_valid);
       end
     end else begin
