@@ -1,7 +1,7 @@
 name,figure,value
 llr_plane,bench_release_interval,1.2848
-llr_plane,bench_window_end_ns,7081
-llr_plane,bench_window_start_ns,1433.9
+llr_plane,bench_window_end_ns,7084.8
+llr_plane,bench_window_start_ns,1437.7
 llr_plane,cell_area_um2,5939.05
 llr_plane,core_area_um2,11380.4
 llr_plane,die_area_um2,11648
@@ -10,7 +10,7 @@ llr_plane,exceptions,16
 llr_plane,hold_slack_ns,0.002806
 llr_plane,max_delays_ns,2.975
 llr_plane,period_ns,0.94118
-llr_plane,power_mw,27.7617
+llr_plane,power_mw,27.7624
 llr_plane,setup_slack_ns,0.022166
 llr_plane,synth_cells,28254
 llr_plane,timed_endpoints,36234
