@@ -70,7 +70,8 @@ reset-cones-bad-case:
 RESET_PATHS_CASE := $(CHECKS_OUT)/reset_paths/reset_paths_missing.v
 reset-paths-bad-case:
 	@mkdir -p $(CHECKS_OUT)/reset_paths
-	OUT=$(RESET_PATHS_CASE) $(YOSYS) -q -l $(CHECKS_OUT)/reset_paths/synth.log -c tests/cases/reset_paths_missing/synth.tcl
+	CASE=reset_paths_missing OUT=$(RESET_PATHS_CASE) $(YOSYS) -q -l $(CHECKS_OUT)/reset_paths/synth.log \
+	  -c tests/cases/reset_cone_enable/synth.tcl
 	$(call expect_failure,no line for rst_n last\[\*\] in,\
 	  env RESET_CONES_LEVEL=llr_plane RESET_CONES_NETLIST=$(RESET_PATHS_CASE) RESET_CONES_TOP=reset_paths_missing \
 	  RESET_PATHS_LIST=tests/cases/reset_paths_missing/reset_paths_missing.reset_paths.txt \

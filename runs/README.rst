@@ -471,6 +471,16 @@ One row for each run that decided something; the record beside it gives the caus
      - 0 (both)
      - 28,254 plane and 50,885 top synthesized
      - ``d6d496e``
+   * - 25-reset-paths-645a384
+     - both
+     - plane and top SIGNOFF PASS (recorded); flat setup -2.4 ps and flat skew 109.1 ps open
+     - +22.2 (plane); +22.0 (top)
+     - 0 (both)
+     - +2.8 (plane, FF); +5.9 (top, FF)
+     - 0 (top)
+     - 0 (both)
+     - 28,254 plane and 50,319 top synthesized
+     - ``645a384``
 
 WNS and TNS are ``core_clk`` setup at SS with 5% OCV, with ideal clocks up to placement and extracted
 parasitics at sign-off.

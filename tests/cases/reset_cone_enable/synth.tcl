@@ -11,13 +11,14 @@ foreach vt [lrange $::flow(synth_vts) 1 end] {
 foreach lib $cell_libs {
   read_liberty -lib -overwrite $lib
 }
-read_slang --top reset_cone_enable rtl/common/llr_reset_sync.sv rtl/common/llr_icg.sv \
-  tests/cases/reset_cone_enable/reset_cone_enable.sv
-hierarchy -check -top reset_cone_enable
+# The reset path case is synthesized here too, with CASE=reset_paths_missing.
+set case [expr {[info exists ::env(CASE)] ? $::env(CASE) : "reset_cone_enable"}]
+read_slang --top $case rtl/common/llr_reset_sync.sv rtl/common/llr_icg.sv tests/cases/$case/$case.sv
+hierarchy -check -top $case
 
 # MAPPING
 # As in flow/synth.tcl, without the delay target
-synth -flatten -top reset_cone_enable -noabc
+synth -flatten -top $case -noabc
 opt -purge
 yosys rename -wire
 set dont_use_args {}

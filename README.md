@@ -7,53 +7,50 @@ global tag, stripes frames over the live planes, restores tag order through a 51
 eight SRAMs, and moves a failed plane's unacknowledged frames onto the survivors. The target is the ASAP7
 kit at 1.0625 GHz (`core_clk` 941.18 ps), signed off at the slow corner with 5% OCV and hold at the fast one.
 
-![llr_top final database, runs/24](runs/llr_top_r24.png)
+![llr_top final database, runs/25](runs/llr_top_r25.png)
 
-The picture is the instance map of the top of `3234915` after its detailed route in runs/23 (no violation,
-before its ECO; made by `scripts/layout_picture.py`): grey, the four planes along the south edge and the eight
-reorder SRAMs; colours, the top's own units; hatched, the northeast notch kept for the management controller.
-Earlier tops are drawn in the same way in runs/llr_top_r15.png (runs/15's final database),
-runs/llr_top_routed.png (runs/12, the RTL before the lap bound) and runs/llr_top_r14.png.
+The picture is the instance map of the top's final database in runs/25 (made by `scripts/layout_picture.py`):
+grey, the four planes along the south edge and the eight reorder SRAMs; colours, the top's own units;
+hatched, the northeast notch kept for the management controller. Earlier tops are drawn in the same way in
+runs/llr_top_r24.png, runs/llr_top_r15.png and runs/llr_top_r14.png.
 
-**Status (runs/24, figures from `d6d496e`): the plane is signed off; the top is not.** Both levels were built
-from an empty build folder at 12 threads, with the steps of `make signoff` run one by one rather than by the
-script. The plane ends in SIGNOFF PASS (28 checks, recorded): setup +22.2 ps at SS, hold +2.8 ps at FF, VDD
-drop 0.43%, after the floorplan keeps the unstrapped row above each SRAM empty (`b0428a0`, `d6d496e`; the plane
-of `839b0f0` failed IR at 1.69%). Its ECO route met DRT-1231 twice and ended clean in a third session
-(`839b0f0`: a blocked route goes on in a new session). The top on that plane routed clean (4,829 s) and its ECO
-routed clean with no blocked pin, but its `signoff run` fails two checks: setup -2.7 ps at SS on
-`host_tx_data[70]` (1 endpoint) and clock-pin slew 104.4 ps at TT on 10 pins under `u_lap_guard` (limit 60);
-27 checks pass, hold among them. Flat timing, the Gray bus and flat clock reports and the timing bad cases
-stopped on reading the top SDC (16 warnings taken as an error) and have no result. The instance map of that
-top's final database is runs/llr_top_r24.png. Other figures below are from the runs they name.
+**Status (runs/25; layout files of `645a384`, unchanged since): both levels are signed off; flat timing and the flat clock skew are not met.** The plane's layout repeats runs/24
+exactly (no plane file has changed since `d6d496e`) and was signed off again with the reset crossing reason
+that this commit's RTL makes true: SIGNOFF PASS, 28 checks, recorded (setup +22.2 ps at SS, hold +2.8 ps at
+FF, VDD drop 0.43%). The top was laid out again from synthesis at 12 threads with the RTL mends of runs/25:
+global route met setup +5.4 ps at SS and hold +4.0 ps at FF with 45.9 ps of register skew and no overflow,
+the detailed route ended clean in 3,196 s, and the ECO (2,448 Vt swaps, 470 new or resized cells) met one
+DRT-1231 and ended clean in a new session. `signoff run signoff/llr_top.toml --record`: SIGNOFF PASS, 29 checks (setup +22.0 ps at SS, hold +5.9 ps
+at FF, clocks, IR, DRC, LVS, gate-level runs and mutants among them). The hand-off views and their check, the
+top's scan shift, the cell mix (6.96% SLVT at the top, 5.01% flat), the IR sum, the routed report of all 24
+Gray buses and the top's clock report pass. Flat timing of both levels reads `core_clk` setup -2.4 ps at SS
+in func (`buffer_release[2]`, against +22.2 ps hierarchical), and the flat clock report reads `core_clk` skew
+109.1 ps at SS against 100 ps; both stand in the Open list below. Other figures below are from the runs they name.
 
 ## Targets and results
 
-Plane figures marked runs/22 are from the SIGNOFF PASS of the plane of the current RTL (built from `ac6e58c`'s
-plane files, judged and recorded by one `signoff run` at `ba92ff8`), not from a `make signoff`. Other plane
-figures are from runs/18, the `make signoff` of `b89e270` (recorded), of the RTL before the five mends of
-runs/21.
-Top and flat figures are from runs/15, the top of the RTL before the registered `host_tx_ready` and the
-receive overrun rule, built from `e748a32` with the ECO fix of `c06925b`, and the project's checks in the
-same run. Function figures are from CI of `07dc08a` (the top bench's runs, coverage and mutants at both levels).
+Plane and top figures are from runs/25: the plane's layout of `d6d496e` (repeated exactly), signed off again
+at `a3df164`, and the top of `645a384`, signed off at `06ab1eb` (both recorded in runs/signoff.csv), with the
+project's checks on those databases. Function figures are from the top's sign-off run (the top bench's runs,
+coverage and mutants) and from CI of `ae553d3`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2848 | bench `+test=workload`, `fbe066e` |
-| Setup / hold, plane, func and scan | met at SS / FF | +11.9 ps / +4.0 ps (sign-off, extracted) | runs/22 |
-| Setup / hold, top | met at SS / FF | -13.0 ps (miss, `host_tx_ready`) / +5.9 ps; scan +221.7 ps | runs/15 |
-| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 45.5 ps (runs/22); top registers 65.1 ps at SS; flat 93.2 ps at SS, 99.6 ps at FF; port registers 30.4 ps from their mean (limit 47.1) | runs/18, runs/15 |
-| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 280.2 ps (runs/22); top registers 556.9 ps; plane pins 231.1 to 271.4 ps in runs/15 and 247.6 to 252.5 ps on runs/17's trial top (share 255); flat 585.0 ps | runs/18, runs/15, runs/17 |
-| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane: 165.3 / 20.0 ps (lane), 98.8 / 2.7 ps (tx) (runs/18); flat (runs/15): 178.0 / 19.8 ps (lane), 105.0 / 2.3 ps (tx) | runs/18, runs/15 |
-| Gray pointer buses | skew 150 ps, delay 600 ps | 24 buses in the design since the receive overrun rule (see the specification, section Clocks); the plane alone has its 6, worst 24.5 ps skew and 108.3 ps delay at SS; runs/15 measured the 16 of the earlier RTL, flat, and all passed | runs/17, runs/15 |
-| SLVT share | at most 32% of cells | plane 3.86%, utilization 65.6% (runs/18; 65.1% in runs/22); top 3.69% of its own cells and 3.87% with the four planes, utilization 58.7% of its own region above the planes | runs/18, runs/15 |
-| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.65% (runs/22, worst rail); top 1.34% / 1.20% (VDD / VSS, runs/15); runs/15's sum 2.24% / 1.66% | runs/22, runs/15 |
-| Clock-pin slew (sign-off) | 60 ps at TT | plane 55.5 ps (runs/22); top 59.2 ps | runs/22, runs/15 |
-| Slew limit (sign-off) | 320 ps | plane met; top 391.5 ps on one pin at SS (miss, `wire15426/A`), met at TT and FF | runs/15 |
-| Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | core_clk setup +3.0 ps flat against -12.4 ps hierarchical at SS, hold +18.1 / +5.9 ps as hierarchical; reset maximum delay +128.4 ps at SS | runs/15 |
-| Coverage, lines / branches | 90% | 100% / 100% at both levels | CI of `07dc08a` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28/30 and 18/20 (survivors 19, 25, 100, 102), plane 28/30 and 20/20 (survivor 5); the five have no test (see Open) | CI of `07dc08a` |
-| Cells | about 112,000 planned | plane 28,254 synthesized and 34,367 placed (runs/22); top 49,979 synthesized (runs/18) and 64,748 placed (runs/15) | runs/22, runs/18, runs/15 |
+| Merge release interval, all planes at line rate | at most 1.3 core cycles per frame | 1.2848 | top sign-off, runs/25 |
+| Setup / hold, plane, func and scan | met at SS / FF | +22.2 ps / +2.8 ps (sign-off, extracted) | runs/25 |
+| Setup / hold, top | met at SS / FF | +22.0 ps / +5.9 ps (sign-off, extracted) | runs/25 |
+| `core_clk` skew | 80 ps in a plane, 100 ps across | plane 78.5 ps; top registers 63.4 ps at SS; flat 109.1 ps at SS (miss, see Open) | runs/25 |
+| `core_clk` insertion | 595 ps flat (340 ps in the plane) | plane 328.7 ps; top registers 543.4 ps; plane pins 242.2 to 257.3 ps (share 255) | runs/25 |
+| Lane and transmit clocks | insertion 350 ps, skew 80 ps | plane 158.4 / 15.2 ps (lane 0), 100.5 / 2.8 ps (tx) | runs/25 |
+| Gray pointer buses | skew 150 ps, delay 600 ps | all 24 pass flat on the routed databases, worst delay 87.8 ps | runs/25 |
+| SLVT share | at most 32% of cells | plane 4.08%, utilization 65.0%; top 6.96% of its own cells and 5.01% flat, utilization 59.3% | runs/25 |
+| Static IR drop per rail | 3% (1% plane, 2% top) | plane 0.43% (VDD); top and sum pass at sign-off (`make ir-sum`) | runs/25 |
+| Clock-pin slew (sign-off) | 60 ps at TT | plane 34.9 ps; top passes sign-off's clocks check | runs/25 |
+| Slew limit (sign-off) | 320 ps | met at both levels (sign-off electrical) | runs/25 |
+| Flat timing, both levels together | met at SS / FF, compared with the hierarchical result | `core_clk` setup -2.4 ps flat at SS in func against +22.2 ps hierarchical (miss, see Open); every other group met | runs/25 |
+| Coverage, lines / branches | 90% | 100% / 100% at both levels | runs/25 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 90.0% (survivors 25, 30, 100); plane 28/30 and 20/20 (survivor 5) | runs/25 |
+| Cells | about 112,000 planned | plane 28,254 synthesized and 34,001 after the clock tree; top 50,319 synthesized and 62,770 after the clock tree | runs/25 |
 
 ## What is closed and what is open
 
@@ -123,7 +120,8 @@ Closed at this commit:
   data from -40.0 ps setup and -37.4 ps hold to +19.0 and +4.9 ps at the clock tree stage, and hold at global
   route from -29.4 ps to +1.2 ps (runs/21). With early leaves held within 8 ps of the mean, register skew at
   global route fell from 106.7 ps to 79.0 ps at SS.
-- The plane of the current RTL: SIGNOFF PASS, 28 checks, recorded (runs/22).
+- Both levels of the current RTL: SIGNOFF PASS, recorded, the plane with 28 checks and the top with 29
+  (runs/25).
 - The port buffers of the planes' scan ports start fixed in the strip under the planes, below their
   south-edge pins (`ba92ff8`), so that the channel wire to the plane's north-edge pin is an inner net that
   repair buffers. `scan_out[19]`'s port wire had a 1,228 ps edge at runs/21's global route. On runs/22's top
@@ -133,28 +131,53 @@ Closed at this commit:
   lane reset release, a frame cut by a lane reset and missed markers in `resets`, and plane 109 fails init
   frames sent while failed in `planeloss` (`ad37a82`, `bd2006d`).
 
+- Registers one edge behind a reset (runs/25): `make reset-cones-LEVEL` lists every register, clock gate,
+  SRAM input and output port that a reset leaves alone and that reads a register it clears, 221 groups in the
+  plane and 38 at the top, each with its reason in the level's reset path list (`constraints/`). Four paths
+  that could leave a wrong value were mended, each with a test that fails before the mend: the snapshot's
+  status, events and counters are cleared by the register that makes the core reset's mark (`5888299`), the
+  APB request takes the APB reset after the command (`e173d3f`), the output stage takes the core reset from
+  one register (`6274916`, `make out-stage-reset`), and `apb_pready` and the read data take the APB reset
+  together (`645a384`). The reset crossing reasons of both levels and the specification's Resets section
+  say this.
+- Flat sessions read the top's SDC with no warning (`76caf29`): the top's share of the reset bound to the
+  plane pins applies only where the planes are blocks.
+- Clock buffers below the top's clock gates move to their sinks like the rest of the tree (`ac2b821`): on
+  the routed top of runs/25 the worst register clock-pin slew read 48.2 ps at TT before the ECO, and the top's
+  sign-off passes its clocks check.
+
 Open (each stands in `signoff/pending` unless said otherwise):
 
-- The top of the current RTL is not signed off, and no whole `make signoff` of it has run. In runs/23 the top
-  of `3234915` on runs/22's plane met every group at global route (setup +0.8 ps at SS, hold +4.0 ps at FF)
-  and its detailed route at 12 threads ended with no violation after 8,689 s (36,708, 10,574, 9,463, 489,
-  38, 4, 4 and 0 by pass; runs/20's: 35,260, 9,999, 9,139, then 0 by its tenth pass). Its ECO's route
-  met DRT-1231 on two scan flops' SE pins, as the plane's did (next item), and was routing again at landing; the final database, views, sign-off, and the flat timing check with its bad case have not run.
-  Not in pending.
-- The plane of this commit's flow has not been built to a clean ECO. In runs/23, at 12 threads, the ECO's
-  detailed route met DRT-1231 on a scan flop's SE pin that the ECO had not touched, destroyed the wires of
-  that pin's net (a 67-pin scan enable branch) and stayed at 439 violations through 64 passes and two
-  clean-up rounds; the stage dropped its buffer repair, and that plane's `signoff run` fails slew (2 pins
-  at 329.7 ps against 320 at SS) and hold (-0.8 ps at FF on 3 endpoints). runs/22's plane (4 threads, without the held clock cells) routed its ECO clean. Which of the
-  two differences leads to the blocked pin has not been tried. The top's ECO in runs/23 met the same error on
-  two SE pins (`buffer_frame[3655]`, `entry_frame[602]`) that it had not touched, so the cause is not the
-  plane's alone. The recovery re-routes the pin's whole net, here a scan enable branch, and has no narrower
-  form yet. Not in pending.
-- The top's register tree: at runs/22's global route the registers spread from 503.6 to 590.8 ps at SS
-  (87.2 ps), with `buffer_release` among the latest, about 35 ps after the mean, below a branch that the
-  flow cut (`clkbuf_cut_*`). With the write select copied, the trials' spread was 491.0 to 551.1 ps (60.1
-  ps). No routed top of the current scripts has shown the flat skew, which must stay 10 ps below its 100 ps
-  limit at every corner. Not in pending.
+- Flat timing of runs/25 misses `core_clk` setup by 2.4 ps at SS in func, at `buffer_release[2]`, where the
+  top on the plane's views and the plane alone meet +22.2 ps; and the flat clock report reads `core_clk` skew
+  109.1 ps at SS against 100 ps (`snapshot[166]` to `u_plane1/txq_data_q[10]`). The top's registers spread
+  63.4 ps at SS and its plane pins 242.2 to 257.3 ps. Neither cause has been read yet. Every other group of
+  the flat run is met, and no clock-to-clock check between asynchronous clocks is timed. Not in pending.
+- The timing bad cases (`make timing-cases`, among them `flat_timing_clock_pair`) were running when this
+  commit landed and have no result yet. Not in pending.
+- DRT-1231 on pins that an ECO did not touch: in runs/25 the plane's ECO route met it twice, as in runs/24,
+  and the top's once (`buffer_frame[3427]/SE`). Each ended clean in a new session, the top's after about 40
+  minutes. The cause is not known, and the recovery routes the pin's whole net again. Not in pending.
+- An APB reset asserted in the cycle in which the APB side launches a round: the command registers take the
+  reset at that edge or the next, so the core can take, for one round (32 ns), a replay timeout, lock timeout
+  or retry limit that mixes bits of the written and the reset value. The force fail, re-enable and clear bits
+  can only lose bits, which the specification allows for a command written less than two rounds before an
+  APB reset. The reset path list found it after the top of runs/25 was laid out. The mend (the command
+  taking the reset from the request's register) is not in that layout. An APB reset while `core_clk` is
+  stopped lets the first round after it complete on an acknowledge from before the reset (integration
+  notes, Known limitations). Not in pending.
+- The reset path list's reasons are written from the RTL, group by group, and the check holds only that every
+  group has one. `make reset-cones-LEVEL` sees one level at a time: a plane's output ports are judged by what
+  the top does with them, and the top sees a plane instance as one cell. Not in pending.
+- Mutant survivor top 30 of runs/25's draw (the lane reset synchronizer stage of plane 2's lane 0 stuck at 1)
+  has no test. Not in pending.
+- The build folder's placed, clock-tree and global-route databases of the plane were rebuilt at 4 threads in
+  runs/25 by `make scan-sim-llr_plane` and `make views`, whose stamps hash the thread count, so the plane's
+  scan shift ran on a placement rebuilt at 4 threads, not on the signed-off layout. Sign-off's own scan checks
+  read the signed-off databases. Not in pending.
+- Time: in runs/25 the top took 10 minutes from synthesis to its clock tree, 17 for global route, 53 for
+  detailed route, 79 for the ECO with its new session and 50 for `signoff run`, at 12 threads; the plane's
+  sign-off took about 35 minutes on 3 cores. Not in pending.
 - The SRAM trunk is balanced on the placement estimate. At the end of runs/22's global routes the SRAM
   pins stood 8 and 49 ps later against the register mean than on that estimate, while a first route of the
   next RTL kept them where the tree stage aimed. Its buffers had moved by up to 1.4 um in the stage's
@@ -163,20 +186,7 @@ Open (each stands in `signoff/pending` unless said otherwise):
   routed latency has not been compared with its extraction after detailed route. The global route script is
   shared, so the plane's clock cells are held too; the one plane built so (runs/23) met setup +9.05 ps at
   its global route and routed clean. Not in pending.
-- The top's `make signoff` takes longer than a working session allows. In runs/20 the plane's views took 54
-  minutes (with CI beside them), the top reached its clock tree 15 minutes later, its global route took 68
-  minutes and its detailed route 84, and the ECO was still routing 30 minutes after that. runs/22's global
-  route took 72 minutes at 12 threads beside the plane's sign-off and two simulation jobs. In runs/23 the
-  plane's detailed route took 30 minutes at 12 threads and its failed ECO route over an hour more (its end on
-  3 cores); the top's stages to global route took 52 minutes at 12 threads, and its detailed route 145
-  minutes. Not in pending.
-- No row of `signoff/pending` covers a check of the top's sign-off, so the next top sign-off judges every
-  timing and electrical item at full strength. runs/15's two misses, `host_tx_ready` setup (-13.0 ps at SS)
-  and slew at the ECO buffer `wire15426/A` (391.5 ps), are of an earlier RTL and ECO. The port is now driven
-  from a register, and the ECO repairs slew on extracted parasitics. Neither has been measured on a signed-off
-  top of the current RTL.
-- `reset_bound_split` stands until a top sign-off passes with the split. The plane's share is met in
-  runs/18's and runs/19's plane sign-offs, and the top's share met by 23.3 ps at runs/19's global route.
+- The reset bound's split (`1d3dccf`) holds at both sign-offs of runs/25, so its pending row is gone.
 - The bound of the reorder write wait with four live planes (cycle 5, which the two frame buffers cover with
   no cycle to spare) is checked by simulation only. The merge model, with the RTL's handoff and pointer rule,
   holds it at 16 and 24 reorder slots while each plane sends its tags in order, and leaves a frame waiting in
@@ -213,15 +223,6 @@ Open (each stands in `signoff/pending` unless said otherwise):
   to run four words early. The release check (plane 10) takes its two lane cycles from the integration notes,
   and the `markers` row of the verification plan (lock at the second real marker after the release) does not
   hold for a marker on the first lane edge after the release. Not in pending.
-- The flat timing's check that no path between two asynchronous clocks is timed as a clock-to-clock check,
-  and its bad case `flat_timing_clock_pair`, need routed databases of both levels and have not run. Not in
-  pending.
-- Reset crossings: registers that a reset clears can still feed, one register later, registers that it does
-  not clear (the transmit buffer's write count into its full flag and the pipeline's enable, a lane
-  buffer's read side into the marker search). These act as two-stage synchronizers of the reset's
-  assertion, not as a retimed copy. The configuration handshake's mark of a round served in reset takes the
-  core reset through one register only. `make reset-cones-LEVEL` sees one level at a time, and a plane
-  instance at the top as a black box. Not in pending.
 - The marker search takes two payload words of the marker's value exactly 257 words apart as a marker pair,
   as the specification states. Not in pending.
 - `+test=corereset` does not catch the power-up half of the configuration handshake fault: a core that
@@ -229,11 +230,6 @@ Open (each stands in `signoff/pending` unless said otherwise):
   register at 0. Only the `apb` run's reset values under the mutant check's all-ones start would show it.
   The run's allowance for the transmit path (16 lane cycles in the 88.9 ns rewind bound of `+test=limits`) is
   derived from the transmit buffer's depth, not given by the documents. Not in pending.
-- An APB reset while `core_clk` is stopped: the first round after it can complete on an acknowledge from
-  before the reset and deliver status and events from before it (integration notes, Known limitations). An
-  APB reset during a round, with `core_clk` slower than about a third of `apb_clk`, can let the core take a
-  command that mixes old and reset bits for one round; no document states it yet. Not in pending.
-
 ## RTL freeze
 
 The RTL was frozen at commit `54c56ed`. A later RTL change needs a reason from a report, a review or a failing
@@ -258,7 +254,10 @@ not clear takes a copy of it retimed by two stages (`bcccd3a`), the marker searc
 of the last 257 words (`10268bc`, 514 flops a plane), the configuration handshake marks rounds served in a
 core reset (`76c68d0`, a snapshot bit), and `host_rx_valid` and `apb_pready` come from their registers
 (`a8770cf`). The reorder's write data then took a copy of its select for each 32-bit slice (`fbe066e`, 128
-flops, for the 107.7 ps setup and 18.6 ps hold misses on the SRAMs' write data, runs/22).
+flops, for the 107.7 ps setup and 18.6 ps hold misses on the SRAMs' write data, runs/22). The registers one
+edge behind a reset were then mended where a value from the assertion cycle could last or be seen (runs/25):
+the configuration handshake's status, events and counters (`5888299`), the APB request (`e173d3f`), the output
+stage (`6274916`) and `apb_pready` with the read data (`645a384`), each for a failing test of its own.
 
 ## Using the repository
 
@@ -307,7 +306,7 @@ Other targets:
 | `make bench` | sign-off's lock, design and bench checks at both levels |
 | `make bench-jitter` | the top bench's `workload` and `deskew` runs with `LLR_SYNC_JITTER` defined, which sign-off cannot define for single runs (`make bench-jitter-bad-case` must see them fail with the plane's `EB_DEPTH` at 6, `tests/cases/bench_jitter_depth6`) |
 | `make lane-overrun` | one receive lane through steady traffic, `core_clk` stops and slowdowns and cold starts, with and without `LLR_SYNC_JITTER` (`make lane-overrun-bad-case` must see it fail at `EB_DEPTH` 6) |
-| `make status-counters` | every error counter and both halves of every `OVERFLOWS` register taken past saturation, read, and cleared over APB, on `llr_config_sync` and `llr_apb_regs` alone and an event placed one cycle before, in and after the cycle of a clear (`make status-counters-bad-case` and `make status-counters-clear-bad-case` must see it fail on counters that wrap and on a clear that drops the event of its cycle) |
+| `make status-counters` | every error counter and both halves of every `OVERFLOWS` register taken past saturation, read, and cleared over APB, on `llr_config_sync` and `llr_apb_regs` alone and an event placed one cycle before, in and after the cycle of a clear; the status kept through a core reset asserted at 41 phases of a round, with the mark's register forced to take it one edge late, a counter clear not repeated by an APB reset, and a read across an APB reset's assertion (`make status-counters-bad-case` and `make status-counters-clear-bad-case` must see it fail on counters that wrap and on a clear that drops the event of its cycle) |
 | `make pair-long` | the pair bench's `pair_lap` and `pair_outage` runs, too long for sign-off, on the RTL with the SRAM and clock-gate models of `tb/models` (`make pair-long-bad-case` must see them fail on `tests/cases/pair_long_bad`) |
 
 `build/` holds every result. A stage reruns when the content of its inputs changes. A miss of a project
