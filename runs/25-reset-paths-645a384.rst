@@ -120,7 +120,9 @@ insertion, 63.4 ps skew at SS, plane pins 242.2 to 257.3 ps) passed. Two failed:
    flat skew of core_clk 109.1 ps against 100 ps in func at SS (snapshot[166]$_DFFE_PP_/CLK to u_plane1/txq_data_q[10]$_DFF_P_/CLK)
 
 Hierarchically the same group meets +22.2 ps, so flat timing loses 24.6 ps on that path; neither its cause nor
-the skew's has been read. ``make timing-cases`` was still running at landing.
+the skew's has been read. ``make timing-cases``: ``flat_timing_lane_setup`` failed as it should (setup -1,655.6 ps on ``lane0_rx_clk``);
+``flat_timing_clock_pair`` stopped in every session on its edit, ``invalid command name "reset_path"``, so
+the clock-pair check still has no failing case, and the cases after it did not run.
 
 Not done or not as planned
 --------------------------

@@ -153,8 +153,10 @@ Open (each stands in `signoff/pending` unless said otherwise):
   109.1 ps at SS against 100 ps (`snapshot[166]` to `u_plane1/txq_data_q[10]`). The top's registers spread
   63.4 ps at SS and its plane pins 242.2 to 257.3 ps. Neither cause has been read yet. Every other group of
   the flat run is met, and no clock-to-clock check between asynchronous clocks is timed. Not in pending.
-- The timing bad cases (`make timing-cases`, among them `flat_timing_clock_pair`) were running when this
-  commit landed and have no result yet. Not in pending.
+- `make timing-cases` on runs/25's databases: `flat_timing_lane_setup` failed as it should, but
+  `flat_timing_clock_pair` stops in every flat session on its own edit (`invalid command name "reset_path"`,
+  a command that OpenSTA does not have), so the flat run's clock-pair check has still not been seen to fail on
+  a bad input. The Gray and clock cases after it did not run. Not in pending.
 - DRT-1231 on pins that an ECO did not touch: in runs/25 the plane's ECO route met it twice, as in runs/24,
   and the top's once (`buffer_frame[3427]/SE`). Each ended clean in a new session, the top's after about 40
   minutes. The cause is not known, and the recovery routes the pin's whole net again. Not in pending.
